@@ -1,0 +1,535 @@
+===========================================
+Hilltop-AEC specification
+===========================================
+
+Hilltop-AEC is the context arithmetic entropy encoder of the 8K broadcast
+encoder. It takes coding-unit syntax from the mode-decision and quantization
+partition on a 256-bit link, codes it with four context-adaptive binary
+arithmetic coding engines, and sends the packed bitstream to the stream DMA on
+a 128-bit link. It is one flat block on ASAP7 with a core clock of 800 MHz.
+
+The coder follows the style of the AVS3 arithmetic coder: the range is
+renormalized to 9 bits, the probability of the less probable symbol (LPS) is
+held as a logarithm, and the range update uses only additions, shifts and a
+leading-zero count. The syntax table, the binarization, the context layout and
+the arithmetic below are our own definitions. We did not have the AVS3 text
+on hand, so conformance to the AVS3 standard is not claimed.
+
+The reference model (``model/``) implements this document bit for bit and
+includes a decoder. Where the model and this text disagree, the text is fixed
+first and then the model and the RTL.
+
+Block overview
+==============
+
+A patch is a rectangle of the picture that is coded into one independent
+bitstream. The neighbor sends each patch as a sequence of 256-bit beats, the
+first marked by ``syn_first`` and the last by ``syn_last``, all with the same
+8-bit patch tag. Up to ``NUM_ENGINES`` patches can be open on the link at
+once, and the neighbor interleaves their beats.
+
+The intake binds each new patch to a free engine in round-robin order and
+steers the rest of its beats to that engine. Each engine unpacks the syntax
+elements of a beat, binarizes them into bins, selects a context for each
+regular bin, codes one bin per cycle, and packs the bits into 128-bit words
+in a four-word output FIFO. The merge unit takes words from the engines'
+FIFOs in round-robin order and sends them on the bitstream link with the
+patch tag. The CSR block on the configuration clock holds the patch geometry,
+the enable, the error status and the performance monitors.
+
+.. code-block:: text
+
+   syn_* --> skid --> binding --+--> engine 0 --+
+                                +--> engine 1 --+--> merge --> bs_*
+                                +--> engine 2 --+
+                                +--> engine 3 --+
+   axi_* --> CSR (cfg_clk) --> geometry, enable / status, monitors (clk)
+
+``NUM_ENGINES`` is a parameter of ``aec`` with the values 3 and 4. It is set
+to 4 from the cell counts of the first synthesis (see ``runs/``).
+
+Clocks and resets
+=================
+
+=========== =========== ===========================================================
+Clock       Period      Use
+=========== =========== ===========================================================
+clk         1.25 ns     Everything except the AXI4-Lite target
+cfg_clk     2.5 ns      AXI4-Lite target and configuration registers
+=========== =========== ===========================================================
+
+``cfg_clk`` is divided from the source of ``clk`` outside the block, so every
+rising edge of ``cfg_clk`` coincides with a rising edge of ``clk``. The two
+clocks are synchronous and every path between them is timed as a single
+1.25 ns cycle. There are no synchronizers on data between the two domains.
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Both are active low and both are synchronized in both directions by
+``aec_reset_sync``: three flops in the reset's own clock domain, so assertion
+and release take effect three cycles after the port changes. Both clocks run
+while a reset is asserted. The synchronizer gives a warning one cycle before
+its internal reset asserts. From that cycle until the internal reset is
+released, the domain's handshake outputs are held at 0:
+
+=============== ==============================================================
+Domain          Outputs held at 0 from the warning until the reset ends
+=============== ==============================================================
+clk             ``syn_ready``, ``syn_room``, ``bs_valid``
+cfg_clk         ``axi_awready``, ``axi_wready``, ``axi_arready``,
+                ``axi_bvalid``, ``axi_rvalid``
+=============== ==============================================================
+
+So no transfer completes on the edge at which the logic behind it enters
+reset, and none while it is in reset. The first cycle after the internal
+reset is released accepts transfers normally.
+
+What a reset of one domain alone does:
+
+* ``rst_n`` alone clears the intake's binding table, every engine, the merge,
+  the error status, the drop counter and the monitors. Beats and bins in
+  flight are lost. The stream DMA sees the words of patches in flight stop
+  without ``bs_last``, and it must discard those patches. The syntax neighbor
+  sees ``syn_ready`` low. After the reset, a beat that is not a first beat and
+  whose tag is bound to no engine is dropped, counted and flagged, so the
+  remaining beats of a patch opened before the reset never block the link.
+  While the core is in reset the CSR answers reads of the core-domain status
+  registers with their reset values, and configuration writes complete.
+* ``cfg_rst_n`` alone resets the configuration registers (enable, staged and
+  active geometry). Patches already bound keep the geometry that they took at
+  binding and finish normally. Because the enable resets to 0, every patch
+  whose first beat is bound after the reset is dropped whole and flagged,
+  until software enables the block again. Status and monitors are kept in the
+  core domain and are not affected.
+
+In test mode (``test_mode`` = 1) both internal resets come straight from their
+ports, so scan can control them.
+
+Ports
+=====
+
+Syntax link, ``clk`` domain, north edge:
+
+================== ===== ====================================================
+Port               Dir   Function
+================== ===== ====================================================
+syn_valid          in    Beat valid
+syn_ready          out   Beat accepted when ``syn_valid`` and ``syn_ready``
+syn_data[255:0]    in    Eight 32-bit syntax element slots
+syn_patch[7:0]     in    Patch tag
+syn_first          in    First beat of a patch
+syn_last           in    Last beat of a patch (may be the first too)
+syn_room[3:0]      out   Bit e: engine e takes a beat offered now without
+                         waiting (0 for engines that are not built)
+syn_next[1:0]      out   Engine that the next first beat is bound to
+================== ===== ====================================================
+
+Bitstream link, ``clk`` domain, south edge:
+
+================== ===== ====================================================
+Port               Dir   Function
+================== ===== ====================================================
+bs_valid           out   Word valid
+bs_ready           in    Word taken when ``bs_valid`` and ``bs_ready``
+bs_data[127:0]     out   Bitstream bytes, byte 0 in bits 7:0
+bs_patch[7:0]      out   Patch tag of the word
+bs_last            out   Last word of a patch
+bs_bytes[4:0]      out   Valid bytes in the word, 1 to 16 (16 except in the
+                         last word of a patch)
+================== ===== ====================================================
+
+AXI4-Lite target, ``cfg_clk`` domain, west edge: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``,
+``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``,
+``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``,
+``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``.
+
+Clocks, resets and test, west edge: ``clk``, ``cfg_clk``, ``rst_n``,
+``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+``scan_out[15:0]``.
+
+Syntax link
+===========
+
+Binding
+-------
+
+A first beat binds its patch to the next free engine in round-robin order
+after the engine bound last (engine 0 first after ``rst_n``). An engine is
+bound from the acceptance of its patch's first beat to the acceptance of that
+patch's last beat, so binding depends only on the order of first and last
+beats at the port. Once the last beat is accepted, the engine is free and a
+new patch can queue behind the old one with no gap. ``syn_next`` gives the
+engine that the next first beat is bound to.
+
+When a first beat is bound, the intake samples the enable and the active
+geometry, and the geometry travels with the patch. If the enable is 0, the
+patch is dropped: this beat and every later beat with its tag up to its last
+beat are taken and discarded, the error bit ``DISABLED`` is set and each beat
+is counted in ``DROPPED``. The dropped patch binds no engine.
+
+At most ``NUM_ENGINES`` patches may be open (first beat accepted, last beat
+not yet accepted). A first beat that arrives when no engine is free waits
+until one is. A beat that is not a first beat and whose tag is bound to no
+engine is dropped, counted in ``DROPPED`` and flagged as ``UNBOUND``; it never
+blocks the link.
+
+A tag is busy from the acceptance of its first beat until its ``bs_last``
+word has been transferred. A neighbor must not reuse a busy tag. A first beat
+with a busy tag is dropped, counted and flagged as ``TAG_REUSE``; later beats
+with that tag are then handled by the rules above (the patch that holds the
+tag keeps them while it is open).
+
+Flow control
+------------
+
+A beat waits in the skid register while the queue of its engine is full, and
+every beat behind it waits too. To avoid this, ``syn_room[e]`` is 1 when engine
+e takes a beat offered in this cycle without waiting, counting the beats
+already accepted for it. A neighbor that offers a beat only when the room bit
+of its engine is 1 (``syn_next`` for a first beat) never sees the link block,
+and every engine can be fed at full rate. A neighbor may ignore ``syn_room``;
+its beats are then only delayed.
+
+Syntax elements
+---------------
+
+A beat carries eight 32-bit element slots, slot 0 in bits 31:0 and coded
+first. Bits 31:28 of a slot hold the kind; kind 0 is an empty slot, which is
+skipped. Kinds 9 to 15 are invalid: the element codes no bin and sets
+``BAD_KIND``.
+
+Positions ``x`` and ``y`` are in 4-pixel units from the patch's top-left
+corner. ``size`` is the CU size code: the CU is ``8 << s`` pixels square, with
+``s = min(size, 4)``, so it spans ``w = 2 << s`` units.
+
+===== ====== ==================================================================
+Kind  Name   Fields (bits of the slot)
+===== ====== ==================================================================
+1     SPLIT  x[24:14], y[13:4], size[3:1], value[0]
+2     CU     x[24:14], y[13:4], size[3:1], skip[0]
+3     PRED   value[2:0]
+4     MVD    comp[13], value[12:0] (two's complement, -4096 to 4095)
+5     CBF    comp[3:2], value[0]
+6     COEF   class[20:16], level[15:0] (two's complement)
+7     RAW    count[19:16] (count + 1 bits), bits[15:0]
+8     TERM   none
+===== ====== ==================================================================
+
+Bits of a slot not listed are ignored.
+
+Binarization
+------------
+
+Bins are coded in the order listed. "Regular c" is a regular bin with context
+``c``; "bypass" bins take no context.
+
+SPLIT
+  One regular bin, the value, with context ``3*s + nL + nA``, where ``nL`` is
+  1 when the left neighbor is available and its size code is less than ``s``,
+  and ``nA`` likewise for the above neighbor (contexts 0 to 14).
+CU
+  One regular bin, the skip flag, with context ``16 + kL + kA``, where ``kL``
+  is 1 when the left neighbor is available and its skip bit is 1, and ``kA``
+  likewise above (contexts 16 to 18). The CU then updates the neighbor state
+  (below).
+PRED
+  Truncated unary with a maximum of 7: ``value`` ones, then a zero if
+  ``value`` < 7. Bin ``i`` takes context ``20 + min(i, 3)``.
+MVD
+  ``a = |value|``. Bin 0 is ``a > 0``, regular ``24 + 2*comp``. If ``a > 0``:
+  bin 1 is ``a > 1``, regular ``25 + 2*comp``; if ``a > 1``, the
+  zero-order Exp-Golomb code of ``a - 2`` in bypass bins; then the sign in one
+  bypass bin (1 for negative).
+CBF
+  One regular bin, the value, with context ``28 + min(comp, 2)``.
+COEF
+  ``a = |level|`` (up to 32768). Bin 0 is ``a > 0``, regular ``32 + class``.
+  If ``a > 0``: bin 1 is ``a > 1``, regular ``128 + class``. If ``a > 1``:
+  ``r = a - 2`` is coded in truncated unary with a maximum of 14, bin ``i``
+  regular ``160 + 8*(class >> 2) + min(i, 7)``; if ``r >= 14``, the
+  zero-order Exp-Golomb code of ``a - 16`` follows in bypass bins. Then the
+  sign in one bypass bin (1 for negative).
+RAW
+  ``count + 1`` bypass bins, ``bits[count]`` first and ``bits[0]`` last.
+TERM
+  One terminate bin with value 0 (end of a CTU that is not the patch's last).
+
+The k-th order Exp-Golomb code of ``n``: while ``n >= 2**k``, a 1 bin,
+``n -= 2**k``, ``k += 1``; then a 0 bin; then ``k`` bins of ``n``, most
+significant first. Only k = 0 is used.
+
+After the last element of a patch's last beat, the engine codes one terminate
+bin with value 1, flushes the coder and pads to a byte boundary. A patch whose
+beats hold no element is a legal patch of a single bin.
+
+Contexts 0 to 223 are used; 15, 19, 31, 64 to 127 and 224 to 255 are not.
+
+Neighbor state
+--------------
+
+Each 4-pixel unit has a 4-bit neighbor state ``{skip, size[2:0]}`` (size is
+``s``). The engine keeps the state of the last CU written over every column
+(``above``, 2,048 units) and over every row of the CTU row (``left``, one
+entry per 4-pixel row of a CTU).
+
+For an element at ``(x, y)`` with ``x`` below the patch width and ``y`` below
+the patch height:
+
+* The left neighbor is available when ``x > 0``; its state is
+  ``left[y mod R]``, with ``R = 16`` for a 64-pixel CTU and 32 for a
+  128-pixel CTU.
+* The above neighbor is available when ``y > 0``; its state is ``above[x]``.
+
+An element outside the patch (``x >= width`` or ``y >= height``) sets
+``OUTSIDE``, is coded with both neighbors unavailable and writes no state.
+
+A CU inside the patch writes ``{skip, s}`` into ``above[u]`` for
+``u = xa .. xa + w - 1`` and into ``left[v mod R]`` for ``v = ya .. ya + w - 1``,
+where ``xa = x & ~(w-1)`` and ``ya = y & ~(w-1)``; units beyond 2,047 are not
+written. At the start of every patch every ``above`` and ``left`` entry reads
+as 0.
+
+The ``above`` array is held in the line buffer, one ``fakeram7_256x32`` per
+engine, eight units to a word, unit ``u`` in bits ``4*(u mod 8) + 3 .. 4*(u mod 8)``
+of word ``u / 8``. It covers 8,192 pixels. The sizing follows the
+above-neighbor storage counted for Full HD in "Area Reduction of H.264/AVC
+CAVLC Encoding Hardware" (section 4.3.1), 480 values for 1,920 pixels, scaled
+to our width and to four bits a unit. The ``left`` array is held in flops.
+
+Context modelling
+=================
+
+A context holds two 16-bit estimates of the probability that the bin is 1, in
+units of 2^-16: a fast estimate ``pf`` (bits 15:0 of the context) and a slow
+estimate ``ps`` (bits 31:16). Both start at 32768 (one half) in every patch.
+
+Mix. ``pm = (pf + ps) >> 1``. The most probable symbol is ``mps = pm[15]``
+(1 when ``pm >= 32768``). The LPS probability is ``q = mps ? 65536 - pm : pm``,
+which lies in 1 to 32768.
+
+Log domain. With ``n`` the position of the leading one of ``q`` (0 to 15) and
+``f`` the eight bits below it (``f = ((q << 8) >> n) & 255``), the LPS
+probability in the log domain is ``lp = min(256*(16 - n) - f, 2047)``, in units
+of 1/256 bit. ``lp`` lies in 256 (one half) to 2047.
+
+Update, for regular bins only, with the coded value ``b``:
+
+* ``pf' = b ? pf + ((65536 - pf) >> 4) : pf - (pf >> 4)``
+* ``ps' = b ? ps + ((65536 - ps) >> 7) : ps - (ps >> 7)``
+
+Both estimates stay within 1 to 65535. Bypass bins use ``lp = 256`` and
+``mps = 0`` and update nothing.
+
+The arithmetic coder
+====================
+
+The coder state is the range ``R`` (9 bits, 256 to 511 between bins), the low
+register ``L`` (10 bits), and the count of outstanding bits. At the start of
+every patch ``R = 510``, ``L = 0``, no bit is outstanding, and the first bit
+marker is set.
+
+Regular and bypass bins. The range is held as an 8-bit mantissa ``m = R - 256``
+under a fixed exponent, so its logarithm is ``LR = 2048 + m`` (units of 1/256
+bit). Then:
+
+* ``t = LR - lp`` (1 to 2047), ``e = t >> 8``, ``g = t & 255``
+* ``R_lps = (256 + g) >> (8 - e)`` (1 to 255)
+* ``R_mps = R - R_lps``
+* if ``b == mps``: ``R = R_mps``; else ``L = L + R_mps`` and ``R = R_lps``
+* renormalize
+
+Terminate bins. ``R = R - 2``. With value 1, ``L = L + R``, then the coder is
+flushed. With value 0, the coder renormalizes.
+
+Renormalize. While ``R < 256``: if ``L < 256``, put 0; else if ``L >= 512``,
+``L = L - 512`` and put 1; else ``L = L - 256`` and count one outstanding bit.
+Then ``R = 2*R`` and ``L = 2*L``.
+
+Put ``b``. If the first bit marker is set, clear it and write nothing (that bit
+is always 0); else write ``b``. Then write each outstanding bit as ``1 - b``
+and clear the count.
+
+Flush. ``R = 2``, renormalize, put ``(L >> 9) & 1``, write the two bits
+``((L >> 7) & 3) | 1``, and write 0 bits up to the next byte boundary.
+
+Bits are written most significant first into bytes. The result is the same as
+accumulating ``L`` into an unbounded register and propagating every carry;
+the hardware does it that way (below), eight renormalization steps in one
+cycle.
+
+Each patch gives its own whole number of bytes. The engine packs them into
+128-bit words, byte 0 of the patch in bits 7:0 of its first word; the last
+word has ``bs_last`` = 1 and ``bs_bytes`` = the bytes in it.
+
+Coding efficiency. For every test case the model reports the coded size in
+bits against the ideal size: the sum of ``-log2`` of the mixed probability of
+each regular bin's value, plus one bit for each bypass bin.
+
+Engine pipeline
+===============
+
+Stages are counted from the acceptance of a beat at the port (cycle 0).
+
+===== ===== ===================================================================
+Stage Cycle Work
+===== ===== ===================================================================
+S0    0     beat accepted into the intake skid register
+S1    1     binding and steering; engine input register at the engine
+S2    2     two-entry beat queue (bypassed when empty); slot unpack; line
+            buffer read for the next element that needs the above neighbor
+S3    3     binarizer: one bin a cycle, no gap between elements
+S4    4     context id plus neighbor offset; bank, word and half select;
+            context read address into the macro
+S5    5     context read data; bank and half select; initial value for a
+            context not yet written in this patch; forwarding
+S6    6     mix to ``mps`` and ``lp``; update of both estimates; write-back
+S7    7     range update with renormalization; low register; bit count
+S8, S9      carry resolution and byte packing; output FIFO of four words
+===== ===== ===================================================================
+
+There are two single-cycle loops, and neither is split. The range loop in S7
+runs from the range register through the log-domain subtraction, the LPS
+range, the leading-zero count and the shift back to the range register. The
+context loop in S6 runs from the estimate registers through the update adders
+and the forwarding multiplexer back to the estimate registers.
+
+Context store
+-------------
+
+Each engine holds 256 contexts of 32 bits, two to a 64-bit word, in two
+``fakeregfile_64x64`` banks: bank = context bit 7, word = bits 6:1, half =
+bit 0 (half 0 in bits 31:0). Both banks are 1R1W on ``clk``. The read address
+is registered into the macro at the end of S4 and the data is used in S5, as
+in the single 128x64 store that this replaces; the bank select is a 2:1
+multiplexer after the macro outputs.
+
+Every bin carries its engine-local patch number, which is wide enough that no
+two patches in flight in one engine share it. For a bin, the value of a
+context is, in this order:
+
+1. the word updated by the bin in S6, if it is the same word and patch;
+2. the newest of the last four words written, if it is the same word and
+   patch;
+3. the initial value, if the context's valid bit is clear;
+4. the data read from the macro.
+
+S4 issues the macro read for every regular bin except when the same word is
+written in that cycle; in that case the word is found in step 2 in S5. So a
+read and a write never meet on one word of a macro. The comparisons in S5 are
+made afresh against the registers as they stand in S5, so a word that leaves
+the last four between S4 and S5 is still found in the macro.
+
+Writes are whole words. The half of a written word whose context is not valid
+in this patch is written with the initial value. Each context has a valid
+bit. The first bin of a patch clears all of them in one cycle; writes of an
+earlier patch that are still in the pipeline set no valid bit and match no
+bin of the new patch.
+
+The context store follows the hybrid context memory of "Architecture Design
+of CABAC and MC for MPEG-4 AVC/H.264" (section 3.3.2): recently used contexts
+are kept out of the SRAM so that reads and writes never conflict.
+
+Line buffer
+-----------
+
+Each engine's line buffer is a single-port ``fakeram7_256x32`` with no write
+mask, so a CU that covers part of a word writes the whole word, merged with the
+word's current state. The engine orders the port so that every element sees
+the state written by all elements before it in the patch, whatever their
+distance; a read and a write never share a cycle, and the order of the port's
+accesses is not visible outside the engine. Each word has a valid bit, cleared
+at patch start; a word whose bit is clear reads as 0.
+
+Latency
+=======
+
+The latency of an element is the number of cycles from the acceptance of its
+beat at the port to the range update of its first bin, less the number of
+bins of earlier elements of the same beat. It is measured for every element
+whose engine holds no beat and no bin when the element's beat is accepted,
+and whose engine's output is not stalled before that range update. For such
+an element the latency is 7 cycles and the bound is 10.
+
+An element behind other bins of its own engine waits one cycle for each of
+them. That wait is back-pressure from the engine and is not part of the
+bound. (Read instead as holding for every element of a multi-element beat,
+the bound would allow at most three bins ahead of any element in a beat, and
+four engines could not be fed at 3.2 Gbin/s.)
+
+Every engine's monitor records the latency of every element that meets the
+condition: the last one in ``LATENCY.last`` and the largest in
+``LATENCY.max``.
+
+Throughput
+==========
+
+Each engine codes one bin per cycle, so four engines code 3.2 Gbin/s at
+800 MHz. The monitors measure this over a window. The window opens in the
+cycle in which the last engine codes its first bin after a monitor clear, and
+closes after the cycle in which an engine first codes the terminate bin that
+ends a patch. ``WINDOW_CYCLES`` counts its cycles and each engine's
+``WINDOW_BINS`` its bins in it, so a cycle in which an engine starves counts
+against it. The throughput is the sum of ``WINDOW_BINS`` over
+``WINDOW_CYCLES``.
+
+Errors
+======
+
+Error bits are sticky, set in the ``clk`` domain in the cycle of the event and
+cleared by writing 1 to them. An event in the same cycle as the clear sets the
+bit.
+
+========== === ================================================================
+Bit        #   Event
+========== === ================================================================
+UNBOUND    0   A beat that is not a first beat, with no bound tag, was dropped
+BAD_KIND   1   An element slot held kind 9 to 15
+OUTSIDE    2   An element lay outside the patch geometry
+TAG_REUSE  3   A first beat used a busy tag and was dropped
+DISABLED   4   A patch was dropped because the enable was 0 at its first beat
+========== === ================================================================
+
+Registers
+=========
+
+All registers are 32 bits at 4-byte aligned addresses. Writes use
+``axi_wstrb``. Reserved bits read 0. An address that is not listed returns
+``SLVERR`` and reads 0.
+
+====== ============== ==== ==================================================
+Offset Name           Type Fields
+====== ============== ==== ==================================================
+0x000  ID             RO   [31:16] 0xAEC3, [15:8] version 1, [7:0] NUM_ENGINES
+0x004  CTRL           RW   [0] enable (reset 0)
+0x008  WIDTH          RW   [11:0] staged patch width in 4-pixel units
+                           (1 to 2048, reset 2048)
+0x00C  HEIGHT         RW   [10:0] staged patch height in 4-pixel units
+                           (1 to 1024, reset 1024)
+0x010  CTU            RW   [0] staged CTU size, 0 = 64, 1 = 128 pixels (reset 1)
+0x014  COMMIT         WO   writing 1 to [0] copies WIDTH, HEIGHT and CTU to the
+                           active geometry in one cycle; reads 0
+0x018  ACTIVE         RO   [11:0] width, [22:12] height, [24] CTU
+0x020  ERROR          W1C  error bits (table above)
+0x024  DROPPED        RO   beats dropped since reset or monitor clear
+0x028  MON_CLEAR      WO   writing 1 to [0] clears the monitors and DROPPED
+0x02C  WINDOW_CYCLES  RO   cycles of the throughput window
+0x100  ENGINE e       RO   base 0x100 + 0x10*e, e = 0 to NUM_ENGINES - 1:
+                           +0x0 BINS, bins coded;
+                           +0x4 WINDOW_BINS;
+                           +0x8 LATENCY, [7:0] last, [15:8] max;
+                           +0xC STATE, [7:0] bound tag, [8] bound, [9] idle
+====== ============== ==== ==================================================
+
+A width or height of 0 is taken as 1, a width above 2048 as 2048 and a height
+above 1024 as 1024. Geometry written without a commit has no effect, so a
+patch that starts between two writes takes either the old or the new
+geometry, never a mix. The engines take the active geometry at binding.
+
+Counters, the latency monitors and the error bits are kept in the ``clk``
+domain, in the unit that sees the event, and the CSR reads them through one
+register stage, so a one-cycle ``clk`` event is never missed.
+
+The target handles one access at a time. When a read and a write are both
+ready in one cycle, the write is taken first, so the read returns the written
+value. A write's response follows its address and data, which may arrive in
+either order.
