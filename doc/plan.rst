@@ -444,8 +444,10 @@ Latency
 =======
 
 The latency of an element is the number of cycles from the acceptance of its
-beat at the port to the range update of its first bin, less the number of
-bins of earlier elements of the same beat. It is measured for every element
+beat at the port to the range update of its first bin, less the cycles in
+which it waited for earlier elements of the same beat: one for each of their
+bins, and each cycle in which the binarizer waited for the line buffer port
+to finish their neighbor writes. It is measured for every element
 whose engine holds no beat and no bin when the element's beat is accepted,
 and whose engine's output is not stalled before that range update. For such
 an element the latency is 7 cycles and the bound is 10.
