@@ -79,9 +79,13 @@ cfg_clk         ``axi_awready``, ``axi_wready``, ``axi_arready``,
                 ``axi_bvalid``, ``axi_rvalid``
 =============== ==============================================================
 
-So no transfer completes on the edge at which the logic behind it enters
-reset, and none while it is in reset. The first cycle after the internal
-reset is released accepts transfers normally.
+In cycles: if the port is first sampled low at rising edge ``k``, the
+handshake outputs are 0 after edge ``k+1`` and the internal reset acts at edge
+``k+3``. If the port is first sampled high again at edge ``j``, the internal
+reset is released after edge ``j+2``; the edge ``j+3`` is the first at which
+the logic leaves its reset state, and a transfer offered in the cycle after
+edge ``j+2`` completes normally. So no transfer completes on the edge at which
+the logic behind it enters reset, and none while it is in reset.
 
 What a reset of one domain alone does:
 
