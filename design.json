@@ -8,6 +8,7 @@
     "rtl/aec_unpack.sv",
     "rtl/aec_neighbor.sv",
     "rtl/aec_binarizer.sv",
+    "rtl/aec_front.sv",
     "rtl/aec_ctx_store.sv",
     "rtl/aec_ctx_update.sv",
     "rtl/aec_range_coder.sv",
@@ -21,27 +22,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "aec_tb",
-    "files": ["tb/aec_tb.sv"],
+    "files": [
+      "tb/aec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/aec_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_bins_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": [
-    "Architecture Design of CABAC and MC for MPEG-4 AVC/H.264, section 3.3.2",
-    "Area Reduction of H.264/AVC CAVLC Encoding Hardware, section 4.3.1"
-  ]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bins_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Architecture Design of CABAC and MC for MPEG-4 AVC/H.264, section 3.3.2",
+      "Area Reduction of H.264/AVC CAVLC Encoding Hardware, section 4.3.1"
+    ]
+  }
 }
