@@ -65,134 +65,22 @@ clocks are synchronous and every path between them is timed as a single
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Both are active low and both are synchronized in both directions by
-``aec_reset_sync``: three flops in the reset's own clock domain, so assertion
-and release take effect three cycles after the port changes. Both clocks run
-while a reset is asserted. The synchronizer gives a warning one cycle before
-its internal reset asserts. From that cycle until the internal reset is
-released, the domain's handshake outputs are held at 0:
+``aec_reset_sync``: three flops in the reset's own clock domain. The
+synchronizer gives a warning one cycle before its internal reset asserts, and
+the warning holds the domain's handshake outputs at 0. What each reset does at
+the ports, in cycles, and what a reset of one domain alone does are specified
+in the interface document (``interface.rst``), section Resets.
 
-=============== ==============================================================
-Domain          Outputs held at 0 from the warning until the reset ends
-=============== ==============================================================
-clk             ``syn_ready``, ``syn_room``, ``bs_valid``
-cfg_clk         ``axi_awready``, ``axi_wready``, ``axi_arready``,
-                ``axi_bvalid``, ``axi_rvalid``
-=============== ==============================================================
+Ports and registers
+===================
 
-In cycles: if the port is first sampled low at rising edge ``k``, the
-handshake outputs are 0 after edge ``k+1`` and the internal reset acts at edge
-``k+3``. If the port is first sampled high again at edge ``j``, the internal
-reset is released after edge ``j+2``; the edge ``j+3`` is the first at which
-the logic leaves its reset state, and a transfer offered in the cycle after
-edge ``j+2`` completes normally. So no transfer completes on the edge at which
-the logic behind it enters reset, and none while it is in reset.
+The ports with their directions, widths and clocks, the rules of the syntax
+link (binding, busy tags, flow control and drops) and of the bitstream link,
+the AXI4-Lite target, the register map and the error bits are specified in
+the interface document (``interface.rst``). This document uses their names.
 
-What a reset of one domain alone does:
-
-* ``rst_n`` alone clears the intake's binding table, every engine, the merge,
-  the error status, the drop counter and the monitors. Beats and bins in
-  flight are lost. The stream DMA sees the words of patches in flight stop
-  without ``bs_last``, and it must discard those patches. The syntax neighbor
-  sees ``syn_ready`` low. After the reset, a beat that is not a first beat and
-  whose tag is bound to no engine is dropped, counted and flagged, so the
-  remaining beats of a patch opened before the reset never block the link.
-  While the core is in reset the CSR answers reads of the core-domain status
-  registers with their reset values, and configuration writes complete.
-* ``cfg_rst_n`` alone resets the configuration registers (enable, staged and
-  active geometry). Patches already bound keep the geometry that they took at
-  binding and finish normally. Because the enable resets to 0, every patch
-  whose first beat is bound after the reset is dropped whole and flagged,
-  until software enables the block again. Status and monitors are kept in the
-  core domain and are not affected.
-
-In test mode (``test_mode`` = 1) both internal resets come straight from their
-ports, so scan can control them.
-
-Ports
-=====
-
-Syntax link, ``clk`` domain, north edge:
-
-================== ===== ====================================================
-Port               Dir   Function
-================== ===== ====================================================
-syn_valid          in    Beat valid
-syn_ready          out   Beat accepted when ``syn_valid`` and ``syn_ready``
-syn_data[255:0]    in    Eight 32-bit syntax element slots
-syn_patch[7:0]     in    Patch tag
-syn_first          in    First beat of a patch
-syn_last           in    Last beat of a patch (may be the first too)
-syn_room[3:0]      out   Bit e: engine e takes a beat offered now without
-                         waiting (0 for engines that are not built)
-syn_next[1:0]      out   Engine that the next first beat is bound to
-================== ===== ====================================================
-
-Bitstream link, ``clk`` domain, south edge:
-
-================== ===== ====================================================
-Port               Dir   Function
-================== ===== ====================================================
-bs_valid           out   Word valid
-bs_ready           in    Word taken when ``bs_valid`` and ``bs_ready``
-bs_data[127:0]     out   Bitstream bytes, byte 0 in bits 7:0
-bs_patch[7:0]      out   Patch tag of the word
-bs_last            out   Last word of a patch
-bs_bytes[4:0]      out   Valid bytes in the word, 1 to 16 (16 except in the
-                         last word of a patch)
-================== ===== ====================================================
-
-AXI4-Lite target, ``cfg_clk`` domain, west edge: ``axi_awvalid``,
-``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``,
-``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``,
-``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``,
-``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``.
-
-Clocks, resets and test, west edge: ``clk``, ``cfg_clk``, ``rst_n``,
-``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
-``scan_out[15:0]``.
-
-Syntax link
-===========
-
-Binding
--------
-
-A first beat binds its patch to the next free engine in round-robin order
-after the engine bound last (engine 0 first after ``rst_n``). An engine is
-bound from the acceptance of its patch's first beat to the acceptance of that
-patch's last beat, so binding depends only on the order of first and last
-beats at the port. Once the last beat is accepted, the engine is free and a
-new patch can queue behind the old one with no gap. ``syn_next`` gives the
-engine that the next first beat is bound to.
-
-When a first beat is bound, the intake samples the enable and the active
-geometry, and the geometry travels with the patch. If the enable is 0, the
-patch is dropped: this beat and every later beat with its tag up to its last
-beat are taken and discarded, the error bit ``DISABLED`` is set and each beat
-is counted in ``DROPPED``. The dropped patch binds no engine.
-
-At most ``NUM_ENGINES`` patches may be open (first beat accepted, last beat
-not yet accepted). A first beat that arrives when no engine is free waits
-until one is. A beat that is not a first beat and whose tag is bound to no
-engine is dropped, counted in ``DROPPED`` and flagged as ``UNBOUND``; it never
-blocks the link.
-
-A tag is busy from the acceptance of its first beat until its ``bs_last``
-word has been transferred. A neighbor must not reuse a busy tag. A first beat
-with a busy tag is dropped, counted and flagged as ``TAG_REUSE``; later beats
-with that tag are then handled by the rules above (the patch that holds the
-tag keeps them while it is open).
-
-Flow control
-------------
-
-A beat waits in the skid register while the queue of its engine is full, and
-every beat behind it waits too. To avoid this, ``syn_room[e]`` is 1 when engine
-e takes a beat offered in this cycle without waiting, counting the beats
-already accepted for it. A neighbor that offers a beat only when the room bit
-of its engine is 1 (``syn_next`` for a first beat) never sees the link block,
-and every engine can be fed at full rate. A neighbor may ignore ``syn_room``;
-its beats are then only delayed.
+Syntax
+======
 
 Syntax elements
 ---------------
@@ -361,9 +249,9 @@ accumulating ``L`` into an unbounded register and propagating every carry;
 the hardware does it that way (below), eight renormalization steps in one
 cycle.
 
-Each patch gives its own whole number of bytes. The engine packs them into
-128-bit words, byte 0 of the patch in bits 7:0 of its first word; the last
-word has ``bs_last`` = 1 and ``bs_bytes`` = the bytes in it.
+Each patch gives its own whole number of bytes. How they are packed into the
+words of the bitstream link is specified in the interface document, section
+Bitstream link.
 
 Coding efficiency. For every test case the model reports the coded size in
 bits against the ideal size: the sum of ``-log2`` of the mixed probability of
@@ -477,65 +365,3 @@ ends a patch. ``WINDOW_CYCLES`` counts its cycles and each engine's
 ``WINDOW_BINS`` its bins in it, so a cycle in which an engine starves counts
 against it. The throughput is the sum of ``WINDOW_BINS`` over
 ``WINDOW_CYCLES``.
-
-Errors
-======
-
-Error bits are sticky, set in the ``clk`` domain in the cycle of the event and
-cleared by writing 1 to them. An event in the same cycle as the clear sets the
-bit.
-
-========== === ================================================================
-Bit        #   Event
-========== === ================================================================
-UNBOUND    0   A beat that is not a first beat, with no bound tag, was dropped
-BAD_KIND   1   An element slot held kind 9 to 15
-OUTSIDE    2   An element lay outside the patch geometry
-TAG_REUSE  3   A first beat used a busy tag and was dropped
-DISABLED   4   A patch was dropped because the enable was 0 at its first beat
-========== === ================================================================
-
-Registers
-=========
-
-All registers are 32 bits at 4-byte aligned addresses. Writes use
-``axi_wstrb``. Reserved bits read 0. An address that is not listed returns
-``SLVERR`` and reads 0.
-
-====== ============== ==== ==================================================
-Offset Name           Type Fields
-====== ============== ==== ==================================================
-0x000  ID             RO   [31:16] 0xAEC3, [15:8] version 1, [7:0] NUM_ENGINES
-0x004  CTRL           RW   [0] enable (reset 0)
-0x008  WIDTH          RW   [11:0] staged patch width in 4-pixel units
-                           (1 to 2048, reset 2048)
-0x00C  HEIGHT         RW   [10:0] staged patch height in 4-pixel units
-                           (1 to 1024, reset 1024)
-0x010  CTU            RW   [0] staged CTU size, 0 = 64, 1 = 128 pixels (reset 1)
-0x014  COMMIT         WO   writing 1 to [0] copies WIDTH, HEIGHT and CTU to the
-                           active geometry in one cycle; reads 0
-0x018  ACTIVE         RO   [11:0] width, [22:12] height, [24] CTU
-0x020  ERROR          W1C  error bits (table above)
-0x024  DROPPED        RO   beats dropped since reset or monitor clear
-0x028  MON_CLEAR      WO   writing 1 to [0] clears the monitors and DROPPED
-0x02C  WINDOW_CYCLES  RO   cycles of the throughput window
-0x100  ENGINE e       RO   base 0x100 + 0x10*e, e = 0 to NUM_ENGINES - 1:
-                           +0x0 BINS, bins coded;
-                           +0x4 WINDOW_BINS;
-                           +0x8 LATENCY, [7:0] last, [15:8] max;
-                           +0xC STATE, [7:0] bound tag, [8] bound, [9] idle
-====== ============== ==== ==================================================
-
-A width or height of 0 is taken as 1, a width above 2048 as 2048 and a height
-above 1024 as 1024. Geometry written without a commit has no effect, so a
-patch that starts between two writes takes either the old or the new
-geometry, never a mix. The engines take the active geometry at binding.
-
-Counters, the latency monitors and the error bits are kept in the ``clk``
-domain, in the unit that sees the event, and the CSR reads them through one
-register stage, so a one-cycle ``clk`` event is never missed.
-
-The target handles one access at a time. When a read and a write are both
-ready in one cycle, the write is taken first, so the read returns the written
-value. A write's response follows its address and data, which may arrive in
-either order.
