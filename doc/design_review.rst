@@ -1,0 +1,199 @@
+===========================================
+Hilltop-AEC design review
+===========================================
+
+The plan was reviewed before design work by working concrete cases through
+it: the memories against the new macro release, the binding and flow control
+of the syntax link, the context hazards, the resets, the floorplan and the
+monitors. Each row below is a fault that a case showed, with its severity, the
+fix that went into the specification or the reason for none, and the test or
+run that covers it. Rows R1 to R8 come from a first review of the plan, rows
+R9 to R13 from a second one.
+
+The bench runs named here are runs of the top-level testbench (``tb/``), the
+checks are make targets, and the layout runs are recorded in ``runs/``. A
+cover marked "planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - The withdrawn 128x64 1R1W shape is ``fakeregfile_128x64``. Only the
+       single-port ``fakeram7_128x64`` was removed from the library list and
+       checked, so a netlist that instantiates ``fakeregfile_128x64`` would
+       link and pass the check.
+     - The set-up builds the macro library list without the views of both
+       128x64 macros, and the macro check rejects both names.
+     - ``make check-macros`` on the final netlist and GDS, seen to fail on a
+       netlist that names ``fakeregfile_128x64`` (planned). The set-up's
+       library list without the withdrawn views, so that a reference fails
+       at link (planned).
+   * - R2
+     - serious
+     - Three faults of binding. With a new patch bound to the lowest-numbered
+       free engine, patches sent one after another all went to engine 0 and
+       the block coded 1 bin per cycle instead of 4. With five patches open
+       on four engines, the fifth first beat waited in the skid register
+       with the last beats of the other four behind it, and the link
+       deadlocked. After ``rst_n`` alone, the next beat of a patch opened
+       before the reset found no binding and blocked the link.
+     - A first beat binds to the next free engine in round-robin order. At
+       most ``NUM_ENGINES`` patches are open on the link, the neighbor
+       interleaves them, and ``NUM_ENGINES`` is readable in ``ID``. A beat
+       that is not a first beat and has no bound tag is dropped, counted and
+       flagged (``UNBOUND``).
+     - Bench runs ``boundary`` (patches back to back on every engine),
+       ``workload`` (four interleaved patches), ``errors`` (a beat of an
+       unbound patch) and ``reset_core`` (the rest of a patch after ``rst_n``
+       alone), all planned.
+   * - R3
+     - serious
+     - Contexts 10 and 11 share word 5 of bank 0. Bin A codes context 10 and
+       bin B, two bins later, reads context 11. B's read address enters the
+       macro on the edge at which A's update is written to the same word.
+       With hazards matched by context id, nothing catches this, and the
+       macro returns unknown data.
+     - Hazards are matched by word (bank and word address). The last four
+       written words are held whole with their word address and patch, a
+       read that matches is not issued to the macro, and writes are whole
+       words.
+     - Bench run ``words``: sequences c, x, c^1 and c, x, y, c^1 in both
+       banks (planned). The macro model returns unknown data for a read and
+       a write of one word in one cycle, so a missed hazard fails the
+       bit-exact compare.
+   * - R4
+     - serious
+     - At a patch boundary, forwarding from S6 and from the recent words,
+       matched by context alone, gave the first bin of the new patch the old
+       patch's adapted estimates instead of the initial value. With the
+       valid bit given priority instead, the second bin of a new patch on
+       the same context took the initial value rather than the first bin's
+       update.
+     - Every bin and every recent word carries its patch. A context's value
+       is the newest match of the same patch, else the initial value if its
+       valid bit is clear, else the macro data. Writes of an earlier patch
+       set no valid bit of the new one.
+     - Bench runs ``boundary`` (patches queued back to back in one engine
+       whose last and first bins share contexts at distances 1 to 6 bins)
+       and ``single`` (patches of a single bin), bit-exact against the
+       model, planned.
+   * - R5
+     - serious
+     - With the reset port driven straight into synchronously reset flops,
+       ``syn_ready`` stayed 1 through the edge at which the intake was reset,
+       so a beat was accepted on that edge and lost. With ``cfg_rst_n``
+       alone, an AXI write completed on the reset edge and its response
+       never came.
+     - Each reset is synchronized in its own domain, with a warning one
+       cycle ahead that holds the domain's handshake outputs at 0 until the
+       internal reset ends (interface, section Resets).
+     - Bench runs ``reset_core`` and ``reset_cfg``: each reset alone in
+       mid-traffic with a handshake offered in every phase, an access in the
+       first cycle after the reset ends, and a check that no transfer
+       completes while its domain is in reset, planned.
+   * - R6
+     - serious
+     - The 12 um channel between facing context macros broke the 14 um
+       minimum row width, held 224 um2 of rows against 152 um2 of valid-bit
+       and recent-word flops alone, and faced the line buffer's pins to the
+       back of a macro. Keeping the 14 um rule made the strip about 284 um
+       long against a 269 um core.
+     - A new arrangement per engine: the line buffer and the two stacked
+       context macros each turn their pin edge toward their own logic rows,
+       rows are at least 14 um wide, and only the S5 multiplexers and the S6
+       update sit at the context pins. The arrangement is derived again from
+       the unit areas of the first synthesis before RTL freeze.
+     - ``make check-floorplan`` (rows, keep-outs, pin sides, macro
+       orientation) and the trial floorplan and placement run with its
+       congestion map, recorded in ``runs/``, both planned.
+   * - R7
+     - moderate
+     - Counters and sticky bits held in the ``cfg_clk`` CSR sampled
+       one-cycle ``clk`` events at every other edge: 1,000 bins coded back to
+       back counted as 500, half of the one-cycle error events were lost, and
+       latency was resolved to two cycles.
+     - Counters, latency monitors and error bits are kept in the ``clk``
+       domain in the unit that sees the event, and the CSR reads them
+       through one register stage.
+     - Bench runs ``workload`` (each engine's bin count checked exactly
+       against the model) and ``errors`` (every single-cycle error event
+       seen in ``ERROR``), planned.
+   * - R8
+     - moderate
+     - The latency bound was read as holding for every element of a beat.
+       An idle engine given a beat of eight one-bin elements reaches the
+       eighth element's range update in cycle 14 (7 plus 7 bins ahead), over
+       the bound of 10.
+     - No change of the bound. Read that way, a beat could carry at most
+       three bins ahead of any element, and four engines could not be fed at
+       3.2 Gbin/s. The specification states the reading: the pipeline's
+       latency, for an element whose engine holds no earlier bin and whose
+       output is not stalled, less one cycle for each bin ahead of it in its
+       beat. The monitors measure every element that meets the condition.
+     - Bench run ``latency``: single-element and full beats into idle
+       engines, every element kind, every engine, at patch start and after
+       each reset, giving ``latency_max_cycles``, planned.
+   * - R9
+     - serious
+     - One full engine queue blocks the shared link. Patch A's beats hold 64
+       bins each and those of B, C and D 8 bins. A's engine needs 64 cycles a
+       beat, so once its queue is full A's next beat waits in the skid
+       register and every beat for B, C and D waits behind it. Per 64 cycles
+       the block codes 64 + 3 x 8 = 88 bins, about 1.4 bins per cycle instead
+       of 4, and a beat for idle engine B waits about 60 cycles.
+     - Outputs ``syn_room`` and ``syn_next``, and the neighbor rule that a
+       beat is offered only when its engine has room. With the rule the link
+       never blocks, and the latency bound and the throughput hold. A
+       neighbor that ignores the rule only delays its own beats.
+     - Bench run ``uneven``, planned.
+   * - R10
+     - serious
+     - Patch 5 has sent its last beat from engine 0 but still has words to
+       output. The neighbor opens a new patch with tag 5, which binds to
+       engine 1. The merge then sends words of both patches with tag 5, and
+       the DMA cannot separate the two bitstreams.
+     - A tag is busy from its first beat until its ``bs_last`` word is
+       transferred. The neighbor must not reuse a busy tag, and a first beat
+       with a busy tag is dropped and flagged (``TAG_REUSE``).
+     - Bench run ``errors``, planned.
+   * - R11
+     - serious
+     - Software moves from 2048 x 1024 units to a patch of 480 x 270 units
+       by writing the width, then the height. A patch whose first beat
+       arrives between the two writes is coded with width 480 and height
+       1024, a geometry that no one set.
+     - ``WIDTH``, ``HEIGHT`` and ``CTU`` are staged, and a write to
+       ``COMMIT`` makes them active together. A patch takes the active
+       geometry at binding.
+     - Bench run ``csr``, planned.
+   * - R12
+     - moderate
+     - After ``cfg_rst_n`` alone, engines copied the reset geometry at patch
+       start, so a stream of 64-pixel CTUs was coded with 128-pixel CTUs
+       (left neighbors taken modulo 32 rows instead of 16) and elements
+       beyond a 480-unit width were no longer flagged. What the enable did
+       to patches in flight was not defined.
+     - The enable and the geometry are sampled when a first beat is bound
+       and travel with the patch. Bound patches finish, and other open
+       patches go on. The enable resets to 0, so every new patch is dropped
+       whole and flagged (``DISABLED``) until software enables the block.
+     - Bench runs ``reset_cfg`` and ``errors``, planned.
+   * - R13
+     - serious
+     - A recent word matched in S4 can leave the last four before S5 uses
+       it. With one bin per word on words A, B, C, D, E, F, A, the second A
+       is in S4 while E is written. A matches the fourth-newest written word,
+       so S4 suppressed the macro read. One cycle later E's write pushes A
+       out of the last four, and S5 finds neither a match nor macro data.
+     - S4 suppresses the macro read only when the same word is written in
+       that cycle. S5 compares afresh against the S6 word and the last four
+       written words, and otherwise uses the macro data, which then holds A.
+     - Bench run ``words``: reuse of a word at every distance from 1 to 8
+       bins, in both banks, planned.
