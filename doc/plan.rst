@@ -262,22 +262,22 @@ Engine pipeline
 
 Stages are counted from the acceptance of a beat at the port (cycle 0).
 
-===== ===== ===================================================================
-Stage Cycle Work
-===== ===== ===================================================================
-S0    0     beat accepted into the intake skid register
-S1    1     binding and steering; engine input register at the engine
-S2    2     two-entry beat queue (bypassed when empty); slot unpack; line
-            buffer read for the next element that needs the above neighbor
-S3    3     binarizer: one bin a cycle, no gap between elements
-S4    4     context id plus neighbor offset; bank, word and half select;
-            context read address into the macro
-S5    5     context read data; bank and half select; initial value for a
-            context not yet written in this patch; forwarding
-S6    6     mix to ``mps`` and ``lp``; update of both estimates; write-back
-S7    7     range update with renormalization; low register; bit count
-S8, S9      carry resolution and byte packing; output FIFO of four words
-===== ===== ===================================================================
+====== ===== ===================================================================
+Stage  Cycle Work
+====== ===== ===================================================================
+S0     0     beat accepted into the intake skid register
+S1     1     binding and steering; engine input register at the engine
+S2     2     two-entry beat queue (bypassed when empty); slot unpack; line
+             buffer read for the next element that needs the above neighbor
+S3     3     binarizer: one bin a cycle, no gap between elements
+S4     4     context id plus neighbor offset; bank, word and half select;
+             context read address into the macro
+S5     5     context read data; bank and half select; initial value for a
+             context not yet written in this patch; forwarding
+S6     6     mix to ``mps`` and ``lp``; update of both estimates; write-back
+S7     7     range update with renormalization; low register; bit count
+S8, S9       carry resolution and byte packing; output FIFO of four words
+====== ===== ===================================================================
 
 There are two single-cycle loops, and neither is split. The range loop in S7
 runs from the range register through the log-domain subtraction, the LPS
