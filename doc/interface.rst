@@ -139,10 +139,17 @@ Busy tags
 ---------
 
 A tag is busy from the acceptance of its first beat until its ``bs_last``
-word has been transferred on the bitstream link. The neighbor must not reuse a
-busy tag. A first beat with a busy tag is dropped, counted in ``DROPPED`` and
-flagged as ``TAG_REUSE``. Later beats with that tag are then handled by the
-rules above, so the patch that holds the tag keeps them while it is open.
+word has been transferred on the bitstream link. The tag of a patch dropped
+for ``DISABLED`` has no ``bs_last`` word and is busy only until its last beat
+is accepted. ``rst_n`` frees every tag. The neighbor must not reuse a busy
+tag. A first beat with a busy tag is dropped, counted in ``DROPPED`` and
+flagged as ``TAG_REUSE``, without waiting for a free engine. The dropped beat
+has no other effect (its ``syn_last`` does not end the patch that holds the
+tag). Later beats with that tag are then handled by the rules above, so the
+patch that holds the tag keeps them while it is open.
+
+A dropped beat is not unpacked, so its slots set neither ``BAD_KIND`` nor
+``OUTSIDE``.
 
 Flow control
 ------------
@@ -154,6 +161,15 @@ already accepted for it. A neighbor that offers a beat only when the room bit
 of its engine is 1 (the bit of ``syn_next`` for a first beat) never sees the
 link block, and every engine can be fed at full rate. A neighbor may ignore
 ``syn_room``. Its beats are then only delayed.
+
+``syn_ready`` comes from a flop and does not depend on ``syn_valid``, so a
+beat may be withdrawn or changed while ``syn_ready`` is 0. ``syn_room`` and
+``syn_next`` are registered and account for every beat accepted before the
+current cycle. While no engine is free, ``syn_next`` still names an engine,
+and a first beat offered then waits in the skid register and blocks the link
+until a last beat that is already accepted frees an engine. A neighbor that
+opens more than ``NUM_ENGINES`` patches can therefore block the link for
+good.
 
 What happens to a beat
 ----------------------
@@ -219,8 +235,12 @@ by ``bs_patch`` and compare each patch's bytes with the model.
    bs_last      0    0    0    1    1    -
    bs_bytes    16   16   16    3    9    -
 
-Here the first word of patch 9 is offered in cycle 1 and taken in cycle 2. Patch 12 ends with 3
-bytes, patch 7 with 9.
+Here the first word of patch 9 is offered in cycle 1 and taken in cycle 2.
+Patch 12 ends with 3 bytes, patch 7 with 9.
+
+Once ``bs_valid`` is 1 it stays 1, and ``bs_data``, ``bs_patch``, ``bs_last``
+and ``bs_bytes`` hold, until the word is taken, unless the core domain enters
+reset. The bytes of a last word beyond ``bs_bytes`` are 0.
 
 AXI4-Lite target
 ================
@@ -228,9 +248,14 @@ AXI4-Lite target
 The target handles one access at a time. A write's address and data may
 arrive in either order, and its response follows both. When a read and a write
 are both ready in one cycle, the write is taken first, so the read returns the
-written value. Every access to a listed register returns OKAY. An address that
-is not listed returns SLVERR, and a read of it returns 0. A write to a listed
-read-only register has no effect.
+written value. A write is ready once both its address and data have been
+presented; while a write is in progress no read address is accepted, and the
+reverse. Every access to a listed register returns OKAY. An address that is
+not listed returns SLVERR, and a read of it returns 0. A write to a listed
+read-only register has no effect. Address bits 1:0 are ignored. An access
+whose address was accepted before ``cfg_rst_n`` asserts gets no response. A
+write to ``CTRL`` or ``COMMIT`` applies to every first beat accepted after its
+write response.
 
 Registers
 =========
@@ -257,8 +282,9 @@ Offset Name           Type Reset       Fields
 0x018  ACTIVE         RO   0x01400800  [11:0] width, [22:12] height, [24] CTU
 0x020  ERROR          W1C  0x00000000  error bits (see Errors)
 0x024  DROPPED        RO   0x00000000  beats dropped since reset or monitor clear
-0x028  MON_CLEAR      WO   \-          writing 1 to [0] clears the monitors and
-                                       ``DROPPED``
+0x028  MON_CLEAR      WO   \-          writing 1 to [0] clears ``DROPPED``,
+                                       ``WINDOW_CYCLES``, ``BINS``,
+                                       ``WINDOW_BINS`` and ``LATENCY``; reads 0
 0x02C  WINDOW_CYCLES  RO   0x00000000  cycles of the throughput window
 0x100  BINS           RO   0x00000000  engine e: bins coded
 0x104  WINDOW_BINS    RO   0x00000000  engine e: bins coded in the window
@@ -282,7 +308,12 @@ geometry, never a mix.
 
 Counters, the latency monitors and the error bits are kept in the ``clk``
 domain, in the unit that sees the event, and the CSR reads them through one
-register stage, so a one-cycle ``clk`` event is never missed.
+register stage, so a one-cycle ``clk`` event is never missed. ``BINS`` counts
+every coded bin (regular, bypass and terminate, the closing terminate bin of a
+patch included). The 32-bit counters wrap, and the ``LATENCY`` fields
+saturate at 255. ``MON_CLEAR`` leaves the error bits alone. A write to
+``ERROR`` or ``MON_CLEAR`` while the core is in reset completes and has no
+effect.
 
 Errors
 ======

@@ -139,8 +139,8 @@ COEF
   If ``a > 0``: bin 1 is ``a > 1``, regular ``128 + class``. If ``a > 1``:
   ``r = a - 2`` is coded in truncated unary with a maximum of 14, bin ``i``
   regular ``160 + 8*(class >> 2) + min(i, 7)``; if ``r >= 14``, the
-  zero-order Exp-Golomb code of ``a - 16`` follows in bypass bins. Then the
-  sign in one bypass bin (1 for negative).
+  zero-order Exp-Golomb code of ``a - 16`` follows in bypass bins. If
+  ``a > 0``, the sign follows in one bypass bin (1 for negative).
 RAW
   ``count + 1`` bypass bins, ``bits[count]`` first and ``bits[0]`` last.
 TERM
@@ -242,7 +242,8 @@ is always 0); else write ``b``. Then write each outstanding bit as ``1 - b``
 and clear the count.
 
 Flush. ``R = 2``, renormalize, put ``(L >> 9) & 1``, write the two bits
-``((L >> 7) & 3) | 1``, and write 0 bits up to the next byte boundary.
+``((L >> 7) & 3) | 1`` most significant first (the second is a stop bit 1),
+and write 0 bits up to the next byte boundary.
 
 Bits are written most significant first into bytes. The result is the same as
 accumulating ``L`` into an unbounded register and propagating every carry;
@@ -255,7 +256,8 @@ Bitstream link.
 
 Coding efficiency. For every test case the model reports the coded size in
 bits against the ideal size: the sum of ``-log2`` of the mixed probability of
-each regular bin's value, plus one bit for each bypass bin.
+each regular bin's value, plus one bit for each bypass bin. Terminate bins
+are not counted.
 
 Engine pipeline
 ===============
