@@ -475,6 +475,20 @@ def case_single():
     return beats, geometry
 
 
+def case_uneven():
+    """Patch A's beats hold 64 bins and the others' 8, so a neighbor must steer by room."""
+    rng = Rng(808)
+    geometry = Geometry(1920, 64, 1)
+    heavy = [[raw(7, rng.between(0, 255)) for _ in range(SLOTS)] for _ in range(48)]
+    light = []
+    for _tag in range(3):
+        light.append([[cbf(rng.between(0, 2), int(rng.chance(0.2))) for _ in range(SLOTS)] for _ in range(384)])
+    streams = [patch_beats(0x60, heavy)] + [patch_beats(0x61 + index, beats) for index, beats in enumerate(light)]
+    length = max(len(stream) for stream in streams)
+    order = [stream[i] for i in range(length) for stream in streams if i < len(stream)]
+    return order, geometry
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -483,6 +497,7 @@ CASES = {
     "words": case_words,
     "errors": case_errors,
     "single": case_single,
+    "uneven": case_uneven,
 }
 
 
