@@ -56,8 +56,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=boundary",
+      "+test=words",
+      "+test=errors",
+      "+test=single",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=csr",
+      "+test=uneven"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/aec_model.py",
