@@ -1,6 +1,10 @@
 include = "signoff/aec.limits.toml"
 design = "design.json"
 
+# cfg_clk is divided from the source of clk outside the block, and its
+# rising edges coincide with rising edges of clk.
+related_clocks = [["clk", "cfg_clk"]]
+
 [files]
 synth = "build/aec/synth/aec_synth.v"
 def = "build/aec/final/aec_final.def"
@@ -21,3 +25,22 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "each reset port is sampled by three flops of aec_reset_sync in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
