@@ -1,0 +1,78 @@
+# Scan shift mode of aec (ps, fF)
+
+# Clocks
+# Both clocks shift at 100 MHz from one source.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 40 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Test controls
+# Every flop shifts from its SI pin and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# The internal resets come straight from their ports, so the tester controls them.
+set_case_analysis 1 [get_ports test_mode]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set config_clock [at_mean_arrival cfg_clk]
+
+# Scan data (west), a quarter of the shift period
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 2500 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 2500 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$config_clock -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$config_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$config_clock -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[15]}]
+
+# Functional ports keep their functional budgets, which do not scale with the shift period.
+set syntax_in [get_ports syn_* -filter "direction == input"]
+set syntax_out [get_ports syn_* -filter "direction == output"]
+set_input_delay {*}$core_clock -max 500 $syntax_in
+set_input_delay {*}$core_clock -min 0 $syntax_in
+set_output_delay {*}$core_clock -max 500 $syntax_out
+set_output_delay {*}$core_clock -min 0 $syntax_out
+
+set bitstream_in [get_ports bs_* -filter "direction == input"]
+set bitstream_out [get_ports bs_* -filter "direction == output"]
+set_input_delay {*}$core_clock -max 560 $bitstream_in
+set_input_delay {*}$core_clock -min 0 $bitstream_in
+set_output_delay {*}$core_clock -max 560 $bitstream_out
+set_output_delay {*}$core_clock -min 0 $bitstream_out
+
+set config_in [get_ports axi_* -filter "direction == input"]
+set config_out [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$config_clock -max 1250 $config_in
+set_input_delay {*}$config_clock -min 0 $config_in
+set_output_delay {*}$config_clock -max 1250 $config_out
+set_output_delay {*}$config_clock -min 0 $config_out
+
+# Resets (west)
+# In test mode rst_n drives the reset of every clk flop directly. The tester holds it steady while shifting, so we
+# bound the wire to one shift period and check no hold on it.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# cfg_rst_n likewise drives every cfg_clk flop in test mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
