@@ -1,0 +1,237 @@
+// Neighbor state of one engine: the above array in the line buffer and the
+// left array in flops.
+// The line buffer has one port, so we give it to pending CU writes first and
+// otherwise read the word of the element in S3, if it still lacks one, or of
+// the next element, one cycle or more ahead of its first bin. A read that was
+// issued before an earlier CU's write reached the macro is patched from the
+// pending write, and the captured word is patched the same way while it
+// waits, so every element sees the writes of all elements before it. A word
+// whose valid bit is clear reads as 0.
+module aec_neighbor (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // next element, in S2
+  input  logic        next_valid,
+  input  logic        next_wants,
+  input  logic [7:0]  next_word,
+  input  logic        next_take,
+
+  // element in S3
+  input  logic        head_needs,
+  input  logic        head_free,
+  input  logic [10:0] head_x,
+  input  logic [4:0]  head_y,
+  input  logic        head_ctu,
+  input  logic [2:0]  head_shift,
+  input  logic        head_skip,
+  input  logic        cu_write,
+  input  logic        closing,
+  input  logic        patch_clear,
+
+  output logic        word_ready,
+  output logic        write_blocked,
+  output logic        port_busy,
+  output logic        pending,
+  output logic [3:0]  above_state,
+  output logic [3:0]  left_state
+);
+
+  // pending CU write: one to four words from an aligned base
+  logic        write_valid;
+  logic [7:0]  write_base;
+  logic [1:0]  write_span;
+  logic [1:0]  write_index;
+  logic [31:0] write_data;
+  logic        write_enable;
+  logic        write_last;
+  logic        write_before;
+
+  // A patch's writes are useless once its last element is done, so they
+  // stop during the closing bin and free the port for the next patch.
+  assign write_enable = write_valid && !closing;
+  assign write_last = write_index == write_span;
+  assign write_blocked = write_valid && !(write_enable && write_last);
+  assign port_busy = write_enable || write_before;
+  assign pending = write_valid;
+
+  // read requests, the element in S3 first
+  logic       head_read;
+  logic       next_read;
+  logic       issue_head;
+  logic       issue_next;
+  logic       head_has_word;
+  logic       next_has_word;
+
+  assign head_read = head_needs && !head_has_word;
+  assign next_read = next_valid && next_wants && !next_has_word && (!(head_needs && head_has_word) || head_free);
+  assign issue_head = !write_enable && head_read;
+  assign issue_next = !write_enable && !head_read && next_read;
+  assign word_ready = head_has_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_has_word <= 1'b0;
+      next_has_word <= 1'b0;
+    end else if (next_take) begin
+      head_has_word <= next_has_word || issue_next;
+      next_has_word <= 1'b0;
+    end else begin
+      head_has_word <= head_has_word || issue_head;
+      next_has_word <= next_has_word || issue_next;
+    end
+  end
+
+  // line buffer port
+  logic        ram_enable;
+  logic [7:0]  ram_address;
+  logic [31:0] ram_read_data;
+
+  assign ram_enable = write_enable || issue_head || issue_next;
+
+  always_comb begin
+    if (write_enable) begin
+      ram_address = write_base | {6'd0, write_index};
+    end else if (head_read) begin
+      ram_address = head_x[10:3];
+    end else begin
+      ram_address = next_word;
+    end
+  end
+
+  aec_line_ram u_line_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (write_enable),
+    .address    (ram_address),
+    .write_data (write_data),
+    .read_data  (ram_read_data)
+  );
+
+  // read word, fresh from the macro or captured, patched by the pending write
+  logic        fresh;
+  logic [7:0]  word_address;
+  logic [31:0] captured;
+  logic [31:0] source;
+  logic        write_hit;
+  logic [31:0] patched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+      write_before <= 1'b0;
+    end else begin
+      fresh <= issue_head || issue_next;
+      write_before <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_head || issue_next) begin
+      word_address <= ram_address;
+    end
+  end
+
+  assign source = fresh ? ram_read_data : captured;
+  assign write_hit = write_valid && (word_address & ~{6'd0, write_span}) == write_base;
+  assign patched = write_hit ? write_data : source;
+
+  always_ff @(posedge clk) begin
+    captured <= patched;
+  end
+
+  // valid bits, set as each word is written
+  logic [255:0] word_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || patch_clear) begin
+      word_valid <= '0;
+    end else if (write_enable) begin
+      word_valid[ram_address] <= 1'b1;
+    end
+  end
+
+  logic [31:0] word_now;
+
+  assign word_now = (write_hit || word_valid[word_address]) ? patched : 32'd0;
+  assign above_state = word_now[4*head_x[2:0] +: 4];
+
+  // new CU write, merged into the current word when it covers only part of it
+  logic [3:0]  state;
+  logic [31:0] lanes;
+  logic [31:0] merged;
+
+  assign state = {head_skip, head_shift};
+
+  always_comb begin
+    case (head_shift)
+      3'd0: lanes = 32'h0000_00ff << {head_x[2:1], 3'd0};
+      3'd1: lanes = 32'h0000_ffff << {head_x[2], 4'd0};
+      default: lanes = 32'hffff_ffff;
+    endcase
+  end
+
+  assign merged = (word_now & ~lanes) | ({8{state}} & lanes);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || patch_clear) begin
+      write_valid <= 1'b0;
+    end else if (cu_write) begin
+      write_valid <= 1'b1;
+    end else if (write_enable && write_last) begin
+      write_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_write) begin
+      write_data <= merged;
+      write_index <= 2'd0;
+      case (head_shift)
+        3'd3: begin
+          write_base <= {head_x[10:4], 1'b0};
+          write_span <= 2'd1;
+        end
+        3'd4: begin
+          write_base <= {head_x[10:5], 2'd0};
+          write_span <= 2'd3;
+        end
+        default: begin
+          write_base <= head_x[10:3];
+          write_span <= 2'd0;
+        end
+      endcase
+    end else if (write_enable) begin
+      write_index <= write_index + 2'd1;
+    end
+  end
+
+  // left array, one entry per 4-pixel row of the CTU
+  logic [3:0] left [32];
+  logic [4:0] left_row;
+
+  assign left_row = {head_ctu && head_y[4], head_y[3:0]};
+  assign left_state = left[left_row];
+
+  // A CU of 2 << s rows covers the entries that match its row above bit s;
+  // with 16 rows bit 4 is ignored and entries 16 to 31 are never read.
+  logic [4:0] row_free;
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      row_free[b] = b <= int'(head_shift);
+    end
+    row_free[4] = row_free[4] || !head_ctu;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (!rst_n || patch_clear) begin
+        left[i] <= 4'd0;
+      end else if (cu_write && ((5'(i) ^ head_y) & ~row_free) == 5'd0) begin
+        left[i] <= state;
+      end
+    end
+  end
+
+endmodule
