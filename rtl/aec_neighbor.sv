@@ -1,12 +1,9 @@
 // Neighbor state of one engine: the above array in the line buffer and the
 // left array in flops.
-// The line buffer has one port, so we give it to pending CU writes first and
-// otherwise read the word of the element in S3, if it still lacks one, or of
-// the next element, one cycle or more ahead of its first bin. A read that was
-// issued before an earlier CU's write reached the macro is patched from the
-// pending write, and the captured word is patched the same way while it
-// waits, so every element sees the writes of all elements before it. A word
-// whose valid bit is clear reads as 0.
+// The single port goes to pending CU writes first, then to a read for the
+// element in S3 if it still lacks its word, then to a read ahead for the next
+// element. A word read before an earlier CU's write reached the macro is
+// patched from the pending write, in the cycle of use and while it waits.
 module aec_neighbor (
   input  logic        clk,
   input  logic        rst_n,
