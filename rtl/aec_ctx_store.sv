@@ -51,9 +51,15 @@ module aec_ctx_store (
   logic        recent_live [RECENT];
   logic        write_pending;
 
-  // one valid bit per word of the current patch
+  // One valid bit per word of the current patch. Words of contexts 64 to
+  // 127 and 224 to 255 are never used, so only the 80 others have a flop and
+  // the rest read as 0.
   logic [127:0] word_valid;
   logic [1:0]   valid_pnum;
+
+  function automatic logic word_used(int address);
+    return address < 32 || (address >= 64 && address < 112);
+  endfunction
 
   // S4: context address
   logic [7:0] s4_ctx;
@@ -115,10 +121,21 @@ module aec_ctx_store (
 
   always_ff @(posedge clk) begin
     if (patch_clear) begin
-      word_valid <= '0;
       valid_pnum <= bin_pnum;
-    end else if (s6_write && s6_pnum == valid_pnum) begin
-      word_valid[s6_address] <= 1'b1;
+    end
+  end
+
+  for (genvar word = 0; word < 128; word++) begin : g_valid
+    if (word_used(word)) begin : g_used
+      always_ff @(posedge clk) begin
+        if (patch_clear) begin
+          word_valid[word] <= 1'b0;
+        end else if (s6_write && s6_pnum == valid_pnum && s6_address == 7'(word)) begin
+          word_valid[word] <= 1'b1;
+        end
+      end
+    end else begin : g_unused
+      assign word_valid[word] = 1'b0;
     end
   end
 
@@ -176,13 +193,15 @@ module aec_ctx_store (
 
   // priority: S6, newest recent word, initial value, macro
   logic [63:0] macro_word;
+  logic        macro_valid;
   logic [63:0] stored_word;
   logic [63:0] chosen_word;
 
   assign macro_word = s5_ctx[7] ? read_data[1] : read_data[0];
+  assign macro_valid = word_valid[s5_address];
 
   always_comb begin
-    stored_word = word_valid[s5_address] ? macro_word : INITIAL_WORD;
+    stored_word = macro_valid ? macro_word : INITIAL_WORD;
     for (int i = RECENT - 1; i >= 0; i--) begin
       if (recent_hit[i]) begin
         stored_word = recent_word[i];
@@ -200,7 +219,7 @@ module aec_ctx_store (
       assert (bin_patch_end == (bin_kind == KIND_TERMINATE && bin_value))
         else $error("patch end flag does not match a terminate bin of value 1");
     end
-    if (rst_n && s5_valid && s5_kind == KIND_REGULAR && !s6_hit && recent_hit == '0 && word_valid[s5_address]) begin
+    if (rst_n && s5_valid && s5_kind == KIND_REGULAR && !s6_hit && recent_hit == '0 && macro_valid) begin
       assert (!$isunknown(macro_word))
         else $error("context word %0d read unknown from its macro", s5_address);
     end

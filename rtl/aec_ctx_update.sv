@@ -91,35 +91,39 @@ module aec_ctx_update (
   assign s6_address = s6_ctx[7:1];
   assign s6_word = s6_ctx[0] ? {context_next, partner} : {partner, context_next};
 
-  // mix
+  // mix; 65536 - mean is taken straight from the estimates, beside the sum,
+  // rather than by negating the mean after it
   logic [15:0] mean;
+  logic [15:0] complement;
   logic        mps;
   logic [15:0] lps_probability;
 
   assign mean = 16'(({1'b0, fast} + {1'b0, slow}) >> 1);
+  assign complement = 16'((18'd131073 - {2'd0, fast} - {2'd0, slow}) >> 1);
   assign mps = mean[15];
-  assign lps_probability = mps ? 16'd0 - mean : mean;
+  assign lps_probability = mps ? complement : mean;
 
-  // log domain: leading one n and the eight bits below it, f
-  logic [3:0]  lead;
+  // Log domain. Below 256 the LPS probability always clips lp at 2047, so
+  // only a leading one n of 8 to 15 needs finding, and the offset 2048 - lp
+  // is then {n - 8, f}: the eight bits f below the leading one, no subtractor.
+  logic        high;
+  logic [2:0]  lead;
   logic [7:0]  fraction;
+  logic [10:0] regular_offset;
+
+  assign high = lps_probability[15:8] != 8'd0;
 
   always_comb begin
-    lead = 4'd0;
-    for (int i = 1; i < 16; i++) begin
-      if (lps_probability[i]) begin
-        lead = 4'(i);
+    lead = 3'd0;
+    for (int i = 1; i < 8; i++) begin
+      if (lps_probability[8 + i]) begin
+        lead = 3'(i);
       end
     end
   end
 
-  assign fraction = 8'({lps_probability, 8'd0} >> lead);
-
-  // The offset 2048 - lp is {n, f} - 2048, at least 1 where lp is clipped at
-  // 2047, so it needs no subtractor.
-  logic [10:0] regular_offset;
-
-  assign regular_offset = (lead[3] && {lead[2:0], fraction} != 11'd0) ? {lead[2:0], fraction} : 11'd1;
+  assign fraction = 8'(lps_probability >> lead);
+  assign regular_offset = (high && {lead, fraction} != 11'd0) ? {lead, fraction} : 11'd1;
 
   assign s6_lps = s6_kind == KIND_REGULAR ? s6_value != mps : s6_value;
   assign s6_offset = s6_kind == KIND_BYPASS ? BYPASS_OFFSET : regular_offset;

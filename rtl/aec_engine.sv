@@ -184,6 +184,7 @@ module aec_engine (
   logic       s7_elem_first;
   logic       s7_measure;
   logic [7:0] s7_stamp;
+  logic       low_pending;
   logic       emit_valid;
   logic [9:0] emit_bits;
   logic [3:0] emit_count;
@@ -208,6 +209,7 @@ module aec_engine (
     .s7_elem_first (s7_elem_first),
     .s7_measure    (s7_measure),
     .s7_stamp      (s7_stamp),
+    .low_pending   (low_pending),
     .emit_valid    (emit_valid),
     .emit_bits     (emit_bits),
     .emit_count    (emit_count),
@@ -247,7 +249,7 @@ module aec_engine (
 
   // Reset and a monitor clear must reach the engine's flops, so both open the
   // gate as well as work in hand.
-  assign engine_enable = beat_valid || !idle || packer_busy || mon_clear || !rst_n;
+  assign engine_enable = beat_valid || !idle || low_pending || packer_busy || mon_clear || !rst_n;
 
   aec_clock_gate u_engine_gate (
     .clk         (clk),
@@ -266,6 +268,10 @@ module aec_engine (
   assign latency = now - s7_stamp;
 
   // A clear restarts each monitor from the event of its own cycle.
+  logic window_bin;
+
+  assign window_bin = ev_bin && window_open;
+
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       mon_bins <= '0;
@@ -274,12 +280,16 @@ module aec_engine (
       mon_lat_max <= '0;
     end else if (mon_clear) begin
       mon_bins <= {31'd0, ev_bin};
-      mon_window_bins <= {31'd0, ev_bin && window_open};
+      mon_window_bins <= {31'd0, window_bin};
       mon_lat_last <= lat_event ? latency : 8'd0;
       mon_lat_max <= lat_event ? latency : 8'd0;
     end else begin
-      mon_bins <= mon_bins + {31'd0, ev_bin};
-      mon_window_bins <= mon_window_bins + {31'd0, ev_bin && window_open};
+      if (ev_bin) begin
+        mon_bins <= mon_bins + 32'd1;
+      end
+      if (window_bin) begin
+        mon_window_bins <= mon_window_bins + 32'd1;
+      end
       if (lat_event) begin
         mon_lat_last <= latency;
         if (latency > mon_lat_max) begin

@@ -28,10 +28,11 @@ module aec_packer (
   output logic [7:0]   out_tag
 );
 
-  // After hold is decided, up to five more bins reach the queue: the bins in
-  // S4 to S7 and the one the front presents in the cycle that hold rises.
+  // After hold is decided, up to six more records reach the queue: those of
+  // the low update pending in the coder, of the bins in S4 to S7 and of the
+  // bin that the front presents in the cycle that hold rises.
   localparam int          QUEUE = 8;
-  localparam logic [3:0]  HOLD_LEVEL = 4'd3;
+  localparam logic [3:0]  HOLD_LEVEL = 4'd2;
   localparam int          FIFO = 4;
 
   typedef enum logic [1:0] {
@@ -74,7 +75,11 @@ module aec_packer (
       if (consume) begin
         queue_read <= queue_read + 3'd1;
       end
-      queue_level <= queue_level + {3'd0, in_valid} - {3'd0, consume};
+      case ({in_valid, consume})
+        2'b10: queue_level <= queue_level + 4'd1;
+        2'b01: queue_level <= queue_level - 4'd1;
+        default: queue_level <= queue_level;
+      endcase
       hold <= queue_level >= HOLD_LEVEL;
     end
   end
@@ -99,23 +104,29 @@ module aec_packer (
   assign offer_last = bit_end && bit_level == 5'd8;
   assign resolve = bit_carry || offer_byte != 8'hff || offer_last;
 
-  // take a record once at most seven bits are left
+  // Take a record once at most seven bits are left. Taking a byte leaves
+  // the low three bits of the level alone, so the place of the new bits is
+  // known before the byte stage decides.
   logic [23:0] after_buffer;
   logic [4:0]  after_level;
   logic [2:0]  spare;
 
   assign after_buffer = byte_take ? {bit_buffer[15:0], 8'h00} : bit_buffer;
   assign after_level = byte_take ? bit_level - 5'd8 : bit_level;
-  assign spare = after_level[2:0];
-  assign consume = queue_level != 4'd0 && after_level < 5'd8;
+  assign spare = bit_level[2:0];
+  assign consume = queue_level != 4'd0 && (bit_level < 5'd8 || (byte_take && bit_level < 5'd16));
 
   // carry into the bits still in the buffer, and out of it when all are ones
+  logic [8:0] carry_kept;
+  logic [8:0] carry_shifted;
   logic [8:0] carry_sum;
   logic       carry_in;
   logic       carry_out;
   logic [7:0] carried_top;
 
-  assign carry_sum = {1'b0, after_buffer[23:16]} + (9'h100 >> spare);
+  assign carry_kept = {1'b0, bit_buffer[23:16]} + (9'h100 >> spare);
+  assign carry_shifted = {1'b0, bit_buffer[15:8]} + (9'h100 >> spare);
+  assign carry_sum = byte_take ? carry_shifted : carry_kept;
   assign carry_in = consume && queue_carry[queue_read];
   assign carry_out = carry_in && carry_sum[8];
   assign carried_top = carry_in ? carry_sum[7:0] : after_buffer[23:16];
@@ -185,6 +196,7 @@ module aec_packer (
   logic       segment_fire;
   logic [3:0] word_fill;
   logic [4:0] word_room;
+  logic [2:0] fifo_level;
   logic       head;
 
   assign word_room = 5'd16 - {1'b0, word_fill};
@@ -215,7 +227,11 @@ module aec_packer (
     endcase
   end
 
-  assign byte_take = offer && byte_state == BYTE_IDLE && (!head || segment_ready);
+  // A head is a single byte, so it closes a word only at the last byte place.
+  logic head_ready;
+
+  assign head_ready = word_fill != 4'd15 || fifo_level != 3'(FIFO);
+  assign byte_take = offer && byte_state == BYTE_IDLE && (!head || head_ready);
   assign segment_fire = segment_valid && segment_ready;
 
   always_ff @(posedge clk) begin
@@ -280,7 +296,6 @@ module aec_packer (
   logic [127:0] merged;
   logic [4:0]   word_end;
   logic         word_push;
-  logic [2:0]   fifo_level;
   logic         fifo_write;
 
   assign word_end = {1'b0, word_fill} + segment_length;

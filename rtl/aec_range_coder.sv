@@ -1,9 +1,11 @@
 // Range coder of one engine, stage S7.
-// The range R and the low L are updated for one bin a cycle, with every
-// renormalization step of the bin done at once. Bits that leave the top of L
-// go to the packer, left-aligned, together with the carry out of L, which the
-// packer adds to the bits already sent. The closing terminate bin sends all
-// of L and starts the next patch from R = 510 and L = 0.
+// The range R is updated for one bin a cycle, with every renormalization step
+// of the bin done at once. The bin's addition to the low L and its step count
+// are registered and applied to L in the next cycle, so the low loop is apart
+// from the range loop. Bits that leave the top of L go to the packer,
+// left-aligned, with the carry out of L, which the packer adds to the bits
+// already sent. The closing terminate bin sends all of L and starts the next
+// patch from R = 510 and L = 0.
 module aec_range_coder (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +26,7 @@ module aec_range_coder (
   output logic        s7_measure,
   output logic [7:0]  s7_stamp,
 
+  output logic        low_pending,
   output logic        emit_valid,
   output logic [9:0]  emit_bits,
   output logic [3:0]  emit_count,
@@ -61,11 +64,8 @@ module aec_range_coder (
     s7_stamp <= s6_stamp;
   end
 
-  // coder state
-  logic [8:0] range_q;
-  logic [9:0] low_q;
-
   // LPS range: t = 2048 + (R - 256) - lp, R_lps = (256 + g) >> (8 - e)
+  logic [8:0]  range_q;
   logic [10:0] log_lps;
   logic [2:0]  exponent;
   logic [3:0]  lps_shift;
@@ -87,60 +87,83 @@ module aec_range_coder (
 
   assign range_term = range_q - 9'd2;
 
-  // range update and step count
+  // range update, addition to L and step count
   logic       flush;
   logic [8:0] range_next;
-  logic [3:0] shift;
   logic [8:0] low_add;
+  logic [3:0] shift;
 
   assign flush = terminate && value;
 
   always_comb begin
     if (terminate) begin
-      low_add = value ? range_term : 9'd0;
       range_next = range_term[8] ? range_term : {range_term[7:0], 1'b0};
+      low_add = value ? range_term : 9'd0;
       shift = {3'd0, !range_term[8]};
     end else if (lps) begin
-      low_add = range_mps;
       range_next = lps_renorm;
+      low_add = range_mps;
       shift = lps_shift;
     end else begin
-      low_add = 9'd0;
       range_next = range_mps[8] ? range_mps : {range_mps[7:0], 1'b0};
+      low_add = 9'd0;
       shift = {3'd0, !range_mps[8]};
     end
   end
 
-  // low update; the bits shifted out leave with the carry
-  logic [10:0] low_sum;
-  logic [9:0]  low_shifted;
-
-  assign low_sum = {1'b0, low_q} + {2'd0, low_add};
-  assign low_shifted = low_sum[9:0] << shift;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       range_q <= RANGE_START;
-      low_q <= '0;
     end else if (s7_valid) begin
-      if (flush) begin
-        range_q <= RANGE_START;
-        low_q <= '0;
-      end else begin
-        range_q <= range_next;
-        low_q <= low_shifted;
-      end
+      range_q <= flush ? RANGE_START : range_next;
+    end
+  end
+
+  // pending low update of the last bin
+  logic       pending;
+  logic [8:0] pending_add;
+  logic [3:0] pending_shift;
+  logic       pending_flush;
+  logic [7:0] pending_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_add <= low_add;
+    pending_shift <= shift;
+    pending_flush <= flush;
+    pending_tag <= tag;
+  end
+
+  // low update
+  logic [9:0]  low_q;
+  logic [10:0] low_sum;
+
+  assign low_sum = {1'b0, low_q} + {2'd0, pending_add};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_q <= '0;
+    end else if (pending) begin
+      low_q <= pending_flush ? 10'd0 : low_sum[9:0] << pending_shift;
     end
   end
 
   // The flush sends all ten bits of L: seven renormalization steps, one put
   // and two written bits, the last of them forced to 1.
-  assign emit_valid = s7_valid && (flush || shift != 4'd0);
-  assign emit_count = flush ? 4'd10 : shift;
-  assign emit_bits = flush ? {low_sum[9:1], 1'b1} : low_sum[9:0] & ~(10'h3ff >> shift);
+  assign emit_valid = pending && (pending_flush || pending_shift != 4'd0);
+  assign emit_count = pending_flush ? 4'd10 : pending_shift;
+  assign emit_bits = pending_flush ? {low_sum[9:1], 1'b1} : low_sum[9:0] & ~(10'h3ff >> pending_shift);
   assign emit_carry = low_sum[10];
-  assign emit_end = flush;
-  assign emit_tag = tag;
+  assign emit_end = pending_flush;
+  assign emit_tag = pending_tag;
   assign s7_patch_end = s7_valid && flush;
+  assign low_pending = pending;
 
 endmodule

@@ -13,6 +13,7 @@ from model.binarize import BYPASS, REGULAR, TERMINATE, Bin  # noqa: E402
 from model.coder import Encoder  # noqa: E402
 
 KIND = {REGULAR: 0, BYPASS: 1, TERMINATE: 2}
+CONTEXTS = [c for c in list(range(64)) + list(range(128, 224)) if c not in (15, 19, 31)]
 
 
 class Item:
@@ -43,7 +44,7 @@ def hazard_patch(rng):
     for bank in (0, 1):
         for distance in range(1, 9):
             for partner in (True, False):
-                c = bank * 128 + 2 * rng.randint(0, 63) + rng.randint(0, 1)
+                c = rng.choice([c for c in CONTEXTS if c >> 7 == bank])
                 items.append(regular(rng, c))
                 for _ in range(distance - 1):
                     pick = rng.random()
@@ -52,7 +53,7 @@ def hazard_patch(rng):
                     elif pick < 0.5:
                         items.append(regular(rng, c ^ 1))
                     else:
-                        items.append(regular(rng, rng.randint(0, 223)))
+                        items.append(regular(rng, rng.choice(CONTEXTS)))
                 items.append(regular(rng, c ^ 1 if partner else c))
                 items.append(regular(rng, c))
     return items
@@ -122,8 +123,8 @@ def scenario(name, rng):
             patches.append(close(hazard_patch(rng)))
     elif name == "random":
         for _ in range(40):
-            contexts = rng.sample(range(224), rng.randint(1, 8))
-            contexts += [c ^ 1 for c in contexts[:2]]
+            contexts = rng.sample(CONTEXTS, rng.randint(1, 8))
+            contexts += [c ^ 1 for c in contexts[:2] if c ^ 1 in CONTEXTS]
             patches.append(close(random_patch(rng, rng.randint(0, 300), contexts)))
     elif name == "boundary":
         shared = [10, 11, 140, 141]
