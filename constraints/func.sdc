@@ -74,10 +74,12 @@ set_output_delay {*}$config_clock -max 625 [get_ports {scan_out[15]}]
 set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets (west)
-# rst_n has no timing relation to clk and is sampled only by its three-stage synchronizer. We bound the wire to the
-# first stage to one period instead of giving it a budget, and check no hold on it.
+# rst_n has no timing relation to clk and is sampled only by its three-stage synchronizer. The input delay of 0
+# only makes the path timed. The bound is one period for the whole wire to the first stage, with no hold check.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n likewise reaches only its own synchronizer in cfg_clk.
+set_input_delay {*}$config_clock 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -70,9 +70,11 @@ set_output_delay {*}$config_clock -min 0 $config_out
 
 # Resets (west)
 # In test mode rst_n drives the reset of every clk flop directly. The tester holds it steady while shifting, so we
-# bound the wire to one shift period and check no hold on it.
+# bound the wire to one shift period and check no hold on it. The input delay of 0 only makes the path timed.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n likewise drives every cfg_clk flop in test mode.
+set_input_delay {*}$config_clock 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -43,7 +43,7 @@ set place_density 0.62
 set place_seed 1
 
 # Units of the floorplan, by the hierarchical names of the flat netlist. Engine instances carry their index.
-set engine_pattern {engine\[(\d+)\]|u_engine_?(\d+)\.}
-set front_pattern {u_(unpack|neighbor|binarizer|front)}
-set config_pattern {u_csr|u_cfg}
-set scan_exclude_pattern {*reset_sync*}
+set engine_pattern {^engine\[(\d+)\]\.}
+set front_pattern {\.u_front\.}
+set config_pattern {^(csr|cfg_reset_sync)\.}
+set scan_exclude_pattern {*_reset_sync.*}

@@ -1,0 +1,28 @@
+# Global placement, scan stitching and electrical repair
+
+source flow/setup.tcl
+source flow/settings.tcl
+set result_dir $::env(RESULT_DIR)
+
+read_db $result_dir/floorplan.odb
+source flow/read_views.tcl
+read_sdc constraints/func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+source flow/scan_stitch.tcl
+global_connect
+
+# scan_en is held by case analysis in this mode, so repair only buffers it when asked to.
+estimate_parasitics -placement
+repair_design -case_ports
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+write_db $result_dir/global_place.odb
+write_def $result_dir/global_place.def
+write_verilog $result_dir/global_place.v
