@@ -1,0 +1,65 @@
+# Rules that run gatesyn (synthesis), laypnr (layout) and eqcheck (equivalence)
+# Included by the top Makefile, which defines BUILD, LOGS, REPORTS, RTL and the input stamps.
+
+THREADS := 4
+LAYPNR := laypnr -threads $(THREADS) -exit
+
+# Synthesis at the slow corner, for NUM_ENGINES 4 (the design) and 3 (the count beside it)
+$(BUILD)/synth/aec_synth.v: $(BUILD)/synth.sha
+	rm -rf $(BUILD)/synth
+	gatesyn tools/synth.tcl 4 $(BUILD)/synth $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^area|worst slack" $(LOGS)/synth.log
+
+$(BUILD)/synth3/aec_synth.v: $(BUILD)/synth3.sha
+	rm -rf $(BUILD)/synth3
+	gatesyn tools/synth.tcl 3 $(BUILD)/synth3 $(RTL) > $(LOGS)/synth3.log 2>&1 || { tail -20 $(LOGS)/synth3.log; exit 1; }
+	grep -E "FLOW-040|^cells|^area|worst slack" $(LOGS)/synth3.log
+
+# Layout stages, each from the database of the one before
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha $(BUILD)/synth/aec_synth.v
+	SYNTH_NETLIST=$(BUILD)/synth/aec_synth.v RESULT_DIR=$(BUILD) $(LAYPNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 \
+		|| { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	grep "^floorplan:\|^scan swap:" $(LOGS)/floorplan.log
+
+$(BUILD)/global_place.odb $(BUILD)/global_place.def $(BUILD)/global_place.v: $(BUILD)/global_place.sha $(BUILD)/floorplan.odb
+	RESULT_DIR=$(BUILD) $(LAYPNR) flow/place.tcl > $(LOGS)/global_place.log 2>&1 \
+		|| { tail -20 $(LOGS)/global_place.log; exit 1; }
+	grep "^scan stitch:\|^wns\|^tns\|^Design area" $(LOGS)/global_place.log
+
+$(BUILD)/detail_place.odb $(BUILD)/detail_place.def $(BUILD)/detail_place.v: $(BUILD)/detail_place.sha $(BUILD)/global_place.odb
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/detail_place.tcl > $(LOGS)/detail_place.log 2>&1 \
+		|| { tail -20 $(LOGS)/detail_place.log; exit 1; }
+	grep "^wns\|^tns\|^worst slack\|^Design area\|overflow" $(LOGS)/detail_place.log
+
+# The flow through global placement, failing on an unconstrained endpoint, a constraint that names nothing, an
+# illegal macro or an unconnected supply
+flow-ci: $(BUILD)/global_place.odb
+	STAGE=global_place RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1; \
+		status=$$?; grep "^ci check" $(LOGS)/ci_checks.log; \
+		if grep -E "STA-0(349|350|351|352|353|366|367|471)|not found" $(LOGS)/ci_checks.log; then \
+			echo "flow-ci: a constraint names nothing"; exit 1; fi; \
+		exit $$status
+
+# A netlist that names a withdrawn macro must fail to link in both tools.
+link-withdrawn:
+	@if NETLIST=$(BUILD)/probe/withdrawn.v TOP=withdrawn_probe $(LAYPNR) flow/link.tcl > $(LOGS)/link_withdrawn.log 2>&1; then \
+		echo "link-withdrawn: the layout linked fakeregfile_128x64"; exit 1; fi
+	@grep -m1 "fakeregfile_128x64" $(LOGS)/link_withdrawn.log
+	@if gatesyn tools/link.tcl $(BUILD)/probe/withdrawn.v withdrawn_probe > $(LOGS)/link_withdrawn_synth.log 2>&1; then \
+		echo "link-withdrawn: synthesis linked fakeregfile_128x64"; exit 1; fi
+	@grep -m1 "fakeregfile_128x64" $(LOGS)/link_withdrawn_synth.log
+	@echo "link-withdrawn: both tools refuse fakeregfile_128x64"
+
+# Equivalence of the globally placed netlist with the RTL. Scan outputs are taken off both sides and scan_en
+# is held at 0. The checker refuses inputs in its working folder and paths through links, so it runs in the
+# real folder with its inputs one level down.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+eqcheck: $(BUILD)/global_place.v $(BUILD)/synth/aec_synth.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top aec $(foreach lib,$(shell tclsh tools/libs.tcl),--lib $(lib)) --remove-port scan_out \
+		-o $(EQ_DIR)/in/ref.v $(RTL) > $(LOGS)/eqcheck_ref.log 2>&1 || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(BUILD)/global_place.v $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	python3 tools/eqcheck_job.py $(EQ_DIR)/in $(shell tclsh tools/libs.tcl) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1; \
+		status=$$?; tail -5 $(realpath $(LOGS))/eqcheck.log; exit $$status
