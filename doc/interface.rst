@@ -310,8 +310,8 @@ Counters, the latency monitors and the error bits are kept in the ``clk``
 domain, in the unit that sees the event, and the CSR reads them through one
 register stage, so a one-cycle ``clk`` event is never missed. ``BINS`` counts
 every coded bin (regular, bypass and terminate, the closing terminate bin of a
-patch included). The 32-bit counters wrap, and the ``LATENCY`` fields
-saturate at 255. ``MON_CLEAR`` leaves the error bits alone. A write to
+patch included). The 32-bit counters wrap. Latency is measured with 8-bit
+cycle stamps, so a latency of 256 cycles or more reads modulo 256. ``MON_CLEAR`` leaves the error bits alone. A write to
 ``ERROR`` or ``MON_CLEAR`` while the core is in reset completes and has no
 effect.
 
@@ -424,7 +424,7 @@ configuration domain in reset
                                                 whole. Which one is free.
 W1C clear of an error bit in the same cycle as  The event wins: the bit stays set.
 its event
-``MON_CLEAR`` in the same cycle as a coded bin  Free: the bin may be counted or not.
+``MON_CLEAR`` in the same cycle as a coded bin  The bin is counted after the clear.
 Beat or AXI access in the first cycle after a   Accepted.
 reset ends
 First beat with a busy tag                      Dropped, flagged as ``TAG_REUSE``.

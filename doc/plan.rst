@@ -304,7 +304,7 @@ context is, in this order:
 1. the word updated by the bin in S6, if it is the same word and patch;
 2. the newest of the last four words written, if it is the same word and
    patch;
-3. the initial value, if the context's valid bit is clear;
+3. the initial value, if the word's valid bit is clear;
 4. the data read from the macro.
 
 S4 issues the macro read for every regular bin except when the same word is
@@ -313,11 +313,14 @@ read and a write never meet on one word of a macro. The comparisons in S5 are
 made afresh against the registers as they stand in S5, so a word that leaves
 the last four between S4 and S5 is still found in the macro.
 
-Writes are whole words. The half of a written word whose context is not valid
-in this patch is written with the initial value. Each context has a valid
-bit. The first bin of a patch clears all of them in one cycle; writes of an
-earlier patch that are still in the pipeline set no valid bit and match no
-bin of the new patch.
+Writes are whole words. The half of a written word whose context has not been
+coded in this patch is written with the initial value, so one valid bit per
+word is enough. Only the 80 words that hold used contexts have one; a word
+without a valid bit is never written and always reads as the initial value.
+The first bin of a patch clears all valid bits in one cycle and retires the
+last four words, so that a later patch with the same engine-local number
+can never match them. Writes of an earlier patch that are still in the
+pipeline set no valid bit and match no bin of the new patch.
 
 The context store follows the hybrid context memory of "Architecture Design
 of CABAC and MC for MPEG-4 AVC/H.264" (section 3.3.2): recently used contexts
