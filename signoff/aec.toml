@@ -44,3 +44,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets in the modes that the specification leaves open. The scan chains
+# still reach scan_in and scan_out in the functional mode, and the functional
+# ports still have paths while shifting. Each gets the budget that constraints/
+# gives it: a quarter of the period for scan data in the functional mode, and
+# the functional budgets, which do not follow the shift period, in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.312]
+output_ns = [0.0, 0.312]
+
+[[timing.port]]
+name = "syn_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "bs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
