@@ -1,0 +1,820 @@
+// Runs of the aec testbench, one task per +test name
+
+  function automatic int slot_kind(logic [271:0] beat, int slot);
+    return int'(beat[32 * slot + 28 +: 4]);
+  endfunction
+
+  function automatic int clamp_width(int width);
+    return width == 0 ? 1 : (width > 2048 ? 2048 : width);
+  endfunction
+
+  function automatic int clamp_height(int height);
+    return height == 0 ? 1 : (height > 1024 ? 1024 : height);
+  endfunction
+
+  // Beats first to last - 1 of patch p, counted within the patch, under a new tag
+  function automatic void push_patch_part(int p, int tag, int first_ordinal, int last_ordinal);
+    int ordinal;
+    ordinal = 0;
+    for (int b = patch_first_beat[p]; b < beats_used; b++) begin
+      if (beat_patch[b] == p) begin
+        if (ordinal >= first_ordinal && ordinal <= last_ordinal) begin
+          logic [271:0] beat;
+          beat = beat_mem[b];
+          beat[271:264] = 8'(tag);
+          src_q.push_back(make_item(beat, ordinal == 0 ? p : -1));
+        end
+        ordinal++;
+      end
+    end
+  endfunction
+
+  function automatic int find_patch(int id, int min_beats, int max_beats, int avoid_tag);
+    for (int p = case_patch_base[id]; p < case_patch_base[id] + case_patch_count[id]; p++)
+      if (patch_beat_total[p] >= min_beats && patch_beat_total[p] <= max_beats && patch_word_total[p] > 0 && patch_tag[p] != avoid_tag)
+        return p;
+    return -1;
+  endfunction
+
+  function automatic int unused_tag(int id, int skip);
+    bit used [256];
+    int found;
+    for (int t = 0; t < 256; t++)
+      used[t] = 1'b0;
+    for (int b = case_beat_base[id]; b < case_beat_base[id] + case_beat_count[id]; b++)
+      used[beat_mem[b][271:264]] = 1'b1;
+    found = 0;
+    for (int t = 255; t >= 0; t--) begin
+      if (!used[t]) begin
+        if (found == skip)
+          return t;
+        found++;
+      end
+    end
+    return 255 - skip;
+  endfunction
+
+  task automatic check_error_clear();
+    reg_write(REG_ERROR, 32'h1F);
+    check_reg(REG_ERROR, 32'h0, "ERROR after writing 1 to every bit");
+    model_error = '0;
+  endtask
+
+  task automatic run_case(string name, bit obey, bit reorder, int gap, int ready_mode, int ready_percent, output int id);
+    load_case(name, id);
+    if (id < 0)
+      return;
+    configure(id, 8);
+    expect_case(id);
+    src_obey_room = obey;
+    src_reorder = reorder;
+    src_gap_percent = gap;
+    bs_mode = ready_mode;
+    bs_ready_percent = ready_percent;
+    push_case(id);
+    wait_drain(300000);
+    check_case_status(id);
+  endtask
+
+  task automatic run_plain(string name);
+    int id;
+    run_case(name, 1'b1, 1'b0, 0, BS_ALWAYS, 100, id);
+  endtask
+
+  task automatic run_words();
+    int id;
+    run_case("words", 1'b0, 1'b0, 0, BS_ALWAYS, 100, id);
+  endtask
+
+  task automatic run_random();
+    int id;
+    run_case("random", 1'b0, 1'b0, 35, BS_RANDOM, 60, id);
+  endtask
+
+  task automatic run_stalls();
+    int id;
+    run_case("random", 1'b0, 1'b0, 0, BS_PHASES, 100, id);
+  endtask
+
+  task automatic run_single();
+    int id;
+    run_case("single", 1'b1, 1'b0, 0, BS_ALWAYS, 100, id);
+    if (id >= 0) begin
+      $display("single: syn_next checked at %0d first beats", next_checks);
+      if (next_checks != case_patch_count[id])
+        fail($sformatf("syn_next checked at %0d first beats, the case has %0d patches", next_checks, case_patch_count[id]));
+    end
+  endtask
+
+  task automatic run_workload();
+    int id;
+    longint cycles;
+    longint bin_sum;
+    real figure;
+    load_case("workload", id);
+    if (id < 0)
+      return;
+    configure(id, 8);
+    reg_write(REG_MON_CLEAR, 32'h1);
+    model_dropped = 0;
+    expect_case(id);
+    src_obey_room = 1'b1;
+    src_reorder = 1'b1;
+    bs_mode = BS_ALWAYS;
+    push_case(id);
+    wait_drain(300000);
+    check_case_status(id);
+    read_window(cycles, bin_sum);
+    $display("workload: window of %0d cycles with %0d bins; %0d bins in %0d cycles from the first beat to the last word",
+             cycles, bin_sum, case_meta[id][12], last_word_cyc - first_accept_cyc + 1);
+    if (cycles < 1000) begin
+      $display("FIGURE bins_per_cycle 0");
+      fail($sformatf("WINDOW_CYCLES %0d is below 1000", cycles));
+    end else begin
+      figure = real'(bin_sum) / real'(cycles);
+      $display("FIGURE bins_per_cycle %0.2f", figure);
+      if (figure < 3.9)
+        fail($sformatf("throughput %0.3f bins per cycle is below 3.9", figure));
+    end
+  endtask
+
+  task automatic run_uneven();
+    int id;
+    longint cycles;
+    longint bin_sum;
+    logic [31:0] data;
+    int recorded;
+    load_case("uneven", id);
+    if (id < 0)
+      return;
+    configure(id, 8);
+    reg_write(REG_MON_CLEAR, 32'h1);
+    model_dropped = 0;
+    expect_case(id);
+    src_obey_room = 1'b1;
+    src_reorder = 1'b1;
+    bs_mode = BS_ALWAYS;
+    push_case(id);
+    wait_drain(300000);
+    check_case_status(id);
+    read_window(cycles, bin_sum);
+    if (cycles > 0)
+      $display("uneven: %0.2f bins per cycle in a window of %0d cycles; %0d bins in %0d cycles from the first beat to the last word",
+               real'(bin_sum) / real'(cycles), cycles, case_meta[id][12], last_word_cyc - first_accept_cyc + 1);
+    else
+      $display("uneven: empty window; %0d bins in %0d cycles from the first beat to the last word",
+               case_meta[id][12], last_word_cyc - first_accept_cyc + 1);
+    recorded = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_engine(e, 8, data);
+      $display("uneven: engine %0d latency last %0d max %0d", e, data[7:0], data[15:8]);
+      if (data[15:8] != 0)
+        recorded++;
+      if (data[15:8] > 10)
+        fail($sformatf("engine %0d latency max %0d exceeds 10", e, data[15:8]));
+    end
+    if (recorded == 0)
+      fail("no engine recorded a latency");
+  endtask
+
+  // Latency: each beat into idle engines, then a beat right after each reset
+  task automatic run_latency();
+    int id;
+    int probe;
+    int probe_engine;
+    int worst;
+    bit idle;
+    logic [31:0] data;
+    longint fall_edge;
+    longint rise_edge;
+
+    load_case("latency", id);
+    if (id < 0)
+      return;
+    configure(id, 8);
+    exp_on_accept = 1'b1;
+    bs_mode = BS_ALWAYS;
+    for (int b = case_beat_base[id]; b < case_beat_base[id] + case_beat_count[id]; b++) begin
+      int p;
+      wait_engines_idle(3000, idle);
+      if (!idle)
+        note($sformatf("engines not idle before beat %0d", b - case_beat_base[id]));
+      p = beat_patch[b];
+      if (p >= 0 && patch_first_beat[p] != b)
+        p = -1;
+      src_q.push_back(make_item(beat_mem[b], p));
+      wait_sent(3000);
+    end
+    wait_drain(100000);
+    check_case_status(id);
+
+    worst = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_engine(e, 8, data);
+      $display("latency: engine %0d last %0d max %0d", e, data[7:0], data[15:8]);
+      if (data[15:8] == 0)
+        fail($sformatf("engine %0d recorded no latency", e));
+      if (int'(data[15:8]) > worst)
+        worst = data[15:8];
+    end
+
+    probe = find_patch(id, 1, 1, -1);
+    if (probe < 0)
+      probe = find_patch(id, 1, 1000, -1);
+
+    // rst_n alone, then a beat in the first cycle that may accept it
+    core_reset(12, fall_edge, rise_edge);
+    wait_until_cycle(fall_edge + 4);
+    src_resume_at = rise_edge + 3;
+    push_patch_part(probe, patch_tag[probe], 0, 1000);
+    wait_until_cycle(rise_edge + 4);
+    if (last_accept_cyc != rise_edge + 3)
+      fail($sformatf("beat offered in the first cycle after the core reset (edge %0d) was not accepted then (last accepted at %0d)",
+                     rise_edge + 3, last_accept_cyc));
+    wait_drain(20000);
+    read_engine(0, 8, data);
+    $display("latency: after rst_n, engine 0 last %0d max %0d", data[7:0], data[15:8]);
+    if (data[7:0] == 0 || data[7:0] > 10)
+      fail($sformatf("latency after rst_n: engine 0 recorded %0d", data[7:0]));
+    if (int'(data[15:8]) > worst)
+      worst = data[15:8];
+
+    // cfg_rst_n alone, geometry and enable written again, then a beat at once
+    cfg_reset(6, fall_edge, rise_edge);
+    wait_until_cfg_cycle(rise_edge + 3);
+    configure(id, 0);
+    push_patch_part(probe, patch_tag[probe], 0, 1000);
+    wait_drain(20000);
+    probe_engine = last_bound;
+    read_engine(probe_engine, 8, data);
+    $display("latency: after cfg_rst_n, engine %0d last %0d max %0d", probe_engine, data[7:0], data[15:8]);
+    if (data[7:0] == 0 || data[7:0] > 10)
+      fail($sformatf("latency after cfg_rst_n: engine %0d recorded %0d", probe_engine, data[7:0]));
+    if (int'(data[15:8]) > worst)
+      worst = data[15:8];
+
+    $display("FIGURE latency_max_cycles %0d", worst);
+    if (worst > 10)
+      fail($sformatf("latency %0d exceeds the bound of 10", worst));
+  endtask
+
+  // Errors of the case, then each event alone, the enable at 0 and W1C
+  task automatic run_errors();
+    int id;
+    int clean;
+    int bound_patch;
+    int dropped_patch;
+    int event_patch;
+    int tag;
+    int dropped_before;
+    logic [31:0] data;
+    logic [31:0] seen;
+    logic [271:0] beat;
+
+    run_case("errors", 1'b0, 1'b0, 0, BS_ALWAYS, 100, id);
+    if (id < 0)
+      return;
+
+    // W1C one bit at a time
+    reg_read(REG_ERROR, seen);
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (seen[bit_index]) begin
+        reg_write(REG_ERROR, 32'(1) << bit_index);
+        seen[bit_index] = 1'b0;
+        check_reg(REG_ERROR, seen, $sformatf("ERROR after clearing bit %0d", bit_index));
+      end
+    end
+    check_error_clear();
+
+    // The rest uses clean patches of the latency case
+    full_reset();
+    load_case("latency", clean);
+    if (clean < 0)
+      return;
+    configure(clean, 8);
+    exp_on_accept = 1'b1;
+    bs_mode = BS_ALWAYS;
+
+    // Enable at 0: a bound patch finishes, a new one is dropped whole
+    bound_patch = find_patch(clean, 3, 1000, -1);
+    dropped_patch = find_patch(clean, 2, 1000, bound_patch >= 0 ? patch_tag[bound_patch] : -1);
+    if (bound_patch < 0 || dropped_patch < 0) begin
+      fail("the latency case holds too few multi-beat patches");
+    end else begin
+      push_patch_part(bound_patch, patch_tag[bound_patch], 0, 0);
+      wait_sent(2000);
+      reg_write(REG_CTRL, 32'h0);
+      wait_cycles(8);
+      enable_model = 1'b0;
+      dropped_before = model_dropped;
+      push_patch_part(dropped_patch, patch_tag[dropped_patch], 0, 1000);
+      wait_sent(5000);
+      wait_cycles(100);
+      push_patch_part(bound_patch, patch_tag[bound_patch], 1, 1000);
+      wait_drain(50000);
+      check_reg(REG_ERROR, 32'(1) << ERR_DISABLED, "ERROR after a patch sent with the enable at 0");
+      check_reg(REG_DROPPED, 32'(model_dropped), "DROPPED after a patch sent with the enable at 0");
+      if (model_dropped - dropped_before != patch_beat_total[dropped_patch])
+        fail("bench model did not drop the disabled patch whole");
+      check_error_clear();
+      reg_write(REG_CTRL, 32'h1);
+      wait_cycles(8);
+      enable_model = 1'b1;
+    end
+
+    // UNBOUND alone: one beat that is not a first beat, with a free tag
+    tag = unused_tag(clean, 0);
+    beat = beat_mem[case_beat_base[clean]];
+    beat[271:264] = 8'(tag);
+    beat[261] = 1'b0;
+    beat[260] = 1'b0;
+    src_q.push_back(make_item(beat, -1));
+    wait_sent(2000);
+    wait_cycles(40);
+    check_reg(REG_ERROR, 32'(1) << ERR_UNBOUND, "ERROR after one unbound beat");
+    check_reg(REG_DROPPED, 32'(model_dropped), "DROPPED after one unbound beat");
+    check_error_clear();
+
+    // TAG_REUSE alone: a first beat on the tag of an open patch
+    if (bound_patch >= 0) begin
+      push_patch_part(bound_patch, patch_tag[bound_patch], 0, 0);
+      beat = beat_mem[patch_first_beat[dropped_patch]];
+      beat[271:264] = 8'(patch_tag[bound_patch]);
+      beat[261] = 1'b1;
+      beat[260] = 1'b1;
+      src_q.push_back(make_item(beat, -1));
+      push_patch_part(bound_patch, patch_tag[bound_patch], 1, 1000);
+      wait_drain(50000);
+      check_reg(REG_ERROR, 32'(1) << ERR_TAG_REUSE, "ERROR after one first beat on a busy tag");
+      check_error_clear();
+    end
+
+    // DISABLED alone: a single-beat patch with the enable at 0
+    event_patch = find_patch(clean, 1, 1, -1);
+    if (event_patch < 0)
+      event_patch = dropped_patch;
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(8);
+    enable_model = 1'b0;
+    push_patch_part(event_patch, unused_tag(clean, 1), 0, 1000);
+    wait_sent(2000);
+    wait_cycles(40);
+    check_reg(REG_ERROR, 32'(1) << ERR_DISABLED, "ERROR after one patch with the enable at 0");
+    check_error_clear();
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    enable_model = 1'b1;
+
+    // BAD_KIND alone: an empty slot of a known patch turned into kind 9
+    event_patch = -1;
+    for (int p = case_patch_base[clean]; p < case_patch_base[clean] + case_patch_count[clean] && event_patch < 0; p++) begin
+      if (patch_word_total[p] > 0 && slot_kind(beat_mem[patch_first_beat[p]], 7) == 0)
+        event_patch = p;
+    end
+    if (event_patch < 0) begin
+      fail("the latency case holds no patch whose first beat has an empty last slot");
+    end else begin
+      push_patch_part(event_patch, patch_tag[event_patch], 0, 1000);
+      begin
+        item_t item;
+        int index;
+        index = src_q.size() - patch_beat_total[event_patch];
+        item = src_q[index];
+        item.beat[255:224] = 32'h9000_0000;
+        src_q[index] = item;
+      end
+      wait_drain(20000);
+      check_reg(REG_ERROR, 32'(1) << ERR_BAD_KIND, "ERROR after one element of kind 9");
+      check_error_clear();
+    end
+
+    // OUTSIDE alone: the only element of a single-CU patch moved to x = 2047.
+    // A CU ahead of every other CU of its patch reads both neighbors as 0, so
+    // it takes context 16 inside or outside and the words stay the same.
+    event_patch = -1;
+    for (int p = case_patch_base[clean]; p < case_patch_base[clean] + case_patch_count[clean] && event_patch < 0; p++) begin
+      logic [255:0] data_bits;
+      data_bits = beat_mem[patch_first_beat[p]][255:0];
+      if (patch_beat_total[p] == 1 && patch_word_total[p] > 0 && data_bits[31:28] == 4'd2 && data_bits[255:32] == '0)
+        event_patch = p;
+    end
+    if (event_patch < 0) begin
+      fail("the latency case holds no patch of a single CU element");
+    end else begin
+      push_patch_part(event_patch, patch_tag[event_patch], 0, 0);
+      begin
+        item_t item;
+        item = src_q[src_q.size() - 1];
+        item.beat[24:14] = 11'd2047;
+        src_q[src_q.size() - 1] = item;
+      end
+      wait_drain(20000);
+      check_reg(REG_ERROR, 32'(1) << ERR_OUTSIDE, "ERROR after one element outside the patch");
+      check_error_clear();
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, a beat and a word offered in each phase
+  task automatic run_reset_core();
+    int id;
+    int clean;
+    int phase;
+    int low;
+    int open_tags [$];
+    int kept;
+    longint fall_edge;
+    longint rise_edge;
+    logic [31:0] data;
+    bit word_offered;
+    int old_beats;
+
+    load_case("random", id);
+    load_case("single", clean);
+    if (id < 0 || clean < 0)
+      return;
+    configure(id, 8);
+    exp_on_accept = 1'b1;
+    bs_mode = BS_ALWAYS;
+    push_case(id);
+
+    for (int episode = 0; episode < 4; episode++) begin
+      phase = episode - 1;
+      wait_cycles(rand_range(150, 300));
+
+      // Quiet the link, then let words wait for bs_ready
+      src_resume_at = 64'h7FFF_FFFF_FFFF;
+      bs_mode = BS_MANUAL;
+      bs_ready_manual = 1'b0;
+      wait_sent_current(3000);
+      wait_cycles(30);
+      check_reg(REG_DROPPED, 32'(model_dropped), $sformatf("DROPPED before reset %0d", episode));
+      reg_read(REG_ERROR, data);
+      if (data[ERR_UNBOUND] !== model_error[ERR_UNBOUND])
+        fail($sformatf("ERROR.UNBOUND %b before reset %0d, expected %b", data[ERR_UNBOUND], episode, model_error[ERR_UNBOUND]));
+
+      core_reset(30, fall_edge, rise_edge);
+      $display("reset_core: reset %0d, rst_n first sampled low at edge %0d, high at edge %0d, beat and word offered from edge %0d",
+               episode, fall_edge, rise_edge, fall_edge + phase);
+      src_resume_at = fall_edge + phase;
+      bs_ready_from = fall_edge + phase;
+      probe_edge = fall_edge + phase;
+      wait_until_cycle(fall_edge + phase);
+      @(negedge clk);
+      if (!probe_bs_valid)
+        note($sformatf("reset %0d: no word was waiting at the phase", episode));
+      if (!probe_syn_valid)
+        fail($sformatf("reset %0d: no beat offered at the phase", episode));
+      probe_edge = rise_edge + 3;
+      wait_until_cycle(rise_edge + 4);
+      if (probe_syn_valid && !probe_syn_ready)
+        fail($sformatf("reset %0d: beat offered in the first cycle after the release (edge %0d) not accepted then",
+                       episode, rise_edge + 3));
+      bs_ready_from = 64'h7FFF_FFFF_FFFF;
+      bs_mode = BS_ALWAYS;
+    end
+
+    // Last reset: old beats of cut patches, status read in reset, then a clean case
+    src_resume_at = 64'h7FFF_FFFF_FFFF;
+    wait_sent_current(3000);
+    for (int t = 0; t < 256; t++)
+      if (tag_engine[t] >= 0)
+        open_tags.push_back(t);
+    old_beats = 0;
+    for (int i = 0; i < src_q.size() && old_beats < 4; i++) begin
+      for (int k = 0; k < open_tags.size(); k++) begin
+        if (int'(src_q[i].beat[271:264]) == open_tags[k] && !src_q[i].beat[261]) begin
+          src_q[old_beats] = src_q[i];
+          old_beats++;
+          break;
+        end
+      end
+    end
+    if (old_beats == 0) begin
+      logic [271:0] beat;
+      beat = beat_mem[case_beat_base[id]];
+      beat[271:264] = 8'(unused_tag(id, 0));
+      beat[261] = 1'b0;
+      beat[260] = 1'b0;
+      src_q[0] = make_item(beat, -1);
+      old_beats = 1;
+      note("no patch was open at the last reset; an unbound beat stands in");
+    end
+    while (src_q.size() > old_beats)
+      void'(src_q.pop_back());
+    for (int i = 0; i < old_beats; i++) begin
+      item_t item;
+      item = src_q[i];
+      item.patch = -1;
+      src_q[i] = item;
+    end
+    $display("reset_core: %0d old beats kept for after the reset", old_beats);
+
+    core_reset(400, fall_edge, rise_edge);
+    $display("reset_core: last reset, rst_n first sampled low at edge %0d, high at edge %0d", fall_edge, rise_edge);
+    push_case(clean);
+    src_resume_at = rise_edge + 3;
+    wait_until_cycle(fall_edge + 8);
+    check_reg(REG_ERROR, 32'h0, "ERROR in core reset");
+    check_reg(REG_DROPPED, 32'h0, "DROPPED in core reset");
+    check_reg(REG_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES in core reset");
+    for (int e = 0; e < ENGINES; e++) begin
+      check_reg(REG_ENGINE + 12'(16 * e), 32'h0, $sformatf("BINS of engine %0d in core reset", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 4), 32'h0, $sformatf("WINDOW_BINS of engine %0d in core reset", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 8), 32'h0, $sformatf("LATENCY of engine %0d in core reset", e));
+      read_engine(e, 12, data);
+      if (data[8] !== 1'b0)
+        fail($sformatf("STATE of engine %0d in core reset: 0x%08h, bound", e, data));
+    end
+    reg_write(REG_WIDTH, case_meta[clean][3]);
+    reg_write(REG_HEIGHT, case_meta[clean][4]);
+    reg_write(REG_CTU, case_meta[clean][5]);
+    reg_write(REG_COMMIT, 32'h1);
+    if (cyc >= rise_edge)
+      fail("status reads in core reset took longer than the reset");
+    wait_until_cycle(rise_edge + 4);
+    if (last_accept_cyc != rise_edge + 3)
+      fail($sformatf("old beat offered in the first cycle after the release (edge %0d) not accepted then, last at %0d",
+                     rise_edge + 3, last_accept_cyc));
+    wait_drain(200000);
+    check_reg(REG_ERROR, case_meta[clean][10] | 32'(1 << ERR_UNBOUND), "ERROR after the clean case");
+    check_reg(REG_DROPPED, case_meta[clean][11] + 32'(old_beats), "DROPPED after the clean case");
+    for (int e = 0; e < ENGINES; e++) begin
+      read_engine(e, 0, data);
+      if (data !== case_meta[clean][6 + e])
+        fail($sformatf("BINS of engine %0d after the clean case: expected %0d, read %0d", e, case_meta[clean][6 + e], data));
+    end
+    $display("reset_core: %0d resets, %0d words of cut patches ignored", core_resets_seen, cut_words);
+  endtask
+
+  task automatic wait_sent_current(int limit);
+    int guard;
+    guard = 0;
+    while (offering && guard < limit) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (offering)
+      fail("beat on the link not accepted");
+  endtask
+
+  // Configuration reset alone in mid-traffic, an access offered in each phase
+  task automatic run_reset_cfg();
+    int id;
+    int phase;
+    int drop_patch;
+    int drop_tag;
+    int dropped_before;
+    longint fall_edge;
+    longint rise_edge;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [271:0] beat;
+    bit is_read;
+
+    load_case("random", id);
+    if (id < 0)
+      return;
+    configure(id, 8);
+    exp_on_accept = 1'b1;
+    src_gap_percent = 10;
+    bs_mode = BS_RANDOM;
+    bs_ready_percent = 80;
+
+    // An unbound beat first: the core status must survive the configuration reset
+    beat = beat_mem[case_beat_base[id]];
+    beat[271:264] = 8'(unused_tag(id, 0));
+    beat[261] = 1'b0;
+    beat[260] = 1'b0;
+    src_q.push_back(make_item(beat, -1));
+    push_case(id);
+    drop_patch = find_patch(id, 1, 3, -1);
+
+    for (int episode = 0; episode < 4; episode++) begin
+      phase = episode - 1;
+      is_read = episode % 2 == 1;
+      value = 32'(100 + episode);
+      wait_cycles(rand_range(100, 250));
+      src_hold_first = 1'b1;
+      while (offering && cur_item.beat[261])
+        @(negedge clk);
+      axi_idle_wait();
+
+      cfg_reset(12, fall_edge, rise_edge);
+      aw_edge = -1;
+      w_edge = -1;
+      ar_edge = -1;
+      if (is_read) begin
+        ar_addr_req = REG_ID;
+        ar_at = fall_edge + phase;
+        ar_req = 1'b1;
+        r_wait = 1'b1;
+      end else begin
+        aw_addr_req = REG_WIDTH;
+        w_data_req = value;
+        w_strb_req = 4'hF;
+        aw_at = fall_edge + phase;
+        w_at = fall_edge + phase;
+        aw_req = 1'b1;
+        w_req = 1'b1;
+        b_wait = 1'b1;
+      end
+      wait_until_cfg_cycle(rise_edge + 4);
+
+      // Taken before the reset, or exactly in the first cycle after it
+      if (is_read) begin
+        if (ar_edge > fall_edge + 1 && ar_edge != rise_edge + 3)
+          fail($sformatf("cfg reset %0d: read taken at edge %0d, expected %0d", episode, ar_edge, rise_edge + 3));
+        if (ar_edge < 0)
+          fail($sformatf("cfg reset %0d: read offered in the first cycle after the release not taken", episode));
+      end else begin
+        if ((aw_edge > fall_edge + 1 && aw_edge != rise_edge + 3) || (w_edge > fall_edge + 1 && w_edge != rise_edge + 3))
+          fail($sformatf("cfg reset %0d: write address taken at edge %0d, data at %0d, expected %0d", episode, aw_edge, w_edge, rise_edge + 3));
+        if (aw_edge < 0 && w_edge < 0 && !b_wait)
+          note($sformatf("cfg reset %0d: write taken in part before the reset and lost", episode));
+      end
+      axi_wait_done(is_read ? "read across the reset" : "write across the reset", is_read ? REG_ID : REG_WIDTH);
+      if (is_read && ar_edge == rise_edge + 3 && r_data !== 32'hAEC3_0104)
+        fail($sformatf("cfg reset %0d: ID read after the release gave 0x%08h", episode, r_data));
+      if (!is_read && aw_edge == rise_edge + 3)
+        check_reg(REG_WIDTH, value, $sformatf("WIDTH written in the first cycle after cfg reset %0d", episode));
+      if (!is_read && aw_edge >= 0 && aw_edge != rise_edge + 3 && b_edge >= 0 && b_edge <= fall_edge + 1)
+        note($sformatf("cfg reset %0d: write completed before the reset", episode));
+
+      // A new patch is dropped until the enable is written again
+      if (drop_patch >= 0) begin
+        int ordinal;
+        drop_tag = unused_tag(id, 1 + episode);
+        dropped_before = model_dropped;
+        ordinal = 0;
+        for (int b = patch_first_beat[drop_patch]; b < beats_used; b++) begin
+          if (beat_patch[b] == drop_patch) begin
+            item_t item;
+            beat = beat_mem[b];
+            beat[271:264] = 8'(drop_tag);
+            item = make_item(beat, -1);
+            item.ignore_hold = 1'b1;
+            src_q.insert(ordinal, item);
+            ordinal++;
+          end
+        end
+        for (int guard = 0; guard < 5000 && model_dropped - dropped_before < patch_beat_total[drop_patch]; guard++)
+          @(negedge clk);
+        if (model_dropped - dropped_before < patch_beat_total[drop_patch])
+          fail($sformatf("cfg reset %0d: the patch sent with the enable at 0 was not taken", episode));
+      end
+      configure(id, 8);
+      src_hold_first = 1'b0;
+    end
+
+    wait_drain(300000);
+    reg_read(REG_ERROR, data);
+    if (data !== (32'(model_error) | case_meta[id][10]))
+      fail($sformatf("ERROR after the run: expected 0x%02h, read 0x%02h", 32'(model_error) | case_meta[id][10], data));
+    check_reg(REG_DROPPED, 32'(model_dropped) + case_meta[id][11], "DROPPED after the run");
+    $display("reset_cfg: %0d accesses lost in reset, %0d beats dropped", accesses_lost, model_dropped);
+  endtask
+
+  // Register map
+  task automatic run_csr();
+    int id;
+    logic [31:0] data;
+    logic [31:0] active;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [11:0] unlisted [8];
+
+    check_reg(REG_ID, {16'hAEC3, 8'h01, 8'(ENGINES)}, "ID");
+    check_reg(REG_CTRL, 32'h0, "CTRL at reset");
+    check_reg(REG_WIDTH, 32'd2048, "WIDTH at reset");
+    check_reg(REG_HEIGHT, 32'd1024, "HEIGHT at reset");
+    check_reg(REG_CTU, 32'h1, "CTU at reset");
+    check_reg(REG_COMMIT, 32'h0, "COMMIT read");
+    check_reg(REG_ERROR, 32'h0, "ERROR at reset");
+    check_reg(REG_DROPPED, 32'h0, "DROPPED at reset");
+    check_reg(REG_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES at reset");
+    reg_read(REG_ACTIVE, active);
+    if (active !== {7'h0, 1'b1, 1'b0, 11'd1024, 12'd2048})
+      note($sformatf("ACTIVE at reset is 0x%08h, not the reset values of the staged registers", active));
+    reg_read(REG_MON_CLEAR, data);
+    if (data !== 32'h0)
+      note($sformatf("MON_CLEAR reads 0x%08h", data));
+    for (int e = 0; e < ENGINES; e++) begin
+      check_reg(REG_ENGINE + 12'(16 * e), 32'h0, $sformatf("BINS of engine %0d at reset", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 4), 32'h0, $sformatf("WINDOW_BINS of engine %0d at reset", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 8), 32'h0, $sformatf("LATENCY of engine %0d at reset", e));
+      read_engine(e, 12, data);
+      if (data[31:8] !== 24'h2)
+        fail($sformatf("STATE of engine %0d at reset: 0x%08h, expected idle, unbound and reserved bits 0", e, data));
+      if ($isunknown(data[7:0]))
+        note($sformatf("STATE of engine %0d at reset: bound tag field unknown while unbound", e));
+    end
+
+    // Unlisted addresses
+    unlisted = '{12'h01C, 12'h030, 12'h0FC, 12'h140, 12'h14C, 12'h200, 12'h7F0, 12'hFFC};
+    foreach (unlisted[i]) begin
+      axi_read(unlisted[i], data, rresp);
+      if (rresp !== 2'b10 || data !== 32'h0)
+        fail($sformatf("read of unlisted 0x%03h: response %b data 0x%08h, expected SLVERR and 0", unlisted[i], rresp, data));
+      axi_write(unlisted[i], 32'hFFFF_FFFF, 4'hF, bresp);
+      if (bresp !== 2'b10)
+        fail($sformatf("write to unlisted 0x%03h: response %b, expected SLVERR", unlisted[i], bresp));
+    end
+
+    // Read/write fields and reserved bits
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    check_reg(REG_CTRL, 32'h1, "CTRL after writing all ones");
+    reg_write(REG_CTRL, 32'h0);
+    check_reg(REG_CTRL, 32'h0, "CTRL after writing 0");
+    reg_write(REG_WIDTH, 32'hFFFF_F100);
+    check_reg(REG_WIDTH, 32'h100, "WIDTH reserved bits");
+    reg_write(REG_HEIGHT, 32'hFFFF_F955);
+    check_reg(REG_HEIGHT, 32'h155, "HEIGHT reserved bits");
+    reg_write(REG_CTU, 32'hFFFF_FFFE);
+    check_reg(REG_CTU, 32'h0, "CTU after writing 0 with reserved bits set");
+    reg_write(REG_CTU, 32'hFFFF_FFFF);
+    check_reg(REG_CTU, 32'h1, "CTU after writing all ones");
+
+    // Byte strobes
+    axi_write(REG_WIDTH, 32'h0000_00AB, 4'b0001, bresp);
+    check_reg(REG_WIDTH, 32'h1AB, "WIDTH after a write of byte 0");
+    axi_write(REG_WIDTH, 32'h0000_0300, 4'b0010, bresp);
+    check_reg(REG_WIDTH, 32'h3AB, "WIDTH after a write of byte 1");
+    axi_write(REG_WIDTH, 32'hFFFF_0000, 4'b1100, bresp);
+    check_reg(REG_WIDTH, 32'h3AB, "WIDTH after a write of bytes 2 and 3");
+    axi_write(REG_WIDTH, 32'h0000_0000, 4'b0000, bresp);
+    check_reg(REG_WIDTH, 32'h3AB, "WIDTH after a write with no strobe");
+    axi_write(REG_HEIGHT, 32'h0000_0211, 4'b0010, bresp);
+    check_reg(REG_HEIGHT, 32'h255, "HEIGHT after a write of byte 1");
+    axi_write(REG_CTRL, 32'h0000_0101, 4'b0010, bresp);
+    check_reg(REG_CTRL, 32'h0, "CTRL after a write of byte 1 only");
+
+    // Read-only registers keep their value
+    axi_write(REG_ID, 32'h0, 4'hF, bresp);
+    check_reg(REG_ID, {16'hAEC3, 8'h01, 8'(ENGINES)}, "ID after a write");
+    axi_write(REG_ACTIVE, 32'h0, 4'hF, bresp);
+    check_reg(REG_ACTIVE, active, "ACTIVE after a write");
+    axi_write(REG_DROPPED, 32'hFFFF_FFFF, 4'hF, bresp);
+    check_reg(REG_DROPPED, 32'h0, "DROPPED after a write");
+    axi_write(REG_WINDOW_CYCLES, 32'hFFFF_FFFF, 4'hF, bresp);
+    check_reg(REG_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES after a write");
+    axi_write(REG_ENGINE, 32'hFFFF_FFFF, 4'hF, bresp);
+    check_reg(REG_ENGINE, 32'h0, "BINS after a write");
+
+    // Commit copies the staged geometry at once
+    reg_write(REG_WIDTH, 32'h064);
+    reg_write(REG_HEIGHT, 32'h032);
+    reg_write(REG_CTU, 32'h0);
+    check_reg(REG_ACTIVE, active, "ACTIVE before the commit");
+    reg_write(REG_COMMIT, 32'h0);
+    check_reg(REG_ACTIVE, active, "ACTIVE after writing 0 to COMMIT");
+    reg_write(REG_COMMIT, 32'h1);
+    check_reg(REG_ACTIVE, {7'h0, 1'b0, 1'b0, 11'h032, 12'h064}, "ACTIVE after the commit");
+    check_reg(REG_COMMIT, 32'h0, "COMMIT after a commit");
+    reg_write(REG_WIDTH, 32'h0);
+    reg_write(REG_COMMIT, 32'h1);
+    reg_read(REG_ACTIVE, data);
+    if (data[11:0] !== 12'h0 && data[11:0] !== 12'h1)
+      fail($sformatf("ACTIVE after committing width 0: 0x%08h", data));
+    $display("csr: width 0 committed reads back as %0d in ACTIVE", data[11:0]);
+
+    // A write and a read offered in one cycle: the write goes first
+    axi_access(1'b1, REG_WIDTH, 32'h2AA, 4'hF, 0, 0, 1'b1, REG_WIDTH, 0, bresp, data, rresp);
+    if (bresp !== 2'b00 || rresp !== 2'b00 || data !== 32'h2AA)
+      fail($sformatf("write and read of WIDTH in one cycle: read 0x%08h (responses %b %b), expected the written 0x2AA", data, bresp, rresp));
+    axi_access(1'b1, REG_HEIGHT, 32'h123, 4'hF, 0, 0, 1'b1, REG_WIDTH, 0, bresp, data, rresp);
+    if (data !== 32'h2AA)
+      fail($sformatf("read of WIDTH with a write of HEIGHT in one cycle: 0x%08h", data));
+    check_reg(REG_HEIGHT, 32'h123, "HEIGHT written beside a read");
+
+    // Address before data and data before address, responses held back
+    axi_ready_delay_max = 3;
+    axi_access(1'b1, REG_WIDTH, 32'h155, 4'hF, 0, 5, 1'b0, '0, 0, bresp, data, rresp);
+    if (bresp !== 2'b00)
+      fail("write with the address first: response not OKAY");
+    check_reg(REG_WIDTH, 32'h155, "WIDTH after a write with the address first");
+    axi_access(1'b1, REG_WIDTH, 32'h0AA, 4'hF, 5, 0, 1'b0, '0, 0, bresp, data, rresp);
+    if (bresp !== 2'b00)
+      fail("write with the data first: response not OKAY");
+    check_reg(REG_WIDTH, 32'h0AA, "WIDTH after a write with the data first");
+    for (int i = 0; i < 8; i++) begin
+      reg_write(REG_HEIGHT, 32'(i + 7));
+      check_reg(REG_HEIGHT, 32'(i + 7), "HEIGHT with delayed responses");
+    end
+    axi_ready_delay_max = 0;
+    reg_write(REG_MON_CLEAR, 32'h1);
+
+    // Staged geometry without a commit has no effect on a coded patch
+    load_case("single", id);
+    if (id < 0)
+      return;
+    configure(id, 8);
+    reg_write(REG_WIDTH, 32'h1);
+    reg_write(REG_HEIGHT, 32'h1);
+    reg_write(REG_CTU, {31'h0, ~case_meta[id][5][0]});
+    wait_cycles(8);
+    expect_case(id);
+    src_obey_room = 1'b1;
+    push_case(id);
+    wait_drain(200000);
+    check_case_status(id);
+  endtask
