@@ -253,6 +253,8 @@
     if (int'(data[15:8]) > worst)
       worst = data[15:8];
 
+    if (worst != 7)
+      note($sformatf("LATENCY.max is %0d, the specification gives 7 cycles for such an element", worst));
     $display("FIGURE latency_max_cycles %0d", worst);
     if (worst > 10)
       fail($sformatf("latency %0d exceeds the bound of 10", worst));
@@ -561,7 +563,6 @@
   task automatic run_reset_cfg();
     int id;
     int phase;
-    int drop_patch;
     int drop_tag;
     int dropped_before;
     longint fall_edge;
@@ -587,7 +588,6 @@
     beat[260] = 1'b0;
     src_q.push_back(make_item(beat, -1));
     push_case(id);
-    drop_patch = find_patch(id, 1, 3, -1);
 
     for (int episode = 0; episode < 4; episode++) begin
       phase = episode - 1;
@@ -603,6 +603,8 @@
       aw_edge = -1;
       w_edge = -1;
       ar_edge = -1;
+      b_edge = -1;
+      r_edge = -1;
       if (is_read) begin
         ar_addr_req = REG_ID;
         ar_at = fall_edge + phase;
@@ -640,28 +642,27 @@
       if (!is_read && aw_edge >= 0 && aw_edge != rise_edge + 3 && b_edge >= 0 && b_edge <= fall_edge + 1)
         note($sformatf("cfg reset %0d: write completed before the reset", episode));
 
+      $display("reset_cfg: reset %0d, cfg_rst_n low from edge %0d to %0d, %s offered from edge %0d, taken at %0d, answered at %0d",
+               episode, fall_edge, rise_edge, is_read ? "read" : "write", fall_edge + phase, is_read ? ar_edge : aw_edge,
+               is_read ? r_edge : b_edge);
+
       // A new patch is dropped until the enable is written again
-      if (drop_patch >= 0) begin
-        int ordinal;
-        drop_tag = unused_tag(id, 1 + episode);
-        dropped_before = model_dropped;
-        ordinal = 0;
-        for (int b = patch_first_beat[drop_patch]; b < beats_used; b++) begin
-          if (beat_patch[b] == drop_patch) begin
-            item_t item;
-            beat = beat_mem[b];
-            beat[271:264] = 8'(drop_tag);
-            item = make_item(beat, -1);
-            item.ignore_hold = 1'b1;
-            src_q.insert(ordinal, item);
-            ordinal++;
-          end
-        end
-        for (int guard = 0; guard < 5000 && model_dropped - dropped_before < patch_beat_total[drop_patch]; guard++)
-          @(negedge clk);
-        if (model_dropped - dropped_before < patch_beat_total[drop_patch])
-          fail($sformatf("cfg reset %0d: the patch sent with the enable at 0 was not taken", episode));
+      drop_tag = unused_tag(id, 1 + episode);
+      dropped_before = model_dropped;
+      for (int ordinal = 0; ordinal < 2; ordinal++) begin
+        item_t item;
+        beat = beat_mem[case_beat_base[id] + ordinal];
+        beat[271:264] = 8'(drop_tag);
+        beat[261] = ordinal == 0;
+        beat[260] = ordinal == 1;
+        item = make_item(beat, -1);
+        item.ignore_hold = 1'b1;
+        src_q.insert(ordinal, item);
       end
+      for (int guard = 0; guard < 5000 && model_dropped - dropped_before < 2; guard++)
+        @(negedge clk);
+      if (model_dropped - dropped_before < 2)
+        fail($sformatf("cfg reset %0d: the patch sent with the enable at 0 was not taken", episode));
       configure(id, 8);
       src_hold_first = 1'b0;
     end

@@ -198,6 +198,8 @@
     aw_edge = -1;
     w_edge = -1;
     ar_edge = -1;
+    b_edge = -1;
+    r_edge = -1;
     if (do_write) begin
       aw_addr_req = waddr;
       w_data_req = wdata;
