@@ -203,6 +203,7 @@ module aec_tb;
   // Binding model
   int tag_engine [256];
   bit tag_dropping [256];
+  bit tag_busy [256];
   bit engine_bound [ENGINES];
   int engine_tag [ENGINES];
   int last_bound;
@@ -243,6 +244,7 @@ module aec_tb;
     for (int t = 0; t < 256; t++) begin
       tag_engine[t] = -1;
       tag_dropping[t] = 1'b0;
+      tag_busy[t] = 1'b0;
     end
     for (int e = 0; e < ENGINES; e++) begin
       engine_bound[e] = 1'b0;
@@ -284,13 +286,13 @@ module aec_tb;
   function automatic void model_accept(logic [7:0] tag, logic first, logic last, logic [1:0] next_seen, int patch);
     int e;
     if (first) begin
-      if (!enable_model) begin
+      if (tag_busy[tag] || tag_dropping[tag]) begin
+        model_dropped++;
+        model_error[ERR_TAG_REUSE] = 1'b1;
+      end else if (!enable_model) begin
         model_dropped++;
         model_error[ERR_DISABLED] = 1'b1;
         tag_dropping[tag] = !last;
-      end else if (tag_engine[tag] >= 0 || tag_dropping[tag]) begin
-        model_dropped++;
-        model_error[ERR_TAG_REUSE] = 1'b1;
       end else begin
         e = next_free_engine();
         if (e < 0) begin
@@ -302,6 +304,7 @@ module aec_tb;
           fail($sformatf("first beat of tag %0d: syn_next %0d at acceptance, expected engine %0d", tag, next_seen, e));
         first_beats_bound++;
         last_bound = e;
+        tag_busy[tag] = 1'b1;
         if (!last) begin
           engine_bound[e] = 1'b1;
           engine_tag[e] = tag;
@@ -423,6 +426,8 @@ module aec_tb;
       if (bs_bytes == 5'd0 || bs_bytes > 5'd16 || (!bs_last && bs_bytes != 5'd16))
         fail($sformatf("bs_bytes %0d with bs_last %0d", bs_bytes, bs_last));
       check_word({bs_patch, 2'b00, bs_last, bs_bytes, 8'h00, bs_data});
+      if (bs_last === 1'b1)
+        tag_busy[bs_patch] = 1'b0;
     end
     bs_pending = bs_valid === 1'b1 && bs_ready !== 1'b1;
     bs_held = {bs_patch, bs_last, bs_bytes, bs_data};

@@ -277,6 +277,18 @@
     if (id < 0)
       return;
 
+    // MON_CLEAR clears the counters and leaves the error bits
+    reg_write(REG_MON_CLEAR, 32'h1);
+    model_dropped = 0;
+    check_reg(REG_ERROR, case_meta[id][10], "ERROR after MON_CLEAR");
+    check_reg(REG_DROPPED, 32'h0, "DROPPED after MON_CLEAR");
+    check_reg(REG_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES after MON_CLEAR");
+    for (int e = 0; e < ENGINES; e++) begin
+      check_reg(REG_ENGINE + 12'(16 * e), 32'h0, $sformatf("BINS of engine %0d after MON_CLEAR", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 4), 32'h0, $sformatf("WINDOW_BINS of engine %0d after MON_CLEAR", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 8), 32'h0, $sformatf("LATENCY of engine %0d after MON_CLEAR", e));
+    end
+
     // W1C one bit at a time
     reg_read(REG_ERROR, seen);
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
@@ -306,7 +318,6 @@
       push_patch_part(bound_patch, patch_tag[bound_patch], 0, 0);
       wait_sent(2000);
       reg_write(REG_CTRL, 32'h0);
-      wait_cycles(8);
       enable_model = 1'b0;
       dropped_before = model_dropped;
       push_patch_part(dropped_patch, patch_tag[dropped_patch], 0, 1000);
@@ -356,7 +367,6 @@
     if (event_patch < 0)
       event_patch = dropped_patch;
     reg_write(REG_CTRL, 32'h0);
-    wait_cycles(8);
     enable_model = 1'b0;
     push_patch_part(event_patch, unused_tag(clean, 1), 0, 1000);
     wait_sent(2000);
@@ -523,10 +533,10 @@
       check_reg(REG_ENGINE + 12'(16 * e), 32'h0, $sformatf("BINS of engine %0d in core reset", e));
       check_reg(REG_ENGINE + 12'(16 * e + 4), 32'h0, $sformatf("WINDOW_BINS of engine %0d in core reset", e));
       check_reg(REG_ENGINE + 12'(16 * e + 8), 32'h0, $sformatf("LATENCY of engine %0d in core reset", e));
-      read_engine(e, 12, data);
-      if (data[8] !== 1'b0)
-        fail($sformatf("STATE of engine %0d in core reset: 0x%08h, bound", e, data));
+      check_reg(REG_ENGINE + 12'(16 * e + 12), 32'h200, $sformatf("STATE of engine %0d in core reset", e));
     end
+    reg_write(REG_ERROR, 32'h1F);
+    reg_write(REG_MON_CLEAR, 32'h1);
     reg_write(REG_WIDTH, case_meta[clean][3]);
     reg_write(REG_HEIGHT, case_meta[clean][4]);
     reg_write(REG_CTU, case_meta[clean][5]);
@@ -635,6 +645,12 @@
           note($sformatf("cfg reset %0d: write taken in part before the reset and lost", episode));
       end
       axi_wait_done(is_read ? "read across the reset" : "write across the reset", is_read ? REG_ID : REG_WIDTH);
+      check_reg(REG_CTRL, 32'h0, $sformatf("CTRL after cfg reset %0d", episode));
+      check_reg(REG_ACTIVE, 32'h0140_0800, $sformatf("ACTIVE after cfg reset %0d", episode));
+      check_reg(REG_HEIGHT, 32'h400, $sformatf("HEIGHT after cfg reset %0d", episode));
+      check_reg(REG_CTU, 32'h1, $sformatf("CTU after cfg reset %0d", episode));
+      if (is_read || aw_edge != rise_edge + 3)
+        check_reg(REG_WIDTH, 32'h800, $sformatf("WIDTH after cfg reset %0d", episode));
       if (is_read && ar_edge == rise_edge + 3 && r_data !== 32'hAEC3_0104)
         fail($sformatf("cfg reset %0d: ID read after the release gave 0x%08h", episode, r_data));
       if (!is_read && aw_edge == rise_edge + 3)
@@ -693,21 +709,14 @@
     check_reg(REG_ERROR, 32'h0, "ERROR at reset");
     check_reg(REG_DROPPED, 32'h0, "DROPPED at reset");
     check_reg(REG_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES at reset");
+    check_reg(REG_ACTIVE, 32'h0140_0800, "ACTIVE at reset");
     reg_read(REG_ACTIVE, active);
-    if (active !== {7'h0, 1'b1, 1'b0, 11'd1024, 12'd2048})
-      note($sformatf("ACTIVE at reset is 0x%08h, not the reset values of the staged registers", active));
-    reg_read(REG_MON_CLEAR, data);
-    if (data !== 32'h0)
-      note($sformatf("MON_CLEAR reads 0x%08h", data));
+    check_reg(REG_MON_CLEAR, 32'h0, "MON_CLEAR read");
     for (int e = 0; e < ENGINES; e++) begin
       check_reg(REG_ENGINE + 12'(16 * e), 32'h0, $sformatf("BINS of engine %0d at reset", e));
       check_reg(REG_ENGINE + 12'(16 * e + 4), 32'h0, $sformatf("WINDOW_BINS of engine %0d at reset", e));
       check_reg(REG_ENGINE + 12'(16 * e + 8), 32'h0, $sformatf("LATENCY of engine %0d at reset", e));
-      read_engine(e, 12, data);
-      if (data[31:8] !== 24'h2)
-        fail($sformatf("STATE of engine %0d at reset: 0x%08h, expected idle, unbound and reserved bits 0", e, data));
-      if ($isunknown(data[7:0]))
-        note($sformatf("STATE of engine %0d at reset: bound tag field unknown while unbound", e));
+      check_reg(REG_ENGINE + 12'(16 * e + 12), 32'h200, $sformatf("STATE of engine %0d at reset", e));
     end
 
     // Unlisted addresses
@@ -749,17 +758,22 @@
     axi_write(REG_CTRL, 32'h0000_0101, 4'b0010, bresp);
     check_reg(REG_CTRL, 32'h0, "CTRL after a write of byte 1 only");
 
-    // Read-only registers keep their value
-    axi_write(REG_ID, 32'h0, 4'hF, bresp);
-    check_reg(REG_ID, {16'hAEC3, 8'h01, 8'(ENGINES)}, "ID after a write");
-    axi_write(REG_ACTIVE, 32'h0, 4'hF, bresp);
-    check_reg(REG_ACTIVE, active, "ACTIVE after a write");
-    axi_write(REG_DROPPED, 32'hFFFF_FFFF, 4'hF, bresp);
-    check_reg(REG_DROPPED, 32'h0, "DROPPED after a write");
-    axi_write(REG_WINDOW_CYCLES, 32'hFFFF_FFFF, 4'hF, bresp);
-    check_reg(REG_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES after a write");
-    axi_write(REG_ENGINE, 32'hFFFF_FFFF, 4'hF, bresp);
-    check_reg(REG_ENGINE, 32'h0, "BINS after a write");
+    // Read-only registers keep their value and answer OKAY
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] address;
+      address = i == 0 ? REG_ID : i == 1 ? REG_ACTIVE : i == 2 ? REG_DROPPED : i == 3 ? REG_WINDOW_CYCLES : REG_ENGINE + 12'hC;
+      reg_read(address, data);
+      axi_write(address, ~data, 4'hF, bresp);
+      if (bresp !== 2'b00)
+        fail($sformatf("write to read-only 0x%03h: response %b, expected OKAY", address, bresp));
+      check_reg(address, data, $sformatf("read-only 0x%03h after a write", address));
+    end
+
+    // Address bits 1:0 are ignored
+    check_reg(12'h001, {16'hAEC3, 8'h01, 8'(ENGINES)}, "ID at address 0x001");
+    check_reg(12'h00B, 32'h3AB, "WIDTH at address 0x00B");
+    reg_write(12'h00E, 32'h0BC);
+    check_reg(REG_HEIGHT, 32'h0BC, "HEIGHT after a write to address 0x00E");
 
     // Commit copies the staged geometry at once
     reg_write(REG_WIDTH, 32'h064);
@@ -782,10 +796,17 @@
     axi_access(1'b1, REG_WIDTH, 32'h2AA, 4'hF, 0, 0, 1'b1, REG_WIDTH, 0, bresp, data, rresp);
     if (bresp !== 2'b00 || rresp !== 2'b00 || data !== 32'h2AA)
       fail($sformatf("write and read of WIDTH in one cycle: read 0x%08h (responses %b %b), expected the written 0x2AA", data, bresp, rresp));
+    if (ar_edge < aw_edge || ar_edge < w_edge)
+      fail($sformatf("read address taken at edge %0d before the write (address %0d, data %0d)", ar_edge, aw_edge, w_edge));
+    else if (ar_edge == aw_edge || ar_edge == w_edge)
+      note($sformatf("read address taken at edge %0d, the same edge as the write (address %0d, data %0d)", ar_edge, aw_edge, w_edge));
     axi_access(1'b1, REG_HEIGHT, 32'h123, 4'hF, 0, 0, 1'b1, REG_WIDTH, 0, bresp, data, rresp);
     if (data !== 32'h2AA)
       fail($sformatf("read of WIDTH with a write of HEIGHT in one cycle: 0x%08h", data));
     check_reg(REG_HEIGHT, 32'h123, "HEIGHT written beside a read");
+    axi_access(1'b1, REG_WIDTH, 32'h1CC, 4'hF, 3, 3, 1'b1, REG_HEIGHT, 0, bresp, data, rresp);
+    if (ar_edge >= aw_edge && ar_edge < b_edge)
+      fail($sformatf("write address taken at edge %0d while a read taken at %0d was in progress", aw_edge, ar_edge));
 
     // Address before data and data before address, responses held back
     axi_ready_delay_max = 3;
