@@ -99,9 +99,11 @@ module aec_csr #(
   logic rvalid_q;
   logic [1:0] bresp_q;
   logic [1:0] rresp_q;
+  logic [11:2] write_word_q;
   logic [11:0] write_address_q;
   logic [11:0] write_data_q;
   logic [1:0] write_strobe_q;
+  logic [11:2] read_word_q;
   logic [11:0] read_address_q;
 
   logic aw_take;
@@ -160,16 +162,20 @@ module aec_csr #(
     end
   end
 
+  // Byte address bits 1:0 are ignored
+  assign write_address_q = {write_word_q, 2'b00};
+  assign read_address_q = {read_word_q, 2'b00};
+
   always_ff @(posedge cfg_clk) begin
     if (aw_take) begin
-      write_address_q <= axi_awaddr;
+      write_word_q <= axi_awaddr[11:2];
     end
     if (w_take) begin
       write_data_q <= axi_wdata[11:0];
       write_strobe_q <= axi_wstrb[1:0];
     end
     if (ar_take) begin
-      read_address_q <= axi_araddr;
+      read_word_q <= axi_araddr[11:2];
     end
   end
 
