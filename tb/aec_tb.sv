@@ -262,13 +262,16 @@ module aec_tb;
     exp_pending = 0;
   endfunction
 
-  function automatic void expect_patch(int p);
-    int tag;
+  // Words of patch p, under the tag that it was sent with
+  function automatic void expect_patch(int p, logic [7:0] tag);
     if (p < 0 || patch_word_total[p] == 0)
       return;
-    tag = patch_tag[p];
-    for (int i = 0; i < patch_word_total[p]; i++)
-      exp_q[tag].push_back(word_mem[patch_word_base[p] + i]);
+    for (int i = 0; i < patch_word_total[p]; i++) begin
+      logic [151:0] word;
+      word = word_mem[patch_word_base[p] + i];
+      word[151:144] = tag;
+      exp_q[tag].push_back(word);
+    end
     exp_pending += patch_word_total[p];
   endfunction
 
@@ -311,7 +314,7 @@ module aec_tb;
           tag_engine[tag] = e;
         end
         if (exp_on_accept)
-          expect_patch(patch);
+          expect_patch(patch, tag);
       end
     end else begin
       if (tag_engine[tag] >= 0) begin

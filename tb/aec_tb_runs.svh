@@ -362,6 +362,37 @@
       check_error_clear();
     end
 
+    // A closed patch keeps its tag busy until its bs_last word has left
+    event_patch = find_patch(clean, 1, 1, -1);
+    if (event_patch >= 0) begin
+      bs_mode = BS_MANUAL;
+      bs_ready_manual = 1'b0;
+      bs_ready_from = 64'h7FFF_FFFF_FFFF;
+      push_patch_part(event_patch, patch_tag[event_patch], 0, 0);
+      wait_sent(2000);
+      wait_cycles(30);
+      push_patch_part(event_patch, patch_tag[event_patch], 0, 0);
+      wait_sent(2000);
+      wait_cycles(10);
+      bs_mode = BS_ALWAYS;
+      wait_drain(20000);
+      check_reg(REG_ERROR, 32'(1) << ERR_TAG_REUSE, "ERROR after a first beat on the tag of a closed patch whose last word waits");
+      check_error_clear();
+    end
+
+    // The tag of a disabled patch is free again once its last beat is taken
+    tag = unused_tag(clean, 2);
+    reg_write(REG_CTRL, 32'h0);
+    enable_model = 1'b0;
+    push_patch_part(dropped_patch, tag, 0, 1000);
+    wait_sent(5000);
+    reg_write(REG_CTRL, 32'h1);
+    enable_model = 1'b1;
+    push_patch_part(find_patch(clean, 1, 1, -1), tag, 0, 0);
+    wait_drain(20000);
+    check_reg(REG_ERROR, 32'(1) << ERR_DISABLED, "ERROR after a disabled patch and a new patch on its tag");
+    check_error_clear();
+
     // DISABLED alone: a single-beat patch with the enable at 0
     event_patch = find_patch(clean, 1, 1, -1);
     if (event_patch < 0)
