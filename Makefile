@@ -70,9 +70,11 @@ early: $(BUILD)/detail_place.def
 
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/detail_place.def flow/picture.tcl
-	DEF=$(BUILD)/detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-		> $(LOGS)/picture.log 2>&1
+# OpenROAD draws no standard cells at 1,000 pixels across the die, so the picture is drawn at 3,000 and shrunk.
+doc/layout.png: $(BUILD)/detail_place.def flow/picture.tcl scripts/shrink_png.py
+	DEF=$(BUILD)/detail_place.def IMAGE=$(BUILD)/layout_large.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/layout_large.png $@ 3
 
 # Continuous integration: the flow through global placement and its checks. Other makefiles add their own
 # prerequisites to ci.

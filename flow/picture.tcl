@@ -1,4 +1,4 @@
-# Layout picture from a DEF (DEF, IMAGE)
+# Layout picture from a DEF (DEF, IMAGE), three times the width of the one in doc/
 source flow/setup.tcl
 
 read_lef $tech_lef
@@ -12,4 +12,4 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
     lappend options -display_option [list $control false]
 }
-save_image -width 1000 {*}$options $::env(IMAGE)
+save_image -width 3000 {*}$options $::env(IMAGE)
