@@ -1,33 +1,43 @@
 #!/usr/bin/env python3
-"""Writes the eqcheck job for the placed netlist against the RTL reference.
+"""Writes the two eqcheck jobs that prove the placed netlist equal to the RTL.
 
-eqcheck_job.py IN_DIR LIBERTY...   (the job runs from the parent of IN_DIR)
+eqcheck_job.py rtl|layout LIBERTY...   (run from the job's folder, inputs in in/)
+
+rtl: the synthesized netlist against gatesyn's reference of the RTL, guided by
+the stages of the same synthesis. layout: the placed netlist against the
+synthesized one, register by register, with scan_en held at 0.
 """
 
-import os
 import sys
 
 
-def main(inputs, libraries):
-    folder = os.path.basename(os.path.normpath(inputs))
+def main(kind, libraries):
     quoted = ", ".join(f"'{path}'" for path in libraries)
-    print(f"""input_paths:
-  - ['{folder}/ref.v', '{folder}/ref.v.boxes']
-  - ['{folder}/net.v', '{folder}/ref.v.boxes']
-verilog_design1_top: 'aec'
+    common = f"""verilog_design1_top: 'aec'
 verilog_design2_top: 'aec'
 liberty_files: [{quoted}]
+clock: ['clk', 'cfg_clk']
+control_rule: off
+budget_wall_s: 1200
+report_json: 'report.json'
+"""
+    if kind == "rtl":
+        print("""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk', 'cfg_clk']
-control_rule: off
-constants: {{scan_en: 0}}
+hints: ['in/stages']
+""" + common, end="")
+    elif kind == "layout":
+        print("""input_paths: ['in/synth.v', 'in/placed.v']
+registers: paired
+constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
-hints: ['{folder}/stages']
-budget_wall_s: 1500
-report_json: 'report.json'
-""")
+""" + common, end="")
+    else:
+        sys.exit(__doc__)
 
 
 if __name__ == "__main__":
