@@ -232,6 +232,7 @@ module aec_tb;
 
   // Port values at one chosen edge
   longint probe_edge;
+  longint probe_word_edge;
   bit probe_syn_valid;
   bit probe_syn_ready;
   bit probe_bs_valid;
@@ -403,8 +404,9 @@ module aec_tb;
     if (cyc == probe_edge) begin
       probe_syn_valid = syn_valid === 1'b1;
       probe_syn_ready = syn_ready === 1'b1;
-      probe_bs_valid = bs_valid === 1'b1;
     end
+    if (cyc == probe_word_edge)
+      probe_bs_valid = bs_valid === 1'b1;
 
     // Syntax link
     if (syn_valid === 1'b1 && syn_ready === 1'b1) begin
@@ -766,6 +768,7 @@ module aec_tb;
     bs_ready_manual = 1'b0;
     bs_ready_from = 64'h7FFF_FFFF_FFFF;
     probe_edge = -1;
+    probe_word_edge = -1;
     probe_syn_valid = 1'b0;
     probe_syn_ready = 1'b0;
     probe_bs_valid = 1'b0;

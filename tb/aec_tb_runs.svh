@@ -471,7 +471,7 @@
     bit word_offered;
     int old_beats;
 
-    load_case("random", id);
+    load_case("workload", id);
     load_case("single", clean);
     if (id < 0 || clean < 0)
       return;
@@ -484,27 +484,32 @@
       phase = episode - 1;
       wait_cycles(rand_range(150, 300));
 
-      // Quiet the link, then let words wait for bs_ready
-      src_resume_at = 64'h7FFF_FFFF_FFFF;
+      // Words wait for bs_ready while beats go on, then the link is quieted
+      src_obey_room = 1'b1;
       bs_mode = BS_MANUAL;
       bs_ready_manual = 1'b0;
+      wait_cycles(150);
+      src_resume_at = 64'h7FFF_FFFF_FFFF;
       wait_sent_current(3000);
-      wait_cycles(30);
+      wait_cycles(10);
       check_reg(REG_DROPPED, 32'(model_dropped), $sformatf("DROPPED before reset %0d", episode));
       reg_read(REG_ERROR, data);
       if (data[ERR_UNBOUND] !== model_error[ERR_UNBOUND])
         fail($sformatf("ERROR.UNBOUND %b before reset %0d, expected %b", data[ERR_UNBOUND], episode, model_error[ERR_UNBOUND]));
 
+      // The beat at the phase is offered whatever the room
+      src_obey_room = 1'b0;
       core_reset(30, fall_edge, rise_edge);
       $display("reset_core: reset %0d, rst_n first sampled low at edge %0d, high at edge %0d, beat and word offered from edge %0d",
                episode, fall_edge, rise_edge, fall_edge + phase);
       src_resume_at = fall_edge + phase;
       bs_ready_from = fall_edge + phase;
       probe_edge = fall_edge + phase;
+      probe_word_edge = phase < 2 ? fall_edge + phase : fall_edge + 1;
       wait_until_cycle(fall_edge + phase);
       @(negedge clk);
       if (!probe_bs_valid)
-        note($sformatf("reset %0d: no word was waiting at the phase", episode));
+        note($sformatf("reset %0d: no word was waiting at edge %0d", episode, probe_word_edge));
       if (!probe_syn_valid)
         fail($sformatf("reset %0d: no beat offered at the phase", episode));
       probe_edge = rise_edge + 3;
@@ -514,9 +519,16 @@
                        episode, rise_edge + 3));
       bs_ready_from = 64'h7FFF_FFFF_FFFF;
       bs_mode = BS_ALWAYS;
+
+      // A few old beats to drop, then the case again under new tags
+      while (src_q.size() > 6)
+        void'(src_q.pop_back());
+      push_case_moved(id, 40 * (episode + 1));
     end
 
     // Last reset: old beats of cut patches, status read in reset, then a clean case
+    src_obey_room = 1'b1;
+    wait_cycles(rand_range(150, 300));
     src_resume_at = 64'h7FFF_FFFF_FFFF;
     wait_sent_current(3000);
     for (int t = 0; t < 256; t++)
@@ -574,10 +586,11 @@
     reg_write(REG_COMMIT, 32'h1);
     if (cyc >= rise_edge)
       fail("status reads in core reset took longer than the reset");
+    probe_edge = rise_edge + 3;
     wait_until_cycle(rise_edge + 4);
-    if (last_accept_cyc != rise_edge + 3)
-      fail($sformatf("old beat offered in the first cycle after the release (edge %0d) not accepted then, last at %0d",
-                     rise_edge + 3, last_accept_cyc));
+    if (!probe_syn_valid || !probe_syn_ready)
+      fail($sformatf("old beat in the first cycle after the release (edge %0d): syn_valid %b syn_ready %b, accepted at %0d",
+                     rise_edge + 3, probe_syn_valid, probe_syn_ready, last_accept_cyc));
     wait_drain(200000);
     check_reg(REG_ERROR, case_meta[clean][10] | 32'(1 << ERR_UNBOUND), "ERROR after the clean case");
     check_reg(REG_DROPPED, case_meta[clean][11] + 32'(old_beats), "DROPPED after the clean case");

@@ -139,6 +139,20 @@
     end
   endfunction
 
+  // Every beat of a case with its tags moved by offset
+  function automatic void push_case_moved(int id, int offset);
+    for (int b = case_beat_base[id]; b < case_beat_base[id] + case_beat_count[id]; b++) begin
+      int p;
+      logic [271:0] beat;
+      p = beat_patch[b];
+      if (p >= 0 && patch_first_beat[p] != b)
+        p = -1;
+      beat = beat_mem[b];
+      beat[271:264] = beat[271:264] + 8'(offset);
+      src_q.push_back(make_item(beat, p));
+    end
+  endfunction
+
   function automatic void push_patch(int p, int tag);
     for (int b = patch_first_beat[p]; b < beats_used; b++) begin
       if (beat_patch[b] == p) begin
