@@ -8,7 +8,6 @@ module aec_tb;
   localparam int MAX_BEATS = 65536;
   localparam int MAX_WORDS = 131072;
   localparam int MAX_PATCHES = 8192;
-  localparam int HOLD_CHECKS = 8;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -85,7 +84,6 @@ module aec_tb;
   longint watchdog_cycles;
   real period_ns;
   int fail_count;
-  int note_count;
 
   function automatic void fail(string message);
     fail_count++;
@@ -94,7 +92,6 @@ module aec_tb;
   endfunction
 
   function automatic void note(string message);
-    note_count++;
     $display("NOTE [%s] cycle %0d: %s", test_name, cyc, message);
   endfunction
 
@@ -210,7 +207,6 @@ module aec_tb;
   bit enable_model;
   int model_dropped;
   logic [4:0] model_error;
-  int first_beats_bound;
   int next_checks;
 
   // Expected words per tag
@@ -218,7 +214,6 @@ module aec_tb;
   int exp_pending;
   bit exp_on_accept;
   int word_index [256];
-  longint words_seen;
   longint last_accept_cyc;
   longint first_accept_cyc;
   longint last_word_cyc;
@@ -306,7 +301,6 @@ module aec_tb;
         next_checks++;
         if (next_seen !== 2'(e))
           fail($sformatf("first beat of tag %0d: syn_next %0d at acceptance, expected engine %0d", tag, next_seen, e));
-        first_beats_bound++;
         last_bound = e;
         tag_busy[tag] = 1'b1;
         if (!last) begin
@@ -352,7 +346,6 @@ module aec_tb;
     logic [151:0] expected;
     int tag;
     tag = seen[151:144];
-    words_seen++;
     last_word_cyc = cyc;
     if (exp_q[tag].size() == 0) begin
       fail($sformatf("extra word: %s", word_text(seen)));
@@ -750,7 +743,6 @@ module aec_tb;
     cyc = 0;
     cfg_cyc = 0;
     fail_count = 0;
-    note_count = 0;
     cases_loaded = 0;
     beats_used = 0;
     words_used = 0;
@@ -784,11 +776,9 @@ module aec_tb;
     enable_model = 1'b0;
     model_dropped = 0;
     model_error = '0;
-    first_beats_bound = 0;
     next_checks = 0;
     exp_pending = 0;
     exp_on_accept = 1'b0;
-    words_seen = 0;
     last_accept_cyc = -1;
     first_accept_cyc = -1;
     last_word_cyc = -1;

@@ -4,15 +4,7 @@
     return int'(beat[32 * slot + 28 +: 4]);
   endfunction
 
-  function automatic int clamp_width(int width);
-    return width == 0 ? 1 : (width > 2048 ? 2048 : width);
-  endfunction
-
-  function automatic int clamp_height(int height);
-    return height == 0 ? 1 : (height > 1024 ? 1024 : height);
-  endfunction
-
-  // Beats first to last - 1 of patch p, counted within the patch, under a new tag
+  // Beats of patch p from one ordinal to another, under the given tag
   function automatic void push_patch_part(int p, int tag, int first_ordinal, int last_ordinal);
     int ordinal;
     ordinal = 0;
@@ -462,13 +454,10 @@
     int id;
     int clean;
     int phase;
-    int low;
     int open_tags [$];
-    int kept;
     longint fall_edge;
     longint rise_edge;
     logic [31:0] data;
-    bit word_offered;
     int old_beats;
 
     load_case("workload", id);
