@@ -173,7 +173,13 @@ module aec_tb;
   bit src_obey_room;
   bit src_reorder;
   bit src_hold_first;
+  bit src_random_pick;
+  int src_withdraw_percent;
   int src_gap_percent;
+  int cur_index;
+  longint beats_waited;
+  longint words_waited;
+  longint beats_withdrawn;
   longint src_resume_at;
 
   // Bitstream ready controls
@@ -420,6 +426,10 @@ module aec_tb;
       if (bs_valid !== 1'b1 || {bs_patch, bs_last, bs_bytes, bs_data} !== bs_held)
         fail("bitstream word withdrawn or changed while bs_ready was 0");
     end
+    if (syn_valid === 1'b1 && syn_ready !== 1'b1)
+      beats_waited++;
+    if (bs_valid === 1'b1 && bs_ready !== 1'b1)
+      words_waited++;
     if (bs_valid === 1'b1 && bs_ready === 1'b1) begin
       if (bs_bytes == 5'd0 || bs_bytes > 5'd16 || (!bs_last && bs_bytes != 5'd16))
         fail($sformatf("bs_bytes %0d with bs_last %0d", bs_bytes, bs_last));
@@ -456,6 +466,7 @@ module aec_tb;
     bit tag_seen [256];
     bit event_seen;
     int limit;
+    int eligible [$];
     if (src_q.size() == 0)
       return -1;
     if (!src_reorder) begin
@@ -480,12 +491,16 @@ module aec_tb;
         allowed = 1'b0;
       if (allowed && src_obey_room && !item_has_room(src_q[i]))
         allowed = 1'b0;
-      if (allowed)
+      if (allowed && !src_random_pick)
         return i;
+      if (allowed)
+        eligible.push_back(i);
       tag_seen[tag] = 1'b1;
       if (is_event)
         event_seen = 1'b1;
     end
+    if (eligible.size() != 0)
+      return eligible[rand32() % eligible.size()];
     return -1;
   endfunction
 
@@ -498,12 +513,17 @@ module aec_tb;
       beat_taken = 1'b0;
       offering = 1'b0;
       offered_with_room = 1'b0;
+    end else if (offering && !offered_with_room && chance(src_withdraw_percent)) begin
+      src_q.insert(cur_index, cur_item);
+      offering = 1'b0;
+      beats_withdrawn++;
     end
     if (!offering && cyc + 1 >= src_resume_at && !chance(src_gap_percent)) begin
       int pick;
       pick = pick_item();
       if (pick >= 0) begin
         cur_item = src_q[pick];
+        cur_index = pick;
         src_q.delete(pick);
         offering = 1'b1;
         offered_with_room = src_obey_room && item_engine(cur_item) >= 0;
@@ -753,7 +773,13 @@ module aec_tb;
     src_obey_room = 1'b0;
     src_reorder = 1'b0;
     src_hold_first = 1'b0;
+    src_random_pick = 1'b0;
+    src_withdraw_percent = 0;
     src_gap_percent = 0;
+    cur_index = 0;
+    beats_waited = 0;
+    words_waited = 0;
+    beats_withdrawn = 0;
     src_resume_at = 0;
     bs_mode = BS_ALWAYS;
     bs_ready_percent = 100;

@@ -78,14 +78,24 @@
     run_case("words", 1'b0, 1'b0, 0, BS_ALWAYS, 100, id);
   endtask
 
+  // Beats in any order that keeps binding, some withdrawn or changed while not taken
   task automatic run_random();
     int id;
-    run_case("random", 1'b0, 1'b0, 35, BS_RANDOM, 60, id);
+    src_random_pick = 1'b1;
+    src_withdraw_percent = 30;
+    run_case("random", 1'b0, 1'b1, 35, BS_RANDOM, 60, id);
+    $display("random: %0d cycles with a beat waiting, %0d beats withdrawn, %0d cycles with a word waiting",
+             beats_waited, beats_withdrawn, words_waited);
+    if (beats_withdrawn == 0 || words_waited == 0)
+      fail("the run withdrew no beat or held back no word");
   endtask
 
   task automatic run_stalls();
     int id;
     run_case("random", 1'b0, 1'b0, 0, BS_PHASES, 100, id);
+    $display("stalls: %0d cycles with a beat waiting, %0d cycles with a word waiting", beats_waited, words_waited);
+    if (beats_waited == 0 || words_waited == 0)
+      fail("no beat waited in the skid register or no word waited for bs_ready");
   endtask
 
   task automatic run_single();
