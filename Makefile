@@ -30,8 +30,7 @@ $(BUILD)/detail_place.sha: $(BUILD)/global_place.sha
 
 $(BUILD)/%.sha: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
-	@sha256sum $(sort $(INPUTS_$*)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(sort $(INPUTS_$*)) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -76,9 +75,9 @@ doc/layout.png: $(BUILD)/detail_place.def flow/picture.tcl scripts/shrink_png.py
 		openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/layout_large.png $@ 3
 
-# Continuous integration: the flow through global placement and its checks. Other makefiles add their own
-# prerequisites to ci.
-ci:: flow-ci eqcheck check-macros check-withdrawn
+# Continuous integration: the flow through global placement with its checks, equivalence, the early sign-off
+# run and the floorplan check on the placed design. Other makefiles add their own prerequisites to ci.
+ci:: flow-ci eqcheck early check-floorplan check-macros check-withdrawn
 
 -include tb/bench.mk
 -include tools/sim.mk
