@@ -24,7 +24,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name macros -macro -default -halo $macro_halo
+# The core straps run up to each macro's edge. With the 2 um halo here too, the rail just outside a macro's
+# keep-out got no via over two strap pitches.
+define_pdn_grid -name macros -macro -default -halo 0
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
