@@ -144,12 +144,22 @@ module aec_packer (
   assign level_sum = {2'd0, spare} + {1'b0, field_count};
   assign level_padded = (level_sum + 5'd7) & 5'b11000;
 
+  // New bits are ORed in under the old ones, so the bits below the level
+  // must be zero. The buffer is cleared with the level, because a reset in
+  // mid-patch would otherwise leave the cut patch's bits under the next one.
   always_ff @(posedge clk) begin
-    if (consume) begin
+    if (!rst_n) begin
+      bit_buffer <= '0;
+    end else if (consume) begin
       bit_buffer <= {carried_top, 16'd0} | placed;
-      bit_tag <= queue_tag[queue_read];
     end else begin
       bit_buffer <= after_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      bit_tag <= queue_tag[queue_read];
     end
   end
 

@@ -37,6 +37,8 @@ module aec_front (
   // number, [26] measure, [34:27] idle cycles before the bin
   logic [35:0] records [1 << 20];
   int          count;
+  int          cut;
+  logic        cut_done;
   int          next;
   int          wait_cycles;
   logic [7:0]  wait_start;
@@ -45,12 +47,15 @@ module aec_front (
 
   initial begin
     string path;
+    int    words;
     count = 0;
+    cut = 0;
+    next = 0;
     if ($value$plusargs("cases=%s", path)) begin
       int handle;
       $readmemh({path, "/bins.hex"}, records);
       handle = $fopen({path, "/counts.txt"}, "r");
-      void'($fscanf(handle, "%d", count));
+      void'($fscanf(handle, "%d %d %d", count, words, cut));
       $fclose(handle);
     end
   end
@@ -60,7 +65,9 @@ module aec_front (
   assign ev_outside = 1'b0;
   // While it waits the player is idle, so the engine clock may stop; the
   // bench then raises beat_valid when the bin is due, as a beat would.
-  assign due = next < count && 8'(now - wait_start) >= 8'(wait_cycles);
+  // The first cut records form a patch that a reset in mid-patch cuts off.
+  // The player stops after them, and the bench resets the engine.
+  assign due = next < count && (next != cut || cut_done) && 8'(now - wait_start) >= 8'(wait_cycles);
   assign front_idle = !due;
 
   wire unused = ^{beat_valid, beat_data, beat_first, beat_last, beat_tag, beat_width,
@@ -70,8 +77,15 @@ module aec_front (
   // one is loaded only while hold is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next <= 0;
-      wait_cycles <= int'(records[0][34:27]);
+      if (cut != 0 && next >= cut) begin
+        cut_done <= 1'b1;
+        next <= cut;
+        wait_cycles <= int'(records[cut][34:27]);
+      end else begin
+        cut_done <= cut == 0;
+        next <= 0;
+        wait_cycles <= int'(records[0][34:27]);
+      end
       wait_start <= now;
       bin_valid <= 1'b0;
       hold_cycles <= 0;

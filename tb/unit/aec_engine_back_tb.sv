@@ -64,6 +64,7 @@ module aec_engine_back_tb;
   logic [147:0] expected [1 << 16];
   int           bin_count;
   int           word_count;
+  int           cut_count;
   int           received;
   int           errors;
   int           ready_percent;
@@ -84,7 +85,8 @@ module aec_engine_back_tb;
     end
     $readmemh({path, "/words.hex"}, expected);
     handle = $fopen({path, "/counts.txt"}, "r");
-    void'($fscanf(handle, "%d %d", bin_count, word_count));
+    cut_count = 0;
+    void'($fscanf(handle, "%d %d %d", bin_count, word_count, cut_count));
     $fclose(handle);
   end
 
@@ -131,6 +133,18 @@ module aec_engine_back_tb;
     errors = 0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+
+    // reset in mid-patch, once the cut patch's bits are in the packer
+    if (cut_count > 0) begin
+      while (dut.u_front.next < cut_count && cycles < 40 * bin_count + 20000) begin
+        @(posedge clk);
+      end
+      repeat (12) @(posedge clk);
+      $display("reset after %0d bins, packer level %0d", cut_count, dut.u_packer.bit_level);
+      rst_n <= 1'b0;
+      repeat (3) @(posedge clk);
+      rst_n <= 1'b1;
+    end
     while (received < word_count && cycles < 40 * bin_count + 20000) begin
       @(posedge clk);
     end
@@ -139,8 +153,8 @@ module aec_engine_back_tb;
       $display("ERROR %0d of %0d words", received, word_count);
       errors++;
     end
-    if (mon_bins != 32'(bin_count)) begin
-      $display("ERROR BINS %0d, expected %0d", mon_bins, bin_count);
+    if (mon_bins != 32'(bin_count - cut_count)) begin
+      $display("ERROR BINS %0d, expected %0d", mon_bins, bin_count - cut_count);
       errors++;
     end
     if (measured > 0 && (mon_lat_max != 8'd7 || mon_lat_last != 8'd7)) begin

@@ -116,6 +116,14 @@ def close(items):
     return items + [Item(TERMINATE, 1)]
 
 
+def cut_patch(name):
+    """Bins of a patch that the bench cuts off with a reset, so that ones are
+    left in the packer's bit buffer."""
+    if name == "reset":
+        return ones_patch(20)
+    return []
+
+
 def scenario(name, rng):
     patches = []
     if name == "hazard":
@@ -150,6 +158,10 @@ def scenario(name, rng):
     elif name == "skewed":
         for _ in range(4):
             patches.append(close(skewed_patch(rng, 1500)))
+    elif name == "reset":
+        patches.append(close([Item(BYPASS, 0) for _ in range(12)] + random_patch(rng, 40, [9, 10])))
+        patches.append(close(straddle_patch(rng, 300)))
+        patches.append(close(random_patch(rng, 200, [20, 21, 150])))
     elif name == "latency":
         for _ in range(20):
             items = close(random_patch(rng, rng.randint(0, 10), [12, 13]))
@@ -173,11 +185,15 @@ def main():
 
     bins_lines = []
     word_lines = []
-    for number, items in enumerate(scenario(args.name, rng)):
+    cut = cut_patch(args.name)
+    patches = ([cut] if cut else []) + scenario(args.name, rng)
+    for number, items in enumerate(patches):
         tag = (number * 37 + 5) & 255
-        data, _ = encode_bins([item.model_bin() for item in items])
-        for word in pack_words(tag, data):
-            word_lines.append(f"{word.tag:02x}{word.last:01x}{word.count:02x}{word.data:032x}")
+        cut_off = number == 0 and bool(cut)
+        if not cut_off:
+            data, _ = encode_bins([item.model_bin() for item in items])
+            for word in pack_words(tag, data):
+                word_lines.append(f"{word.tag:02x}{word.last:01x}{word.count:02x}{word.data:032x}")
         for index, item in enumerate(items):
             fields = (item.value
                       | KIND[item.kind] << 1
@@ -185,7 +201,7 @@ def main():
                       | item.nbr << 11
                       | int(index == 0 or item.measure) << 13
                       | int(index == 0) << 14
-                      | int(index == len(items) - 1) << 15
+                      | int(index == len(items) - 1 and not cut_off) << 15
                       | tag << 16
                       | (number & 3) << 24
                       | int(item.measure) << 26
@@ -197,7 +213,7 @@ def main():
     with open(os.path.join(args.out, "words.hex"), "w") as handle:
         handle.write("\n".join(word_lines) + "\n")
     with open(os.path.join(args.out, "counts.txt"), "w") as handle:
-        handle.write(f"{len(bins_lines)} {len(word_lines)}\n")
+        handle.write(f"{len(bins_lines)} {len(word_lines)} {len(cut)}\n")
 
 
 if __name__ == "__main__":

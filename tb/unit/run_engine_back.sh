@@ -12,7 +12,7 @@ verilator --binary --timing -j 4 -Wno-fatal --assert --x-assign unique --x-initi
   rtl/aec_packer.sv rtl/aec_clock_gate.sv sim/fakeregfile_64x64.sv \
   sim/ICGx1_ASAP7_75t_L.sv > "$work/build.log"
 
-for name in hazard random boundary ones dense straddle skewed latency; do
+for name in hazard random boundary ones dense straddle skewed latency reset; do
   python3 tb/unit/engine_back_cases.py "$name" --out "$work/$name" --seed 3
 done
 
@@ -39,5 +39,7 @@ straddle +ready=25
 skewed
 skewed +ready=40
 latency
+reset
+reset +ready=30
 RUNS
 exit $failed
