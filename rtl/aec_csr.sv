@@ -384,7 +384,7 @@ module aec_csr #(
           2'd0: status_value = engine_bins[e];
           2'd1: status_value = engine_window_bins[e];
           2'd2: status_value = {16'd0, engine_latency_max[e], engine_latency_last[e]};
-          default: status_value = {22'd0, engine_idle[e], engine_bound[e], engine_tag[e]};
+          default: status_value = {22'd0, engine_idle[e], engine_bound[e], engine_bound[e] ? engine_tag[e] : 8'd0};
         endcase
       end
     end
