@@ -289,7 +289,7 @@ Offset Name           Type Reset       Fields
 0x100  BINS           RO   0x00000000  engine e: bins coded
 0x104  WINDOW_BINS    RO   0x00000000  engine e: bins coded in the window
 0x108  LATENCY        RO   0x00000000  engine e: [7:0] last, [15:8] max
-0x10C  STATE          RO   0x00000200  engine e: [7:0] bound tag, [8] bound,
+0x10C  STATE          RO   0x00000200  engine e: [7:0] bound tag (0 when not bound), [8] bound,
                                        [9] idle
 ====== ============== ==== =========== =============================================
 
