@@ -618,6 +618,9 @@
     int phase;
     int drop_tag;
     int dropped_before;
+    longint taken_edge;
+    longint answer_edge;
+    logic [31:0] answer_data;
     longint fall_edge;
     longint rise_edge;
     logic [31:0] value;
@@ -642,8 +645,8 @@
     src_q.push_back(make_item(beat, -1));
     push_case(id);
 
-    for (int episode = 0; episode < 4; episode++) begin
-      phase = episode - 1;
+    for (int episode = 0; episode < 8; episode++) begin
+      phase = episode / 2 - 1;
       is_read = episode % 2 == 1;
       value = 32'(100 + episode);
       wait_cycles(rand_range(100, 250));
@@ -688,22 +691,22 @@
           note($sformatf("cfg reset %0d: write taken in part before the reset and lost", episode));
       end
       axi_wait_done(is_read ? "read across the reset" : "write across the reset", is_read ? REG_ID : REG_WIDTH);
+      taken_edge = is_read ? ar_edge : aw_edge;
+      answer_edge = is_read ? r_edge : b_edge;
+      answer_data = r_data;
       check_reg(REG_CTRL, 32'h0, $sformatf("CTRL after cfg reset %0d", episode));
       check_reg(REG_ACTIVE, 32'h0140_0800, $sformatf("ACTIVE after cfg reset %0d", episode));
       check_reg(REG_HEIGHT, 32'h400, $sformatf("HEIGHT after cfg reset %0d", episode));
       check_reg(REG_CTU, 32'h1, $sformatf("CTU after cfg reset %0d", episode));
-      if (is_read || aw_edge != rise_edge + 3)
+      if (is_read || taken_edge != rise_edge + 3)
         check_reg(REG_WIDTH, 32'h800, $sformatf("WIDTH after cfg reset %0d", episode));
-      if (is_read && ar_edge == rise_edge + 3 && r_data !== 32'hAEC3_0104)
-        fail($sformatf("cfg reset %0d: ID read after the release gave 0x%08h", episode, r_data));
-      if (!is_read && aw_edge == rise_edge + 3)
+      if (is_read && taken_edge == rise_edge + 3 && answer_data !== 32'hAEC3_0104)
+        fail($sformatf("cfg reset %0d: ID read after the release gave 0x%08h", episode, answer_data));
+      if (!is_read && taken_edge == rise_edge + 3)
         check_reg(REG_WIDTH, value, $sformatf("WIDTH written in the first cycle after cfg reset %0d", episode));
-      if (!is_read && aw_edge >= 0 && aw_edge != rise_edge + 3 && b_edge >= 0 && b_edge <= fall_edge + 1)
-        note($sformatf("cfg reset %0d: write completed before the reset", episode));
 
       $display("reset_cfg: reset %0d, cfg_rst_n low from edge %0d to %0d, %s offered from edge %0d, taken at %0d, answered at %0d",
-               episode, fall_edge, rise_edge, is_read ? "read" : "write", fall_edge + phase, is_read ? ar_edge : aw_edge,
-               is_read ? r_edge : b_edge);
+               episode, fall_edge, rise_edge, is_read ? "read" : "write", fall_edge + phase, taken_edge, answer_edge);
 
       // A new patch is dropped until the enable is written again
       drop_tag = unused_tag(id, 1 + episode);
