@@ -326,7 +326,7 @@ module aec_binarizer (
   assign elem_take = elem_valid && head_free;
 
   // Waits counted into the stamp: every bin of the beat, the cycle of an
-  // invalid element, and a stall while the port writes or has just written.
+  // invalid element, and a stall while CU writes are queued.
   logic counted;
 
   assign counted = step || (valid && !hold && stall && port_busy);

@@ -1,9 +1,10 @@
 // Neighbor state of one engine: the above array in the line buffer and the
 // left array in flops.
-// The single port goes to pending CU writes first, then to a read for the
-// element in S3 if it still lacks its word, then to a read ahead for the next
-// element. A word read before an earlier CU's write reached the macro is
-// patched from the pending write, in the cycle of use and while it waits.
+// The single port serves reads first: the element in S3 if it still lacks its
+// word, then a read ahead for the next element. CU writes wait in a queue of
+// four CUs and take the port in cycles without a read. A word read before a
+// queued write reached the macro is patched from the newest queued write to
+// it, in the cycle of use and while it waits.
 module aec_neighbor (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,23 +35,19 @@ module aec_neighbor (
   output logic [3:0]  left_state
 );
 
-  // pending CU write: one to four words from an aligned base
-  logic        write_valid;
-  logic [7:0]  write_base;
-  logic [1:0]  write_span;
+  // write queue, entry 0 oldest; each entry is one CU's one to four words
+  // from an aligned base
+  localparam int DEPTH = 4;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [COUNT_BITS-1:0] write_count;
+  logic [7:0]  write_base [DEPTH];
+  logic [1:0]  write_span [DEPTH];
+  logic [31:0] write_data [DEPTH];
   logic [1:0]  write_index;
-  logic [31:0] write_data;
+  logic        write_pending;
   logic        write_enable;
   logic        write_last;
-  logic        write_before;
-
-  // A patch's writes are useless once its last element is done, so they
-  // stop during the closing bin and free the port for the next patch.
-  assign write_enable = write_valid && !closing;
-  assign write_last = write_index == write_span;
-  assign write_blocked = write_valid && !(write_enable && write_last);
-  assign port_busy = write_enable || write_before;
-  assign pending = write_valid;
 
   // read requests, the element in S3 first
   logic       head_read;
@@ -62,9 +59,18 @@ module aec_neighbor (
 
   assign head_read = head_needs && !head_has_word;
   assign next_read = next_valid && next_wants && !next_has_word && (!(head_needs && head_has_word) || head_free);
-  assign issue_head = !write_enable && head_read;
-  assign issue_next = !write_enable && !head_read && next_read;
+  assign issue_head = head_read;
+  assign issue_next = !head_read && next_read;
   assign word_ready = head_has_word;
+
+  // A patch's writes are useless once its last element is done, so they
+  // stop during the closing bin and free the port for the next patch.
+  assign write_pending = write_count != '0;
+  assign write_enable = write_pending && !closing && !head_read && !next_read;
+  assign write_last = write_index == write_span[0];
+  assign write_blocked = write_count == COUNT_BITS'(DEPTH);
+  assign port_busy = write_pending;
+  assign pending = write_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,12 +93,12 @@ module aec_neighbor (
   assign ram_enable = write_enable || issue_head || issue_next;
 
   always_comb begin
-    if (write_enable) begin
-      ram_address = write_base | {6'd0, write_index};
-    end else if (head_read) begin
+    if (head_read) begin
       ram_address = head_x[10:3];
-    end else begin
+    end else if (next_read) begin
       ram_address = next_word;
+    end else begin
+      ram_address = write_base[0] | {6'd0, write_index};
     end
   end
 
@@ -101,11 +107,12 @@ module aec_neighbor (
     .enable     (ram_enable),
     .write      (write_enable),
     .address    (ram_address),
-    .write_data (write_data),
+    .write_data (write_data[0]),
     .read_data  (ram_read_data)
   );
 
-  // read word, fresh from the macro or captured, patched by the pending write
+  // read word, fresh from the macro or captured, patched by the newest
+  // queued write to it
   logic        fresh;
   logic [7:0]  word_address;
   logic [31:0] captured;
@@ -116,10 +123,8 @@ module aec_neighbor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 1'b0;
-      write_before <= 1'b0;
     end else begin
       fresh <= issue_head || issue_next;
-      write_before <= write_enable;
     end
   end
 
@@ -130,8 +135,17 @@ module aec_neighbor (
   end
 
   assign source = fresh ? ram_read_data : captured;
-  assign write_hit = write_valid && (word_address & ~{6'd0, write_span}) == write_base;
-  assign patched = write_hit ? write_data : source;
+
+  always_comb begin
+    write_hit = 1'b0;
+    patched = source;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (COUNT_BITS'(i) < write_count && (word_address & ~{6'd0, write_span[i]}) == write_base[i]) begin
+        write_hit = 1'b1;
+        patched = write_data[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     captured <= patched;
@@ -170,36 +184,60 @@ module aec_neighbor (
 
   assign merged = (word_now & ~lanes) | ({8{state}} & lanes);
 
+  // queue update: the oldest entry leaves after its last word, a new CU
+  // enters behind the others
+  logic [7:0] cu_base;
+  logic [1:0] cu_span;
+  logic       write_done;
+  logic [COUNT_BITS-1:0] write_count_after;
+
+  always_comb begin
+    case (head_shift)
+      3'd3: begin
+        cu_base = {head_x[10:4], 1'b0};
+        cu_span = 2'd1;
+      end
+      3'd4: begin
+        cu_base = {head_x[10:5], 2'd0};
+        cu_span = 2'd3;
+      end
+      default: begin
+        cu_base = head_x[10:3];
+        cu_span = 2'd0;
+      end
+    endcase
+  end
+
+  assign write_done = write_enable && write_last;
+  assign write_count_after = write_count - COUNT_BITS'(write_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n || patch_clear) begin
-      write_valid <= 1'b0;
-    end else if (cu_write) begin
-      write_valid <= 1'b1;
-    end else if (write_enable && write_last) begin
-      write_valid <= 1'b0;
+      write_count <= '0;
+    end else begin
+      write_count <= write_count_after + COUNT_BITS'(cu_write);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cu_write) begin
-      write_data <= merged;
+    if (!rst_n || patch_clear || write_done) begin
       write_index <= 2'd0;
-      case (head_shift)
-        3'd3: begin
-          write_base <= {head_x[10:4], 1'b0};
-          write_span <= 2'd1;
-        end
-        3'd4: begin
-          write_base <= {head_x[10:5], 2'd0};
-          write_span <= 2'd3;
-        end
-        default: begin
-          write_base <= head_x[10:3];
-          write_span <= 2'd0;
-        end
-      endcase
     end else if (write_enable) begin
       write_index <= write_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (cu_write && write_count_after == COUNT_BITS'(i)) begin
+        write_base[i] <= cu_base;
+        write_span[i] <= cu_span;
+        write_data[i] <= merged;
+      end else if (write_done && i < DEPTH - 1) begin
+        write_base[i] <= write_base[i + 1];
+        write_span[i] <= write_span[i + 1];
+        write_data[i] <= write_data[i + 1];
+      end
     end
   end
 

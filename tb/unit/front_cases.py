@@ -43,12 +43,40 @@ def position(rng, geometry, window):
     return x, y
 
 
-def element(rng, kinds, geometry, window, noise):
+class Raster:
+    """CU positions in raster order, with sizes mostly small as in typical content."""
+
+    SIZES = [0, 0, 1, 1, 1, 2, 2, 3, 4, 5, 7]
+
+    def __init__(self, rng, geometry):
+        self.rng = rng
+        self.geometry = geometry
+        self.x = 0
+        self.y = 0
+        self.row_height = 2
+
+    def next(self):
+        size = self.rng.choice(self.SIZES)
+        units = 2 << min(size, 4)
+        if self.x >= self.geometry.width:
+            self.x = 0
+            self.y = (self.y + self.row_height) % self.geometry.height
+            self.row_height = 2
+        x = self.x & ~(units - 1)
+        self.x = x + units
+        self.row_height = max(self.row_height, units)
+        return x, self.y, size
+
+
+def element(rng, kinds, geometry, window, noise, raster):
     kind = rng.choice(kinds)
     if kind >= 9:
         word = (kind << 28) | rng.getrandbits(28)
         return word
-    if kind in (SPLIT, CU):
+    if kind in (SPLIT, CU) and raster:
+        x, y, size = raster.next()
+        word = pack_slot(kind, x=x, y=y, size=size, value=rng.getrandbits(1), skip=rng.getrandbits(1))
+    elif kind in (SPLIT, CU):
         x, y = position(rng, geometry, window)
         size = rng.randint(0, 7)
         word = pack_slot(kind, x=x, y=y, size=size, value=rng.getrandbits(1), skip=rng.getrandbits(1))
@@ -99,6 +127,7 @@ def main():
     parser.add_argument("--empty", type=float, default=0.3)
     parser.add_argument("--small", action="store_true", help="small geometry, near the edges")
     parser.add_argument("--noise", action="store_true", help="random bits in ignored slot fields")
+    parser.add_argument("--raster", action="store_true", help="SPLIT and CU positions in raster order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -115,7 +144,8 @@ def main():
                                     rng.choice([1024, rng.randint(1, 1024)]), rng.getrandbits(1))
             window = (rng.randint(0, geometry.width - 1), rng.randint(0, geometry.height - 1))
             count = rng.randint(*args.elements)
-            elements = [element(rng, kinds, geometry, window, args.noise) for _ in range(count)]
+            raster = Raster(rng, geometry) if args.raster else None
+            elements = [element(rng, kinds, geometry, window, args.noise, raster) for _ in range(count)]
             tag = rng.getrandbits(8)
 
             beats = split_beats(rng, elements, args.per_beat, args.empty)

@@ -21,6 +21,7 @@ generate single --seed 4 --patches 60 --elements 1 12 --per-beat 1 8
 generate dense --seed 5 --patches 60 --kinds 3,4,5,6,7,8 --elements 30 60 --per-beat 4 8
 generate split --seed 6 --patches 60 --kinds 1 --small --elements 30 60 --per-beat 4 8
 generate stream --seed 7 --patches 80 --kinds 1,3,4,5,6,7,8 --elements 0 50 --per-beat 6 8 --empty 0.4
+generate raster --seed 8 --patches 40 --kinds 1,2,2,3,4,4,5,6,6,6,6,7,8 --elements 40 80 --per-beat 6 8 --empty 0 --raster
 
 failed=0
 while read -r name args; do
@@ -42,5 +43,7 @@ dense +hold=10
 split +dense
 stream +dense
 stream +dense +hold=5
+raster +dense
+raster +idle
 RUNS
 exit $failed
