@@ -223,6 +223,7 @@ module aec_tb;
   longint last_accept_cyc;
   longint first_accept_cyc;
   longint last_word_cyc;
+  longint last_word_at [256];
   int cut_words;
 
   // Core domain reset window
@@ -434,8 +435,10 @@ module aec_tb;
       if (bs_bytes == 5'd0 || bs_bytes > 5'd16 || (!bs_last && bs_bytes != 5'd16))
         fail($sformatf("bs_bytes %0d with bs_last %0d", bs_bytes, bs_last));
       check_word({bs_patch, 2'b00, bs_last, bs_bytes, 8'h00, bs_data});
-      if (bs_last === 1'b1)
+      if (bs_last === 1'b1) begin
         tag_busy[bs_patch] = 1'b0;
+        last_word_at[bs_patch] = cyc;
+      end
     end
     bs_pending = bs_valid === 1'b1 && bs_ready !== 1'b1;
     bs_held = {bs_patch, bs_last, bs_bytes, bs_data};
@@ -461,10 +464,13 @@ module aec_tb;
     return syn_room[e] === 1'b1;
   endfunction
 
-  // Pick the item to offer: in order, or the oldest one allowed when reordering
+  // Pick the item to offer: in order, or the oldest one allowed when reordering.
+  // Binding depends only on the order of first beats against all earlier first
+  // and last beats, so last beats may pass each other but never a first beat.
   function automatic int pick_item();
     bit tag_seen [256];
     bit event_seen;
+    bit first_seen;
     int limit;
     int eligible [$];
     if (src_q.size() == 0)
@@ -479,14 +485,17 @@ module aec_tb;
     for (int t = 0; t < 256; t++)
       tag_seen[t] = 1'b0;
     event_seen = 1'b0;
+    first_seen = 1'b0;
     limit = src_q.size() < 64 ? src_q.size() : 64;
     for (int i = 0; i < limit; i++) begin
       logic [7:0] tag;
-      bit is_event;
+      bit is_first;
+      bit is_last;
       bit allowed;
       tag = src_q[i].beat[271:264];
-      is_event = src_q[i].beat[261] || src_q[i].beat[260];
-      allowed = !tag_seen[tag] && !(is_event && event_seen);
+      is_first = src_q[i].beat[261];
+      is_last = src_q[i].beat[260];
+      allowed = !tag_seen[tag] && !(is_first && event_seen) && !(is_last && first_seen);
       if (allowed && src_hold_first && src_q[i].beat[261] && !src_q[i].ignore_hold)
         allowed = 1'b0;
       if (allowed && src_obey_room && !item_has_room(src_q[i]))
@@ -496,8 +505,10 @@ module aec_tb;
       if (allowed)
         eligible.push_back(i);
       tag_seen[tag] = 1'b1;
-      if (is_event)
+      if (is_first || is_last)
         event_seen = 1'b1;
+      if (is_first)
+        first_seen = 1'b1;
     end
     if (eligible.size() != 0)
       return eligible[rand32() % eligible.size()];

@@ -127,6 +127,8 @@
     wait_drain(300000);
     check_case_status(id);
     read_window(cycles, bin_sum);
+    for (int p = case_patch_base[id]; p < case_patch_base[id] + case_patch_count[id]; p++)
+      $display("workload: last word of tag %0d at cycle %0d", patch_tag[p], last_word_at[patch_tag[p]]);
     $display("workload: window of %0d cycles with %0d bins; %0d bins in %0d cycles from the first beat to the last word",
              cycles, bin_sum, case_meta[id][12], last_word_cyc - first_accept_cyc + 1);
     if (cycles < 1000) begin
