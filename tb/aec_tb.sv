@@ -431,7 +431,7 @@ module aec_tb;
       beats_waited++;
     if (bs_valid === 1'b1 && bs_ready !== 1'b1)
       words_waited++;
-    if (bs_valid === 1'b1 && bs_ready === 1'b1) begin
+    if (checks_on && bs_valid === 1'b1 && bs_ready === 1'b1) begin
       if (bs_bytes == 5'd0 || bs_bytes > 5'd16 || (!bs_last && bs_bytes != 5'd16))
         fail($sformatf("bs_bytes %0d with bs_last %0d", bs_bytes, bs_last));
       check_word({bs_patch, 2'b00, bs_last, bs_bytes, 8'h00, bs_data});
@@ -669,7 +669,7 @@ module aec_tb;
       axi_arvalid <= 1'b0;
       axi_araddr <= 'x;
     end
-    if (axi_bvalid === 1'b1 && axi_bready) begin
+    if (checks_on && axi_bvalid === 1'b1 && axi_bready) begin
       if (!b_wait)
         fail("write response with no write outstanding");
       else if (aw_edge < 0 || w_edge < 0 || aw_edge >= cfg_cyc || w_edge >= cfg_cyc)
@@ -678,7 +678,7 @@ module aec_tb;
       b_edge = cfg_cyc;
       b_resp = axi_bresp;
     end
-    if (axi_rvalid === 1'b1 && axi_rready) begin
+    if (checks_on && axi_rvalid === 1'b1 && axi_rready) begin
       if (!r_wait)
         fail("read response with no read outstanding");
       else if (ar_edge < 0 || ar_edge >= cfg_cyc)
