@@ -52,10 +52,7 @@
     model_error = '0;
   endtask
 
-  task automatic run_case(string name, bit obey, bit reorder, int gap, int ready_mode, int ready_percent, output int id);
-    load_case(name, id);
-    if (id < 0)
-      return;
+  task automatic drive_case(int id, bit obey, bit reorder, int gap, int ready_mode, int ready_percent);
     configure(id, 8);
     expect_case(id);
     src_obey_room = obey;
@@ -66,6 +63,13 @@
     push_case(id);
     wait_drain(300000);
     check_case_status(id);
+  endtask
+
+  task automatic run_case(string name, bit obey, bit reorder, int gap, int ready_mode, int ready_percent, output int id);
+    load_case(name, id);
+    if (id < 0)
+      return;
+    drive_case(id, obey, reorder, gap, ready_mode, ready_percent);
   endtask
 
   task automatic run_plain(string name);
@@ -81,9 +85,16 @@
   // Beats in any order that keeps binding, some withdrawn or changed while not taken
   task automatic run_random();
     int id;
+    load_case("random", id);
+    if (id < 0)
+      return;
     src_random_pick = 1'b1;
     src_withdraw_percent = 30;
-    run_case("random", 1'b0, 1'b1, 35, BS_RANDOM, 60, id);
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        full_reset();
+      drive_case(id, 1'b0, 1'b1, 35, BS_RANDOM, 40 + 20 * round);
+    end
     $display("random: %0d cycles with a beat waiting, %0d beats withdrawn, %0d cycles with a word waiting",
              beats_waited, beats_withdrawn, words_waited);
     if (beats_withdrawn == 0 || words_waited == 0)
@@ -92,7 +103,14 @@
 
   task automatic run_stalls();
     int id;
-    run_case("random", 1'b0, 1'b0, 0, BS_PHASES, 100, id);
+    load_case("random", id);
+    if (id < 0)
+      return;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        full_reset();
+      drive_case(id, 1'b0, 1'b0, 0, BS_PHASES, 100);
+    end
     $display("stalls: %0d cycles with a beat waiting, %0d cycles with a word waiting", beats_waited, words_waited);
     if (beats_waited == 0 || words_waited == 0)
       fail("no beat waited in the skid register or no word waited for bs_ready");
