@@ -113,7 +113,7 @@ module aec_tb;
     return int'(rand32() % 100) < percent;
   endfunction
 
-  // Clocks: one time base, every cfg_clk edge on a clk rising edge
+  // Clocks from one time base, every cfg_clk edge on a clk rising edge
   longint cyc;
   longint cfg_cyc;
   int half_ps;
@@ -382,7 +382,7 @@ module aec_tb;
       $finish;
     end
 
-    // Entry into reset: bindings and words in flight are lost
+    // Bindings and words in flight are lost at entry into reset
     if (core_window && !core_window_prev) begin
       model_reset();
       model_dropped = 0;
@@ -464,7 +464,7 @@ module aec_tb;
     return syn_room[e] === 1'b1;
   endfunction
 
-  // Pick the item to offer: in order, or the oldest one allowed when reordering.
+  // Pick the item to offer, in order or the oldest one allowed when reordering.
   // Binding depends only on the order of first beats against all earlier first
   // and last beats, so last beats may pass each other but never a first beat.
   function automatic int pick_item();
@@ -689,7 +689,7 @@ module aec_tb;
       r_data = axi_rdata;
     end
 
-    // Entry into reset: a partly taken access is lost, an untaken one waits
+    // At entry into reset a partly taken access is lost and an untaken one waits
     if (cfg_window && !cfg_window_prev && checks_on) begin
       enable_model = 1'b0;
       if (b_wait && (aw_edge >= 0 || w_edge >= 0)) begin
