@@ -325,7 +325,7 @@ module aec_intake #(
       head_first <= syn_first;
       head_last <= syn_last;
       head_enable <= enable_q;
-      head_stamp <= now_q + 8'd1;
+      head_stamp <= now_q;
     end
     if (skid_load) begin
       skid_data <= syn_data;
@@ -333,7 +333,7 @@ module aec_intake #(
       skid_first <= syn_first;
       skid_last <= syn_last;
       skid_enable <= enable_q;
-      skid_stamp <= now_q + 8'd1;
+      skid_stamp <= now_q;
     end
   end
 
