@@ -11,8 +11,7 @@ run that covers it. Rows R1 to R8 come from a first review of the plan, rows
 R9 to R13 from a second one.
 
 The bench runs named here are runs of the top-level testbench (``tb/``), the
-checks are make targets, and the layout runs are recorded in ``runs/``. A
-cover marked "planned" does not exist yet.
+checks are make targets, and the layout runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +31,9 @@ cover marked "planned" does not exist yet.
      - The set-up builds the macro library list without the views of both
        128x64 macros, and the macro check rejects both names.
      - ``make check-macros`` on the final netlist and GDS, seen to fail on a
-       netlist that names ``fakeregfile_128x64`` (planned). The set-up's
+       netlist that names ``fakeregfile_128x64``. The set-up's
        library list without the withdrawn views, so that a reference fails
-       at link (planned).
+       at link.
    * - R2
      - serious
      - Three faults of binding. With a new patch bound to the lowest-numbered
@@ -52,7 +51,7 @@ cover marked "planned" does not exist yet.
      - Bench runs ``boundary`` (patches back to back on every engine),
        ``workload`` (four interleaved patches), ``errors`` (a beat of an
        unbound patch) and ``reset_core`` (the rest of a patch after ``rst_n``
-       alone), all planned.
+       alone).
    * - R3
      - serious
      - Contexts 10 and 11 share word 5 of bank 0. Bin A codes context 10 and
@@ -65,7 +64,7 @@ cover marked "planned" does not exist yet.
        read that matches is not issued to the macro, and writes are whole
        words.
      - Bench run ``words``: sequences c, x, c^1 and c, x, y, c^1 in both
-       banks (planned). The macro model returns unknown data for a read and
+       banks. The macro model returns unknown data for a read and
        a write of one word in one cycle, so a missed hazard fails the
        bit-exact compare.
    * - R4
@@ -83,7 +82,7 @@ cover marked "planned" does not exist yet.
      - Bench runs ``boundary`` (patches queued back to back in one engine
        whose last and first bins share contexts at distances 1 to 6 bins)
        and ``single`` (patches of a single bin), bit-exact against the
-       model, planned.
+       model.
    * - R5
      - serious
      - With the reset port driven straight into synchronously reset flops,
@@ -97,7 +96,7 @@ cover marked "planned" does not exist yet.
      - Bench runs ``reset_core`` and ``reset_cfg``: each reset alone in
        mid-traffic with a handshake offered in every phase, an access in the
        first cycle after the reset ends, and a check that no transfer
-       completes while its domain is in reset, planned.
+       completes while its domain is in reset.
    * - R6
      - serious
      - The 12 um channel between facing context macros broke the 14 um
@@ -112,7 +111,7 @@ cover marked "planned" does not exist yet.
        the unit areas of the first synthesis before RTL freeze.
      - ``make check-floorplan`` (rows, keep-outs, pin sides, macro
        orientation) and the trial floorplan and placement run with its
-       congestion map, recorded in ``runs/``, both planned.
+       congestion map, recorded in ``runs/``.
    * - R7
      - moderate
      - Counters and sticky bits held in the ``cfg_clk`` CSR sampled
@@ -124,7 +123,7 @@ cover marked "planned" does not exist yet.
        through one register stage.
      - Bench runs ``workload`` (each engine's bin count checked exactly
        against the model) and ``errors`` (every single-cycle error event
-       seen in ``ERROR``), planned.
+       seen in ``ERROR``).
    * - R8
      - moderate
      - The latency bound was read as holding for every element of a beat.
@@ -139,7 +138,7 @@ cover marked "planned" does not exist yet.
        beat. The monitors measure every element that meets the condition.
      - Bench run ``latency``: single-element and full beats into idle
        engines, every element kind, every engine, at patch start and after
-       each reset, giving ``latency_max_cycles``, planned.
+       each reset, giving ``latency_max_cycles``.
    * - R9
      - serious
      - One full engine queue blocks the shared link. Patch A's beats hold 64
@@ -152,7 +151,7 @@ cover marked "planned" does not exist yet.
        beat is offered only when its engine has room. With the rule the link
        never blocks, and the latency bound and the throughput hold. A
        neighbor that ignores the rule only delays its own beats.
-     - Bench run ``uneven``, planned.
+     - Bench run ``uneven``.
    * - R10
      - serious
      - Patch 5 has sent its last beat from engine 0 but still has words to
@@ -162,7 +161,7 @@ cover marked "planned" does not exist yet.
      - A tag is busy from its first beat until its ``bs_last`` word is
        transferred. The neighbor must not reuse a busy tag, and a first beat
        with a busy tag is dropped and flagged (``TAG_REUSE``).
-     - Bench run ``errors``, planned.
+     - Bench run ``errors``.
    * - R11
      - serious
      - Software moves from 2048 x 1024 units to a patch of 480 x 270 units
@@ -172,7 +171,7 @@ cover marked "planned" does not exist yet.
      - ``WIDTH``, ``HEIGHT`` and ``CTU`` are staged, and a write to
        ``COMMIT`` makes them active together. A patch takes the active
        geometry at binding.
-     - Bench run ``csr``, planned.
+     - Bench run ``csr``.
    * - R12
      - moderate
      - After ``cfg_rst_n`` alone, engines copied the reset geometry at patch
@@ -184,7 +183,7 @@ cover marked "planned" does not exist yet.
        and travel with the patch. Bound patches finish, and other open
        patches go on. The enable resets to 0, so every new patch is dropped
        whole and flagged (``DISABLED``) until software enables the block.
-     - Bench runs ``reset_cfg`` and ``errors``, planned.
+     - Bench runs ``reset_cfg`` and ``errors``.
    * - R13
      - serious
      - A recent word matched in S4 can leave the last four before S5 uses
@@ -196,4 +195,4 @@ cover marked "planned" does not exist yet.
        that cycle. S5 compares afresh against the S6 word and the last four
        written words, and otherwise uses the macro data, which then holds A.
      - Bench run ``words``: reuse of a word at every distance from 1 to 8
-       bins, in both banks, planned.
+       bins, in both banks.
