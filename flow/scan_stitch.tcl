@@ -1,7 +1,8 @@
 # Scan chains, stitched by location after the first global placement
-# Chain 15 takes the cfg_clk flops and chain 14 the shared clk units. The engines share the other fourteen in
-# proportion to their flops, and each engine's flops are cut into vertical slices, one a chain, walked in a
-# serpentine from north to south. Each chain runs from scan_in[i] through SI and QN to a buffer on scan_out[i].
+# Chain 15 takes the cfg_clk flops. The clk flops, shared units included, are sorted west to east and cut into
+# fifteen slices of equal count, so each chain takes the flops of its stretch of the strip and the chains differ
+# by one flop at most. Each slice is walked in a serpentine from north to south. Each chain runs from scan_in[i]
+# through SI and QN to a buffer on scan_out[i].
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -35,47 +36,21 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Flops by chain group
-set groups [dict create]
+# Flops by clock
+set core_flops {}
+set config_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set clock [clock_port [$inst findITerm CLK]]
-    set name [string map {\\ {}} [$inst getName]]
     if {$clock eq "cfg_clk"} {
-        set group config
-    } elseif {$clock ne "clk"} {
-        error "scan stitch: [$inst getName] is clocked from '$clock'"
-    } elseif {[regexp $engine_pattern $name -> engine]} {
-        set group engine$engine
+        lappend config_flops $inst
+    } elseif {$clock eq "clk"} {
+        lappend core_flops $inst
     } else {
-        set group shared
+        error "scan stitch: [$inst getName] is clocked from '$clock'"
     }
-    dict lappend groups $group $inst
-}
-
-# Chains of each engine, by largest remainder
-set engine_groups [lsort -dictionary [lsearch -all -inline [dict keys $groups] engine*]]
-set engine_chains [expr {$scan_chains - 2}]
-set engine_flops 0
-foreach group $engine_groups {
-    incr engine_flops [llength [dict get $groups $group]]
-}
-set given 0
-set remainders {}
-foreach group $engine_groups {
-    set share [expr {double($engine_chains) * [llength [dict get $groups $group]] / $engine_flops}]
-    dict set chains_of $group [expr {max(1, int($share))}]
-    incr given [dict get $chains_of $group]
-    lappend remainders [list $group [expr {$share - int($share)}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {$given >= $engine_chains} {
-        break
-    }
-    dict incr chains_of [lindex $entry 0]
-    incr given
 }
 
 proc x_of {inst} { lindex [$inst getLocation] 0 }
@@ -101,23 +76,16 @@ proc serpentine {flops} {
     return $order
 }
 
+# Slices of equal count along the strip
+set core_chains [expr {$scan_chains - 1}]
+set core_flops [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $core_flops]
 set chains [dict create]
-set chain 0
-foreach group $engine_groups {
-    set flops [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} [dict get $groups $group]]
-    set count [dict get $chains_of $group]
-    for {set slice 0} {$slice < $count} {incr slice} {
-        set first [expr {$slice * [llength $flops] / $count}]
-        set last [expr {($slice + 1) * [llength $flops] / $count - 1}]
-        dict set chains $chain [serpentine [lrange $flops $first $last]]
-        incr chain
-    }
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $core_flops] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
+    dict set chains $chain [serpentine [lrange $core_flops $first $last]]
 }
-if {$chain != $engine_chains} {
-    error "scan stitch: $chain engine chains, expected $engine_chains"
-}
-dict set chains $scan_shared_chain [serpentine [dict get $groups shared]]
-dict set chains $scan_config_chain [serpentine [dict get $groups config]]
+dict set chains $scan_config_chain [serpentine $config_flops]
 
 # Stitching
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]

@@ -210,6 +210,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend flops [$iterm getInst]
                 }
+                if {[[$iterm getMTerm] getName] eq "D" && [string match $scan_exclude_pattern [[$iterm getInst] getName]]} {
+                    fail "chain $chain reaches the synchronizer flop [[$iterm getInst] getName]"
+                }
             }
             set out [$reached get1stBTerm]
             if {$out ne "NULL" && [$out getName] eq "scan_out\[$chain\]"} {
@@ -232,7 +235,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend clocks [clock_port [$inst findITerm CLK]]
         set net [[$inst findITerm QN] getNet]
     }
-set clocks [lsort -unique $clocks]
+    set clocks [lsort -unique $clocks]
     if {!$ended} {
         fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
     } elseif {[llength $clocks] != 1} {
@@ -240,7 +243,19 @@ set clocks [lsort -unique $clocks]
     } else {
         dict lappend domains [lindex $clocks 0] $chain
     }
+    set length_of($chain) $length
     note "chain $chain: $length flops [join $clocks]"
+}
+# The clk chains are cut from one list of flops in equal shares.
+set core_lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain != $scan_config_chain} {
+        lappend core_lengths $length_of($chain)
+    }
+}
+set core_lengths [lsort -integer $core_lengths]
+if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 4} {
+    fail "clk chains run from [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
 }
 if {[dict exists $domains cfg_clk] && [dict get $domains cfg_clk] ne $scan_config_chain} {
     fail "the cfg_clk chains are [dict get $domains cfg_clk], not $scan_config_chain alone"
