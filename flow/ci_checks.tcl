@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+set_thread_count $thread_count
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set stage $::env(STAGE)

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+set_thread_count $thread_count
 set result_dir $::env(RESULT_DIR)
 
 read_lef $tech_lef
@@ -237,10 +238,12 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     if {![info exists bank_of(0)] || ![info exists bank_of(1)]} {
         array set bank_of [list 0 [lindex $banks 0] 1 [lindex $banks 1]]
     }
+    # Bank 1 stands one M4 track above bank 0: the banks' M4 shapes at the shared edge lie 32 nm apart when they
+    # abut, under the layer's spacing.
     set y $core_ly
     foreach index {0 1} {
         place_macro -macro_name [$bank_of($index) getName] -location [list $context_x $y] -orientation $orient
-        set y [expr {$y + ceil($context_height / $track_pitch) * $track_pitch}]
+        set y [expr {$y + (ceil($context_height / $track_pitch) + 1) * $track_pitch}]
     }
     array unset bank_of
     puts "floorplan: engine $engine $orient line buffer x [format %.3f $line_x], context banks x\

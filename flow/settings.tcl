@@ -1,5 +1,9 @@
 # Flow settings by stage
 
+# Threads
+# Pinned, so that a rerun of any stage repeats its result exactly.
+set thread_count 8
+
 # Cells
 # DFFHQx4 has no scan twin, so synthesis keeps to the DFFHQN flops, which all have one. The thinnest cells stay
 # out to ease pin access, and no flop or clock gate is SLVT.
@@ -35,12 +39,50 @@ set clock_layers M4-M7
 # Scan
 set scan_chains 16
 set scan_config_chain 15
-set scan_shared_chain 14
 set scan_en_port scan_en
 
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Clock trees
+# Clock wires are estimated as M5, where the trees are routed, not by the platform's average. Clock buffers stay
+# LVT. The macros' clock pins join the tree about 50 ps ahead of their registers, so that the 50 ps of input hold
+# that the macros ask for costs few buffers.
+set core_clock_port clk
+set config_clock_port cfg_clk
+set clock_wire_layer M5
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_pitch 40.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+# Skew is bounded so that repair spends none of it on purpose: the port budgets count from the mean arrival, and
+# sign-off holds the port registers to 30 ps of it.
+set clock_max_skew 25
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_offset 50.0
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_tap_buffer BUFx6f_ASAP7_75t_L
+set macro_buffer_delay 55.0
+set macro_clock_reach 100.0
+set macro_clock_rounds 3
+set macro_clock_tolerance 10.0
+set macro_clock_ps_per_um 0.2
+set config_delay_buffer BUFx4_ASAP7_75t_L
+set config_clock_tolerance 5.0
+
+# Repair after the clock tree (ps)
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+# Global routing keeps a share of each layer's tracks back for detailed routing's pin access and vias.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# Fill after routing: fillers only, since decap cells would meet routed M1.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Units of the floorplan, by the hierarchical names of the flat netlist. Engine instances carry their index.
 set engine_pattern {^engine\[(\d+)\]\.}

@@ -43,7 +43,7 @@ foreach macro $macros {
     if {[string match *bank1* $name]} {
         set partner [$block findInst [string map {bank1 bank0} $name]]
         if {$partner eq "NULL" || [[$partner getBBox] xMin] != [$box xMin] || [[$partner getBBox] yMax] > [$box yMin]
-            || [microns [expr {[$box yMin] - [[$partner getBBox] yMax]}]] >= 0.048} {
+            || [microns [expr {[$box yMin] - [[$partner getBBox] yMax]}]] >= 0.096} {
             fail "context bank $name is not stacked on bank 0"
         }
     }

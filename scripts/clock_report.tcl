@@ -1,0 +1,99 @@
+# Skew and insertion delay of each clock at every register and macro clock pin, at both corners
+# (openroad; DEF, optional SPEF_SLOW and SPEF_FAST, optional LIMITS as "skew_ps latency_ps")
+
+source flow/setup.tcl
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+source flow/read_corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF_SLOW)]} {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+} else {
+    estimate_parasitics -placement
+}
+
+# Rising-edge arrival at one clock pin and corner (ps), midway between early and late as sign-off takes it
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    foreach line [split $text \n] {
+        if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+            return [list $clock [expr {($early + $late) / 2}]]
+        }
+    }
+    return {}
+}
+
+# Clock pins by clock and kind: registers, and macros
+set groups [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict lappend groups registers $pin
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
+                dict lappend groups macros [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+}
+
+set failures 0
+set limits [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : ""}]
+foreach corner {slow fast} {
+    set table [dict create]
+    set named [dict create]
+    dict for {kind pins} $groups {
+        foreach pin $pins {
+            set found [arrival $pin $corner]
+            if {![llength $found]} {
+                continue
+            }
+            lassign $found clock time
+            dict lappend table "$clock $kind" $time
+            dict lappend named "$clock $kind" [list $time [get_full_name $pin]]
+        }
+    }
+    dict for {key times} [lsort -stride 2 -index 0 $table] {
+        set times [lsort -real $times]
+        set low [lindex $times 0]
+        set high [lindex $times end]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "clock report: %-4s %-8s %-9s %6d pins  insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
+            $corner {*}$key [llength $times] $low $high $mean [expr {$high - $low}]]
+        dict set means $corner $key $mean
+        set ranked [lsort -real -index 0 [dict get $named $key]]
+        foreach entry [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
+            puts [format "clock report: %-4s %-8s %-9s %6.1f ps at %s" $corner {*}$key {*}$entry]
+        }
+        if {$limits ne "" && [lindex $key 1] eq "registers"} {
+            lassign $limits skew_limit latency_limit
+            if {$high - $low > $skew_limit || $high > $latency_limit} {
+                puts "clock report: FAIL $corner [lindex $key 0] skew [format %.1f [expr {$high - $low}]] ps\
+                    (limit $skew_limit), insertion [format %.1f $high] ps (limit $latency_limit)"
+                incr failures
+            }
+        }
+    }
+    foreach clock [lsort -unique [lmap key [dict keys [dict get $means $corner]] {lindex $key 0}]] {
+        if {[dict exists $means $corner "$clock macros"]} {
+            puts [format "clock report: %-4s %-8s macros ahead of registers by %.1f ps on average" $corner $clock \
+                [expr {[dict get $means $corner "$clock registers"] - [dict get $means $corner "$clock macros"]}]]
+        }
+    }
+}
+if {$failures} {
+    puts "clock report: $failures failures"
+    exit 1
+}
+puts "clock report: done"
