@@ -4,7 +4,8 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth3 floorplan global-place place flow-ci eqcheck early check-floorplan check-macros \
+.PHONY: all synth synth3 floorplan global-place place cts route eco final gds flow-ci checks check-outline \
+	check-vt check-clocks check-scan views signoff signoff-se eqcheck early check-floorplan check-macros \
 	check-withdrawn picture ci FORCE
 
 BUILD := build/aec
@@ -23,10 +24,19 @@ INPUTS_synth3 := $(INPUTS_synth)
 INPUTS_floorplan := $(BUILD)/synth.sha $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 INPUTS_detail_place := $(BUILD)/global_place.sha $(LAYOUT_COMMON) flow/detail_place.tcl
+ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
+INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl
+INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl
+INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) flow/eco.tcl
+INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth.sha
 $(BUILD)/global_place.sha: $(BUILD)/floorplan.sha
 $(BUILD)/detail_place.sha: $(BUILD)/global_place.sha
+$(BUILD)/cts.sha: $(BUILD)/detail_place.sha
+$(BUILD)/route.sha: $(BUILD)/cts.sha
+$(BUILD)/eco.sha: $(BUILD)/route.sha
+$(BUILD)/final.sha: $(BUILD)/eco.sha
 
 $(BUILD)/%.sha: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -36,17 +46,68 @@ FORCE:
 
 # Stage rules: synthesis, layout and equivalence
 include tools/flow.mk
+include tools/scan.mk
 
 synth: $(BUILD)/synth/aec_synth.v
 synth3: $(BUILD)/synth3/aec_synth.v
 floorplan: $(BUILD)/floorplan.odb
 global-place: $(BUILD)/global_place.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final/aec_final.def
+
+# GDS: the final DEF streamed with the kit's cell layouts. The memory macros have no layout in the kit and stay
+# empty cells.
+gds: $(BUILD)/final/aec_final.gds
+$(BUILD)/final/aec_final.gds: $(BUILD)/final/aec_final.def scripts/merge_gds.py scripts/views.tcl
+	python3 scripts/merge_gds.py --def $< --tech $(shell tclsh scripts/views.tcl lyt) \
+		$(foreach lef,$(shell tclsh scripts/views.tcl lef),--lef $(lef)) \
+		$(foreach gds,$(shell tclsh scripts/views.tcl gds),--gds $(gds)) \
+		--allow-empty 'fake.*' --out $@
+
+# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+VIEW_CORNERS := SS TT FF
+views: $(VIEW_DIR)/aec.gds $(VIEW_DIR)/aec.lef $(VIEW_DIR)/aec.v $(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/aec_$(corner).lib $(VIEW_DIR)/aec_$(corner).spef)
+$(VIEW_DIR)/aec.gds: $(BUILD)/final/aec_final.gds
+	mkdir -p $(@D) && cp $< $@
+$(VIEW_DIR)/aec.v: $(BUILD)/final/aec_final.v
+	mkdir -p $(@D) && cp $< $@
+# The timing views' constraints are the functional mode's without the port drivers, since a driver's delay would
+# be counted into every arc of the model.
+$(VIEW_DIR)/views.sdc: constraints/func.sdc
+	mkdir -p $(@D) && grep -v "^set_driving_cell" $< > $@
 
 # Project checks
 check-macros: $(BUILD)/synth/aec_synth.v
 	python3 scripts/check_macros.py $(BUILD)/synth/aec_synth.v \
 		$(wildcard $(BUILD)/detail_place.v $(BUILD)/final/aec_final.v $(BUILD)/final/aec_final.gds)
+
+# The project's own checks on the final layout
+checks: check-outline check-vt check-macros check-scan check-clocks
+
+# Outline and starting utilization of the floorplan
+check-outline: $(BUILD)/floorplan.def
+	DEF=$< openroad -no_init -exit scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1; \
+		status=$$?; grep "check outline" $(LOGS)/check_outline.log; exit $$status
+
+# SLVT share of the final netlist
+check-vt: $(BUILD)/final/aec_final.v
+	python3 scripts/check_vt.py $<
+
+# Skew and insertion delay of each clock on the final layout, at both corners, with sign-off's parasitics when a
+# whole sign-off run has left them
+# Limits (ps): skew over each clock's registers, a twentieth of the core period and a little over sign-off's
+# 30 ps at port registers, and the latest insertion delay
+CLOCK_LIMITS := 60 500
+SIGNOFF_SPEF := $(wildcard build/signoff/full/parasitics/*.spef)
+check-clocks: $(BUILD)/final/aec_final.def
+	DEF=$< LIMITS="$(CLOCK_LIMITS)" $(if $(SIGNOFF_SPEF),SPEF_SLOW=$(filter %SS.spef,$(SIGNOFF_SPEF)) \
+		SPEF_FAST=$(filter %FF.spef,$(SIGNOFF_SPEF))) openroad -no_init -exit scripts/clock_report.tcl \
+		> $(LOGS)/clock_report.log 2>&1; status=$$?; grep "^clock report" $(LOGS)/clock_report.log | grep -v " at "; \
+		exit $$status
 
 check-withdrawn:
 	@mkdir -p $(BUILD)/probe

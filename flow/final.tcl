@@ -1,0 +1,16 @@
+# Final database: fill, supplies, DEF and netlist
+
+source flow/setup.tcl
+source flow/settings.tcl
+set result_dir $::env(RESULT_DIR)
+set_thread_count $thread_count
+
+read_db $result_dir/eco.odb
+filler_placement $fill_cells
+global_connect
+check_placement
+puts "final: [llength [[ord::get_db_block] getInsts]] instances"
+
+write_db $result_dir/final/aec_final.odb
+write_def $result_dir/final/aec_final.def
+write_verilog $result_dir/final/aec_final.v
