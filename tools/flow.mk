@@ -1,8 +1,8 @@
 # Rules that run gatesyn (synthesis), laypnr (layout) and eqcheck (equivalence)
 # Included by the top Makefile, which defines BUILD, LOGS, REPORTS, RTL and the input stamps.
 
-THREADS := 4
-LAYPNR := laypnr -threads $(THREADS) -exit
+# The thread count is pinned in flow/settings.tcl, where every stage sets it.
+LAYPNR := laypnr -exit
 
 # Synthesis at the slow corner, for NUM_ENGINES 4 (the design) and 3 (the count beside it)
 $(BUILD)/synth/aec_synth.v: $(BUILD)/synth.sha
@@ -30,6 +30,42 @@ $(BUILD)/detail_place.odb $(BUILD)/detail_place.def $(BUILD)/detail_place.v: $(B
 	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/detail_place.tcl > $(LOGS)/detail_place.log 2>&1 \
 		|| { tail -20 $(LOGS)/detail_place.log; exit 1; }
 	grep "^wns\|^tns\|^worst slack\|^Design area\|overflow" $(LOGS)/detail_place.log
+
+# Clock trees, routing, the routed ECO and the final database
+$(BUILD)/cts.odb $(BUILD)/cts.def: $(BUILD)/cts.sha $(BUILD)/detail_place.odb
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 \
+		|| { tail -20 $(LOGS)/cts.log; exit 1; }
+	grep "^clock tree:\|^wns\|^tns\|^worst slack" $(LOGS)/cts.log
+
+$(BUILD)/route.odb $(BUILD)/route.def: $(BUILD)/route.sha $(BUILD)/cts.odb
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/route.tcl > $(LOGS)/route.log 2>&1 \
+		|| { tail -20 $(LOGS)/route.log; exit 1; }
+	grep "^route:\|^wns\|^tns\|^worst slack\|overflow\|violations" $(LOGS)/route.log
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sha $(BUILD)/route.odb
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
+		|| { tail -20 $(LOGS)/eco.log; exit 1; }
+	grep "^eco:\|^wns\|^tns\|^worst slack\|violations" $(LOGS)/eco.log
+
+$(BUILD)/final/aec_final.def $(BUILD)/final/aec_final.v: $(BUILD)/final.sha $(BUILD)/eco.odb
+	mkdir -p $(BUILD)/final
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/final.tcl > $(LOGS)/final.log 2>&1 \
+		|| { tail -20 $(LOGS)/final.log; exit 1; }
+	grep "^final:" $(LOGS)/final.log
+
+# Hand-off views, each corner's Liberty and SPEF in a session of its own
+VIEW_DIR := $(BUILD)/views
+$(VIEW_DIR)/aec.lef: $(BUILD)/final/aec_final.def flow/views.tcl
+	VIEW=lef RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) $(LAYPNR) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_lef.log; exit 1; }
+
+$(VIEW_DIR)/aec_%.lib $(VIEW_DIR)/aec_%.spef: $(BUILD)/final/aec_final.def $(VIEW_DIR)/views.sdc flow/views.tcl
+	VIEW=corner CORNER=$* VIEW_SDC=$(VIEW_DIR)/views.sdc RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) \
+		$(LAYPNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc: $(VIEW_DIR)/aec_%.sdc: $(BUILD)/final/aec_final.def constraints/%.sdc flow/views.tcl
+	VIEW=sdc MODE=$* RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) $(LAYPNR) flow/views.tcl > $(LOGS)/views_$*_sdc.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
 
 # The flow through global placement, failing on an unconstrained endpoint, a constraint that names nothing, an
 # illegal macro or an unconnected supply

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/settings.tcl
 file mkdir $out_dir
 
-set_thread_count 4
+set_thread_count $thread_count
 
 # Libraries: LVT first, macros last
 foreach lib [kit_libs SS] {
