@@ -57,7 +57,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {max([$core xMin] / double($dbu), min($x, [$core xMax] / double($dbu) - 2.0))}]
     set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_$stage"]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clk_trunk_$stage"]
+    set net [odb::dbNet_create $block "clk_trunk_net_$stage"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -208,7 +208,7 @@ set added 0
 while {$arrival < $target - $config_clock_tolerance && $added < 64} {
     incr added
     set buffer [odb::dbInst_create $block $delay_master "cfg_clk_delay_$added"]
-    set net [odb::dbNet_create $block "cfg_clk_delay_$added"]
+    set net [odb::dbNet_create $block "cfg_clk_delay_net_$added"]
     $net setSigType CLOCK
     foreach iterm [$config_net getITerms] {
         $iterm disconnect
