@@ -243,6 +243,11 @@ def case_latency():
     for _ in range(4):
         beats += patch_beats(tag, [[element(rng.choice(kinds)) for _ in range(SLOTS)] for _ in range(3)])
         tag += 1
+
+    # RAW patches of one to four beats, a word of bits each beat
+    for length in range(1, 5):
+        beats += patch_beats(tag, [[raw(15, rng.bits(16)) for _ in range(SLOTS)] for _ in range(length)])
+        tag += 1
     return beats, geometry
 
 
@@ -337,6 +342,9 @@ def case_boundary():
     # single-bin patches, alone, in a row and before a patch that reuses the context
     empties = [[], [], []]
     short = short[:4] + empties + short[4:10] + [[]] + short[10:] + [[cbf(0, 1)] * 4, [], [cbf(0, 0)], []]
+
+    # context 29 again four patches later, with the same engine-local patch number
+    short += [[cbf(1, 1)] * 6, [], [], [], [cbf(1, 0), cbf(1, 0), cbf(1, 1)]]
 
     tag = 0x80
     for index, slots in enumerate(short):
