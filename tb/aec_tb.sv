@@ -374,7 +374,8 @@ module aec_tb;
     cyc = cyc + 1;
     rst_hist = {rst_hist[2:0], rst_n};
     core_window_prev = core_window;
-    core_window = !rst_hist[2] || !rst_hist[3];
+    // In test mode the internal reset follows the port without the synchronizer
+    core_window = test_mode === 1'b1 ? !rst_hist[0] && !rst_hist[1] : !rst_hist[2] || !rst_hist[3];
 
     if (cyc >= watchdog_cycles) begin
       $display("ERROR [%s] cycle %0d: watchdog expired", test_name, cyc);
@@ -597,6 +598,7 @@ module aec_tb;
   int axi_ready_delay_max;
   int b_delay;
   int r_delay;
+  bit b_hold;
 
   bit aw_req;
   bit w_req;
@@ -629,7 +631,7 @@ module aec_tb;
     cfg_cyc = cfg_cyc + 1;
     cfg_hist = {cfg_hist[2:0], cfg_rst_n};
     cfg_window_prev = cfg_window;
-    cfg_window = !cfg_hist[2] || !cfg_hist[3];
+    cfg_window = test_mode === 1'b1 ? !cfg_hist[0] && !cfg_hist[1] : !cfg_hist[2] || !cfg_hist[3];
 
     if (checks_on && cfg_window) begin
       if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
@@ -652,23 +654,7 @@ module aec_tb;
     r_pending = axi_rvalid === 1'b1 && axi_rready !== 1'b1;
     r_held = {axi_rresp, axi_rdata};
 
-    // Handshakes of this edge
-    if (axi_awvalid && axi_awready === 1'b1) begin
-      aw_edge = cfg_cyc;
-      axi_awvalid <= 1'b0;
-      axi_awaddr <= 'x;
-    end
-    if (axi_wvalid && axi_wready === 1'b1) begin
-      w_edge = cfg_cyc;
-      axi_wvalid <= 1'b0;
-      axi_wdata <= 'x;
-      axi_wstrb <= 'x;
-    end
-    if (axi_arvalid && axi_arready === 1'b1) begin
-      ar_edge = cfg_cyc;
-      axi_arvalid <= 1'b0;
-      axi_araddr <= 'x;
-    end
+    // Responses of this edge, checked against the handshakes of earlier edges
     if (checks_on && axi_bvalid === 1'b1 && axi_bready) begin
       if (!b_wait)
         fail("write response with no write outstanding");
@@ -687,6 +673,24 @@ module aec_tb;
       r_edge = cfg_cyc;
       r_resp = axi_rresp;
       r_data = axi_rdata;
+    end
+
+    // Address and data handshakes of this edge
+    if (axi_awvalid && axi_awready === 1'b1) begin
+      aw_edge = cfg_cyc;
+      axi_awvalid <= 1'b0;
+      axi_awaddr <= 'x;
+    end
+    if (axi_wvalid && axi_wready === 1'b1) begin
+      w_edge = cfg_cyc;
+      axi_wvalid <= 1'b0;
+      axi_wdata <= 'x;
+      axi_wstrb <= 'x;
+    end
+    if (axi_arvalid && axi_arready === 1'b1) begin
+      ar_edge = cfg_cyc;
+      axi_arvalid <= 1'b0;
+      axi_araddr <= 'x;
     end
 
     // At entry into reset a partly taken access is lost and an untaken one waits
@@ -725,7 +729,9 @@ module aec_tb;
     end
 
     // Response ready, with an optional random delay
-    if (axi_bvalid === 1'b1 && !axi_bready) begin
+    if (b_hold) begin
+      axi_bready <= 1'b0;
+    end else if (axi_bvalid === 1'b1 && !axi_bready) begin
       if (b_delay <= 0) begin
         axi_bready <= 1'b1;
       end
@@ -832,6 +838,7 @@ module aec_tb;
     axi_ready_delay_max = 0;
     b_delay = 0;
     r_delay = 0;
+    b_hold = 1'b0;
     aw_req = 1'b0;
     w_req = 1'b0;
     ar_req = 1'b0;

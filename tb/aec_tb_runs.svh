@@ -46,6 +46,17 @@
     return 255 - skip;
   endfunction
 
+  // Elements whose engine's output stalled are not measured, so every record stays within the bound
+  task automatic check_latency_bound(string what);
+    logic [31:0] data;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_engine(e, 8, data);
+      $display("%s: engine %0d latency last %0d max %0d", what, e, data[7:0], data[15:8]);
+      if (data[15:8] > 10 || data[7:0] > 10)
+        fail($sformatf("%s: engine %0d latency last %0d max %0d exceeds the bound of 10", what, e, data[7:0], data[15:8]));
+    end
+  endtask
+
   task automatic check_error_clear();
     reg_write(REG_ERROR, 32'h1F);
     check_reg(REG_ERROR, 32'h0, "ERROR after writing 1 to every bit");
@@ -103,6 +114,9 @@
 
   task automatic run_stalls();
     int id;
+    int clean;
+    int holders [$];
+    int raw_patches [$];
     load_case("random", id);
     if (id < 0)
       return;
@@ -110,7 +124,58 @@
       if (round > 0)
         full_reset();
       drive_case(id, 1'b0, 1'b0, 0, BS_PHASES, 100);
+      check_latency_bound("stalls");
     end
+
+    // A beat into an idle engine whose output fills while the beat is unpacked. Three open
+    // patches hold the other engines, so a RAW patch of two to four beats leaves its words
+    // in the engine's FIFO and a one-beat RAW patch follows on the same engine.
+    full_reset();
+    load_case("latency", clean);
+    if (clean < 0)
+      return;
+    configure(clean, 8);
+    reg_write(REG_MON_CLEAR, 32'h1);
+    exp_on_accept = 1'b1;
+    src_obey_room = 1'b0;
+    holders.delete();
+    raw_patches.delete();
+    for (int p = case_patch_base[clean]; p < case_patch_base[clean] + case_patch_count[clean]; p++) begin
+      logic [255:0] data_bits;
+      data_bits = beat_mem[patch_first_beat[p]][255:0];
+      if (data_bits[31:28] == 4'd7 && data_bits[255:252] == 4'd7)
+        raw_patches.push_back(p);
+      else if (patch_beat_total[p] == 3 && holders.size() < 3)
+        holders.push_back(p);
+    end
+    if (holders.size() < 3 || raw_patches.size() < 4) begin
+      fail("the latency case holds too few three-beat or RAW patches");
+      return;
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      bit idle;
+      int fill;
+      fill = trial < 4 ? 2 : trial == 4 ? 1 : 3;
+      bs_mode = BS_ALWAYS;
+      for (int h = 0; h < 3; h++)
+        push_patch_part(holders[h], unused_tag(clean, 5 * trial + h), 0, 0);
+      wait_sent(2000);
+      wait_engines_idle(3000, idle);
+      bs_mode = BS_MANUAL;
+      bs_ready_manual = 1'b0;
+      bs_ready_from = 64'h7FFF_FFFF_FFFF;
+      push_patch_part(raw_patches[fill], unused_tag(clean, 5 * trial + 3), 0, 1000);
+      wait_sent(2000);
+      wait_engines_idle(2000, idle);
+      push_patch_part(raw_patches[0], unused_tag(clean, 5 * trial + 4), 0, 0);
+      wait_sent(2000);
+      wait_cycles(300);
+      bs_mode = BS_ALWAYS;
+      for (int h = 0; h < 3; h++)
+        push_patch_part(holders[h], unused_tag(clean, 5 * trial + h), 1, 1000);
+      wait_drain(20000);
+    end
+    check_latency_bound("stalls, output full behind a measured beat");
     $display("stalls: %0d cycles with a beat waiting, %0d cycles with a word waiting", beats_waited, words_waited);
     if (beats_waited == 0 || words_waited == 0)
       fail("no beat waited in the skid register or no word waited for bs_ready");
@@ -192,11 +257,13 @@
       $display("uneven: engine %0d latency last %0d max %0d", e, data[7:0], data[15:8]);
       if (data[15:8] != 0)
         recorded++;
-      if (data[15:8] > 10)
-        fail($sformatf("engine %0d latency max %0d exceeds 10", e, data[15:8]));
+      if (data[15:8] != 0 && (data[7:0] != 7 || data[15:8] != 7))
+        fail($sformatf("engine %0d latency last %0d max %0d, expected 7 with bs_ready held at 1", e, data[7:0], data[15:8]));
     end
     if (recorded == 0)
       fail("no engine recorded a latency");
+    if (cycles < 1000 || real'(bin_sum) < 3.9 * real'(cycles))
+      fail($sformatf("uneven: %0d bins in a window of %0d cycles, below 3.9 bins per cycle", bin_sum, cycles));
   endtask
 
   // Latency: each beat into idle engines, then a beat right after each reset
@@ -236,6 +303,8 @@
       $display("latency: engine %0d last %0d max %0d", e, data[7:0], data[15:8]);
       if (data[15:8] == 0)
         fail($sformatf("engine %0d recorded no latency", e));
+      else if (data[7:0] != 7 || data[15:8] != 7)
+        fail($sformatf("engine %0d latency last %0d max %0d, expected 7 for elements into an idle engine", e, data[7:0], data[15:8]));
       if (int'(data[15:8]) > worst)
         worst = data[15:8];
     end
@@ -256,8 +325,8 @@
     wait_drain(20000);
     read_engine(0, 8, data);
     $display("latency: after rst_n, engine 0 last %0d max %0d", data[7:0], data[15:8]);
-    if (data[7:0] == 0 || data[7:0] > 10)
-      fail($sformatf("latency after rst_n: engine 0 recorded %0d", data[7:0]));
+    if (data[7:0] != 7 || data[15:8] != 7)
+      fail($sformatf("latency after rst_n: engine 0 recorded last %0d max %0d, expected 7", data[7:0], data[15:8]));
     if (int'(data[15:8]) > worst)
       worst = data[15:8];
 
@@ -270,13 +339,13 @@
     probe_engine = last_bound;
     read_engine(probe_engine, 8, data);
     $display("latency: after cfg_rst_n, engine %0d last %0d max %0d", probe_engine, data[7:0], data[15:8]);
-    if (data[7:0] == 0 || data[7:0] > 10)
-      fail($sformatf("latency after cfg_rst_n: engine %0d recorded %0d", probe_engine, data[7:0]));
+    if (data[7:0] != 7 || data[15:8] != 7)
+      fail($sformatf("latency after cfg_rst_n: engine %0d recorded last %0d max %0d, expected 7", probe_engine, data[7:0], data[15:8]));
     if (int'(data[15:8]) > worst)
       worst = data[15:8];
 
     if (worst != 7)
-      note($sformatf("LATENCY.max is %0d, the specification gives 7 cycles for such an element", worst));
+      fail($sformatf("LATENCY.max is %0d, the specification gives 7 cycles for such an element", worst));
     $display("FIGURE latency_max_cycles %0d", worst);
     if (worst > 10)
       fail($sformatf("latency %0d exceeds the bound of 10", worst));
@@ -619,6 +688,49 @@
         fail($sformatf("BINS of engine %0d after the clean case: expected %0d, read %0d", e, case_meta[clean][6 + e], data));
     end
     $display("reset_core: %0d resets, %0d words of cut patches ignored", core_resets_seen, cut_words);
+
+    // Test mode, entered with both resets held: each internal reset follows its port at once
+    begin
+      longint cfg_fall;
+      longint cfg_rise;
+      core_reset(2000, fall_edge, rise_edge);
+      cfg_reset(1000, cfg_fall, cfg_rise);
+      wait_until_cycle(fall_edge + 8);
+      wait_until_cfg_cycle(cfg_fall + 8);
+      test_mode = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 8; i++) begin
+        if (syn_ready !== 1'b0 || syn_room !== 4'b0 || bs_valid !== 1'b0 || {axi_awready, axi_wready, axi_arready} !== 3'b0)
+          fail($sformatf("test mode, both resets low: syn_ready %b syn_room %b bs_valid %b awready %b wready %b arready %b, all must be 0",
+                         syn_ready, syn_room, bs_valid, axi_awready, axi_wready, axi_arready));
+        @(negedge clk);
+      end
+
+      // cfg_rst_n high alone: the CSR answers and the core still reads as in reset
+      cfg_rise_at = cfg_cyc + 2;
+      wait_until_cfg_cycle(cfg_cyc + 4);
+      check_reg(REG_ID, {16'hAEC3, 8'h01, 8'(ENGINES)}, "ID in test mode with rst_n low");
+      check_reg(REG_DROPPED, 32'h0, "DROPPED in test mode with rst_n low");
+      check_reg(REG_ENGINE, 32'h0, "BINS of engine 0 in test mode with rst_n low");
+      check_reg(REG_ENGINE + 12'hC, 32'h200, "STATE of engine 0 in test mode with rst_n low");
+      if (syn_ready !== 1'b0 || bs_valid !== 1'b0)
+        fail($sformatf("test mode, rst_n low: syn_ready %b bs_valid %b, both must be 0", syn_ready, bs_valid));
+
+      // rst_n high: the clean case codes as in functional mode
+      rst_rise_at = cyc + 2;
+      wait_cycles(4);
+      configure(clean, 8);
+      model_dropped = 0;
+      model_error = '0;
+      exp_on_accept = 1'b0;
+      expect_case(clean);
+      src_resume_at = 0;
+      src_obey_room = 1'b1;
+      push_case(clean);
+      wait_drain(50000);
+      check_case_status(clean);
+      $display("reset_core: clean case coded in test mode");
+    end
   endtask
 
   task automatic wait_sent_current(int limit);
@@ -755,6 +867,76 @@
       fail($sformatf("ERROR after the run: expected 0x%02h, read 0x%02h", 32'(model_error) | case_meta[id][10], data));
     check_reg(REG_DROPPED, 32'(model_dropped) + case_meta[id][11], "DROPPED after the run");
     $display("reset_cfg: %0d accesses lost in reset, %0d beats dropped", accesses_lost, model_dropped);
+
+    // A first beat accepted near the edge at which the configuration reset acts takes the enable
+    // and the geometry from the same side of that edge. The probe is a single CU at x = 1000, so
+    // the committed width of 64 puts it outside (OUTSIDE) and the reset width of 2048 inside, and
+    // being first in its patch it codes the same words either way.
+    begin
+      int clean;
+      int probe;
+      int probe_tag;
+      longint clk_base;
+      longint cfg_base;
+      longint act_edge;
+      logic [31:0] error_bits;
+      item_t item;
+
+      load_case("latency", clean);
+      if (clean < 0)
+        return;
+      probe = -1;
+      for (int p = case_patch_base[clean]; p < case_patch_base[clean] + case_patch_count[clean] && probe < 0; p++) begin
+        logic [255:0] data_bits;
+        data_bits = beat_mem[patch_first_beat[p]][255:0];
+        if (patch_beat_total[p] == 1 && patch_word_total[p] > 0 && data_bits[31:28] == 4'd2 && data_bits[255:32] == '0)
+          probe = p;
+      end
+      if (probe < 0) begin
+        fail("the latency case holds no patch of a single CU element");
+        return;
+      end
+      exp_on_accept = 1'b0;
+      src_gap_percent = 0;
+      src_hold_first = 1'b0;
+      bs_mode = BS_ALWAYS;
+      for (int offset = 0; offset < 10; offset++) begin
+        configure(clean, 8);
+        check_error_clear();
+        probe_tag = unused_tag(clean, 20 + offset);
+        cfg_reset(8, fall_edge, rise_edge);
+        cfg_base = cfg_cyc;
+        clk_base = cfg_clk ? cyc : cyc - 1;
+        act_edge = clk_base + 2 * (fall_edge + 3 - cfg_base);
+        item = make_item(beat_mem[patch_first_beat[probe]], -1);
+        item.beat[271:264] = 8'(probe_tag);
+        item.beat[24:14] = 11'd1000;
+        src_q.push_back(item);
+        expect_patch(probe, 8'(probe_tag));
+        src_resume_at = act_edge - 5 + offset;
+        wait_until_cfg_cycle(rise_edge + 4);
+        wait_cycles(60);
+        reg_read(REG_ERROR, error_bits);
+        $display("reset_cfg: probe accepted at clk edge %0d, the reset acts at clk edge %0d, ERROR 0x%02h",
+                 last_accept_cyc, act_edge, error_bits);
+        if (last_accept_cyc != act_edge - 5 + offset)
+          fail($sformatf("probe %0d offered from clk edge %0d was accepted at %0d", offset, act_edge - 5 + offset, last_accept_cyc));
+        if (error_bits[ERR_DISABLED]) begin
+          if (exp_q[probe_tag].size() != patch_word_total[probe])
+            fail($sformatf("probe %0d dropped for DISABLED but it sent words", offset));
+          exp_pending -= exp_q[probe_tag].size();
+          exp_q[probe_tag].delete();
+        end
+        if (error_bits[ERR_DISABLED] == error_bits[ERR_OUTSIDE])
+          fail($sformatf("probe accepted at clk edge %0d (reset acts at %0d): ERROR 0x%02h, expected DISABLED or, with the committed width, OUTSIDE",
+                         last_accept_cyc, act_edge, error_bits));
+        src_resume_at = 0;
+
+        // The bench cannot tell which side of the edge the probe fell on until now
+        last_bound = (int'(syn_next) + ENGINES - 1) % ENGINES;
+      end
+      wait_drain(2000);
+    end
   endtask
 
   // Register map
@@ -890,6 +1072,51 @@
     end
     axi_ready_delay_max = 0;
     reg_write(REG_MON_CLEAR, 32'h1);
+
+    // The next write address offered early, while a write waits for its data or for bready
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      longint first_b;
+      int guard;
+      first_data = variant == 0 ? 32'h1E1 : 32'h2D2;
+      second_data = variant == 0 ? 32'h0F5 : 32'h17A;
+      axi_idle_wait();
+      aw_edge = -1;
+      w_edge = -1;
+      b_edge = -1;
+      b_hold = variant == 1;
+      aw_addr_req = REG_WIDTH;
+      aw_at = cfg_cyc + 2;
+      aw_req = 1'b1;
+      w_data_req = first_data;
+      w_strb_req = 4'hF;
+      w_at = cfg_cyc + (variant == 0 ? 12 : 2);
+      w_req = 1'b1;
+      b_wait = 1'b1;
+      guard = 0;
+      while ((aw_edge < 0 || (variant == 1 && axi_bvalid !== 1'b1)) && guard < 200) begin
+        @(negedge clk);
+        guard++;
+      end
+      aw_addr_req = REG_HEIGHT;
+      aw_at = cfg_cyc + 1;
+      aw_req = 1'b1;
+      wait_cycles(16);
+      b_hold = 1'b0;
+      axi_wait_done("write with the next address offered early", REG_WIDTH);
+      first_b = b_edge;
+      w_edge = -1;
+      w_data_req = second_data;
+      w_at = cfg_cyc + 2;
+      w_req = 1'b1;
+      b_wait = 1'b1;
+      axi_wait_done("write whose address was offered early", REG_HEIGHT);
+      if (aw_edge < first_b)
+        fail($sformatf("early address %0d: taken at edge %0d, before the response of the write in progress at edge %0d", variant, aw_edge, first_b));
+      check_reg(REG_WIDTH, first_data, $sformatf("WIDTH written while the next address waited (%0d)", variant));
+      check_reg(REG_HEIGHT, second_data, $sformatf("HEIGHT written with its address offered early (%0d)", variant));
+    end
 
     // Staged geometry without a commit has no effect on a coded patch
     load_case("single", id);
