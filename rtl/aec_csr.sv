@@ -132,19 +132,20 @@ module aec_csr #(
       bresp_q <= RESP_OKAY;
       rresp_q <= RESP_OKAY;
     end else begin
+      // One access at a time, response included, so the next address waits for it
       if (aw_take) begin
         awready_q <= 1'b0;
-      end else if (write_go) begin
+      end else if (b_done) begin
         awready_q <= 1'b1;
       end
       if (w_take) begin
         wready_q <= 1'b0;
-      end else if (write_go) begin
+      end else if (b_done) begin
         wready_q <= 1'b1;
       end
       if (ar_take) begin
         arready_q <= 1'b0;
-      end else if (read_go) begin
+      end else if (r_done) begin
         arready_q <= 1'b1;
       end
       if (write_go) begin
