@@ -117,6 +117,9 @@ module aec_intake #(
   logic head_first;
   logic head_last;
   logic head_enable;
+  logic [11:0] head_width;
+  logic [10:0] head_height;
+  logic head_ctu;
   logic [7:0] head_stamp;
 
   logic skid_valid;
@@ -125,6 +128,9 @@ module aec_intake #(
   logic skid_first;
   logic skid_last;
   logic skid_enable;
+  logic [11:0] skid_width;
+  logic [10:0] skid_height;
+  logic skid_ctu;
   logic [7:0] skid_stamp;
 
   // Binding table, busy tags, dropped patches, credits
@@ -318,6 +324,9 @@ module aec_intake #(
       head_first <= skid_first;
       head_last <= skid_last;
       head_enable <= skid_enable;
+      head_width <= skid_width;
+      head_height <= skid_height;
+      head_ctu <= skid_ctu;
       head_stamp <= skid_stamp;
     end else if (head_load_port) begin
       head_data <= syn_data;
@@ -325,6 +334,9 @@ module aec_intake #(
       head_first <= syn_first;
       head_last <= syn_last;
       head_enable <= enable_q;
+      head_width <= width_q;
+      head_height <= height_q;
+      head_ctu <= ctu_q;
       head_stamp <= now_q;
     end
     if (skid_load) begin
@@ -333,6 +345,9 @@ module aec_intake #(
       skid_first <= syn_first;
       skid_last <= syn_last;
       skid_enable <= enable_q;
+      skid_width <= width_q;
+      skid_height <= height_q;
+      skid_ctu <= ctu_q;
       skid_stamp <= now_q;
     end
   end
@@ -407,10 +422,11 @@ module aec_intake #(
         beat_stamp_q[e] <= head_stamp;
         beat_measure_q[e] <= head_fresh & engine_idle[e] & (credit_q[e] == 2'd2);
       end
+      // Geometry taken in the same cycle as the enable, at acceptance
       if (send_to[e] && head_first) begin
-        engine_width_q[e] <= width_q;
-        engine_height_q[e] <= height_q;
-        engine_ctu_q[e] <= ctu_q;
+        engine_width_q[e] <= head_width;
+        engine_height_q[e] <= head_height;
+        engine_ctu_q[e] <= head_ctu;
       end
     end
   end
