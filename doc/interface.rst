@@ -248,9 +248,13 @@ AXI4-Lite target
 The target handles one access at a time. A write's address and data may
 arrive in either order, and its response follows both. When a read and a write
 are both ready in one cycle, the write is taken first, so the read returns the
-written value. A write is ready once both its address and data have been
-presented; while a write is in progress no read address is accepted, and the
-reverse. Every access to a listed register returns OKAY. An address that is
+written value. A write is in progress from the cycle in which both its
+address and its data are held until its response is taken, and a read from
+the cycle in which its address is taken until its data is taken. Only one
+access is in progress at a time. A new write address or data is accepted only
+after the previous write's response has been taken, and a new read address
+only after the previous read's data has been taken. A read whose address is
+taken while a write still lacks its address or its data goes first. Every access to a listed register returns OKAY. An address that is
 not listed returns SLVERR, and a read of it returns 0. A write to a listed
 read-only register has no effect. Address bits 1:0 are ignored. An access
 whose address was accepted before ``cfg_rst_n`` asserts gets no response. A
