@@ -97,17 +97,13 @@ check-outline: $(BUILD)/floorplan.def
 check-vt: $(BUILD)/final/aec_final.v
 	python3 scripts/check_vt.py $<
 
-# Skew and insertion delay of each clock on the final layout, at both corners, with sign-off's parasitics when a
-# whole sign-off run has left them
+# Skew and insertion delay of each clock on the final layout, at both corners, on extracted wires
 # Limits (ps): skew over each clock's registers, a twentieth of the core period and a little over sign-off's
 # 30 ps at port registers, and the latest insertion delay
 CLOCK_LIMITS := 60 500
-SIGNOFF_SPEF := $(wildcard build/signoff/full/parasitics/*.spef)
 check-clocks: $(BUILD)/final/aec_final.def
-	DEF=$< LIMITS="$(CLOCK_LIMITS)" $(if $(SIGNOFF_SPEF),SPEF_SLOW=$(filter %SS.spef,$(SIGNOFF_SPEF)) \
-		SPEF_FAST=$(filter %FF.spef,$(SIGNOFF_SPEF))) openroad -no_init -exit scripts/clock_report.tcl \
-		> $(LOGS)/clock_report.log 2>&1; status=$$?; grep "^clock report" $(LOGS)/clock_report.log | grep -v " at "; \
-		exit $$status
+	DEF=$< LIMITS="$(CLOCK_LIMITS)" openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
+		status=$$?; grep "^clock report" $(LOGS)/clock_report.log | grep -v " at "; exit $$status
 
 check-withdrawn:
 	@mkdir -p $(BUILD)/probe

@@ -13,8 +13,15 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+proc extract_both_corners {file} {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $file
+    read_spef -corner slow $file
+    read_spef -corner fast $file
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_both_corners $result_dir/eco_before.spef
 puts "eco: routed, before the round"
 report_wns
 report_tns
@@ -35,7 +42,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_both_corners $result_dir/eco_after.spef
     puts "eco: after the round"
     report_wns
     report_tns

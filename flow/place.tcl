@@ -15,6 +15,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 global_connect
 
+# Every port that switches gets a buffer of its own, so the port's pin and wire see one known load and driver.
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis in this mode, so repair only buffers it when asked to.
 estimate_parasitics -placement
 repair_design -case_ports

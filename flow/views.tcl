@@ -24,10 +24,11 @@ switch $::env(VIEW) {
         source $kit_dir/setRC.tcl
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+        write_spef $view_dir/aec_$corner.spef
+        read_spef $view_dir/aec_$corner.spef
         set ::clock_tree_built 1
         read_sdc $::env(VIEW_SDC)
         set_propagated_clock [all_clocks]
-        write_spef $view_dir/aec_$corner.spef
         write_timing_model -library_name aec_$corner $view_dir/aec_$corner.lib
     }
     sdc {
@@ -38,6 +39,8 @@ switch $::env(VIEW) {
         source $kit_dir/setRC.tcl
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+        write_spef $result_dir/views_$::env(MODE).spef
+        read_spef $result_dir/views_$::env(MODE).spef
         set ::clock_tree_built 1
         read_sdc constraints/$::env(MODE).sdc
         set_propagated_clock [all_clocks]

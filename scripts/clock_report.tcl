@@ -1,5 +1,5 @@
 # Skew and insertion delay of each clock at every register and macro clock pin, at both corners
-# (openroad; DEF, optional SPEF_SLOW and SPEF_FAST, optional LIMITS as "skew_ps latency_ps")
+# (openroad; DEF, optional SPEF, optional LIMITS as "skew_ps latency_ps")
 
 source flow/setup.tcl
 source flow/settings.tcl
@@ -13,12 +13,17 @@ source flow/read_corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF_SLOW)]} {
-    read_spef -corner slow $::env(SPEF_SLOW)
-    read_spef -corner fast $::env(SPEF_FAST)
+# One set of extraction rules serves both corners.
+if {[info exists ::env(SPEF)]} {
+    set spef $::env(SPEF)
 } else {
-    estimate_parasitics -placement
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    set spef [file rootname $::env(DEF)].spef
+    write_spef $spef
 }
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
 # Rising-edge arrival at one clock pin and corner (ps), midway between early and late as sign-off takes it
 proc arrival {pin corner} {
@@ -33,18 +38,21 @@ proc arrival {pin corner} {
 
 # Clock pins by clock and kind: registers, and macros
 set groups [dict create]
-foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        dict lappend groups registers $pin
-    }
-}
+set macros [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        dict set macros [string map {\\ {}} [$inst getName]] 1
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
                 dict lappend groups macros [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
             }
         }
+    }
+}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]] && ![dict exists $macros [get_full_name $cell]]} {
+        dict lappend groups registers $pin
     }
 }
 

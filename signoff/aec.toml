@@ -10,6 +10,13 @@ synth = "build/aec/synth/aec_synth.v"
 def = "build/aec/final/aec_final.def"
 gds = "build/aec/final/aec_final.gds"
 
+# Feed points for the IR analysis: the chip's bumps on a 50 um pitch per rail,
+# VDD and VSS interleaved 25 um apart, in two rows 50 um apart, each on the
+# nearest M9 strap of its rail (scripts/ir_sources.py on the final DEF).
+[power]
+sources.VDD = [["M9", 30.96, 14.69], ["M9", 74.16, 14.69], ["M9", 117.36, 14.69], ["M9", 182.16, 14.69], ["M9", 225.36, 14.69], ["M9", 268.56, 14.69], ["M9", 52.56, 64.69], ["M9", 95.76, 64.69], ["M9", 160.56, 64.69], ["M9", 203.76, 64.69], ["M9", 246.96, 64.69], ["M9", 290.16, 64.69]]
+sources.VSS = [["M9", 49.36, 14.69], ["M9", 92.56, 14.69], ["M9", 157.36, 14.69], ["M9", 200.56, 14.69], ["M9", 243.76, 14.69], ["M9", 308.56, 14.69], ["M9", 27.76, 64.69], ["M9", 70.96, 64.69], ["M9", 135.76, 64.69], ["M9", 178.96, 64.69], ["M9", 222.16, 64.69], ["M9", 265.36, 64.69]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -25,6 +32,31 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+# Inputs that the specification leaves unread: byte address bits 1:0 of both
+# AXI4-Lite channels, write data above the widest register field (WIDTH[11:0])
+# with the strobes of those bytes, and bits 27:25 of every syntax slot, which
+# no element kind uses.
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the interface ignores byte address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+         "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+         "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+         "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register field reaches above bit 11, so bytes 2 and 3 of a write are never stored"
+
+[[allow]]
+what = "unread_input"
+names = ["syn_data[25]", "syn_data[26]", "syn_data[27]", "syn_data[57]", "syn_data[58]", "syn_data[59]",
+         "syn_data[89]", "syn_data[90]", "syn_data[91]", "syn_data[121]", "syn_data[122]", "syn_data[123]",
+         "syn_data[153]", "syn_data[154]", "syn_data[155]", "syn_data[185]", "syn_data[186]", "syn_data[187]",
+         "syn_data[217]", "syn_data[218]", "syn_data[219]", "syn_data[249]", "syn_data[250]", "syn_data[251]"]
+reason = "bits 27:25 of each 32-bit syntax slot belong to no field of any element kind and are ignored"
 
 [[crossing]]
 scheme = "reset"
