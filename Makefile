@@ -28,7 +28,7 @@ ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
 INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl
 INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl
 INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) flow/eco.tcl
-INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl
+INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl flow/clock_procs.tcl
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth.sha
 $(BUILD)/global_place.sha: $(BUILD)/floorplan.sha

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/clock_procs.tcl
 set result_dir $::env(RESULT_DIR)
 set_thread_count $thread_count
 
@@ -10,6 +11,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 puts "final: [llength [[ord::get_db_block] getInsts]] instances"
+lassign [count_macro_hold_buffers] macro_buffers macro_inputs
+puts "final: [count_hold_buffers] hold buffers, $macro_buffers of them at $macro_inputs macro inputs"
 
 write_db $result_dir/final/aec_final.odb
 write_def $result_dir/final/aec_final.def
