@@ -62,8 +62,8 @@ reason = "bits 27:25 of each 32-bit syntax slot belong to no field of any elemen
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-stages = 3
-reason = "each reset port is sampled by three flops of aec_reset_sync in its own clock domain"
+stages = 2
+reason = "each reset port is sampled by two flops of aec_reset_sync in its own clock domain; the second is the warning, which holds the port handshakes at 0, and a third flop after it drives the internal reset one cycle later"
 
 [[crossing]]
 scheme = "other"
