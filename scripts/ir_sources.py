@@ -2,13 +2,15 @@
 """Prints the [power] feed points for signoff/aec.toml from a DEF's M9 straps.
 
 The chip's bumps sit on a 50 um pitch per rail, VDD and VSS interleaved 25 um apart along each row, in rows
-50 um apart that alternate the order. Each bump feeds the nearest M9 strap of its rail at the bump's height.
+50 um apart that alternate the order. Each bump lands on a 16 um pad, which feeds every M9 strap of its rail
+under it at four points along the pad's height.
 """
 
 import re
 import sys
 
 PITCH = 50.0
+PAD = 16.0
 
 
 def straps(text, net, layer):
@@ -42,8 +44,12 @@ def main(path):
             shift = offset if row % 2 == 0 else PITCH / 2 - offset
             x = PITCH / 2 + shift
             while x < width:
-                nearest = min(xs, key=lambda strap: abs(strap - x))
-                points.append(f'["M9", {nearest:.2f}, {y:.2f}]')
+                under = [strap for strap in xs if abs(strap - x) <= PAD / 2]
+                if not under:
+                    under = [min(xs, key=lambda strap: abs(strap - x))]
+                for strap in under:
+                    for step in (-3, -1, 1, 3):
+                        points.append(f'["M9", {strap:.2f}, {y + step * PAD / 8:.2f}]')
                 x += PITCH
         print(f"sources.{net} = [{', '.join(points)}]")
 

@@ -11,11 +11,12 @@ def = "build/aec/final/aec_final.def"
 gds = "build/aec/final/aec_final.gds"
 
 # Feed points for the IR analysis: the chip's bumps on a 50 um pitch per rail,
-# VDD and VSS interleaved 25 um apart, in two rows 50 um apart, each on the
-# nearest M9 strap of its rail (scripts/ir_sources.py on the final DEF).
+# VDD and VSS interleaved 25 um apart, in two rows 50 um apart, each on a
+# 16 um pad that feeds the M9 straps of its rail under it at four points
+# (scripts/ir_sources.py on the final DEF).
 [power]
-sources.VDD = [["M9", 30.96, 14.69], ["M9", 74.16, 14.69], ["M9", 117.36, 14.69], ["M9", 182.16, 14.69], ["M9", 225.36, 14.69], ["M9", 268.56, 14.69], ["M9", 52.56, 64.69], ["M9", 95.76, 64.69], ["M9", 160.56, 64.69], ["M9", 203.76, 64.69], ["M9", 246.96, 64.69], ["M9", 290.16, 64.69]]
-sources.VSS = [["M9", 49.36, 14.69], ["M9", 92.56, 14.69], ["M9", 157.36, 14.69], ["M9", 200.56, 14.69], ["M9", 243.76, 14.69], ["M9", 308.56, 14.69], ["M9", 27.76, 64.69], ["M9", 70.96, 64.69], ["M9", 135.76, 64.69], ["M9", 178.96, 64.69], ["M9", 222.16, 64.69], ["M9", 265.36, 64.69]]
+sources.VDD = [["M9", 22.36, 8.69], ["M9", 22.36, 12.69], ["M9", 22.36, 16.69], ["M9", 22.36, 20.69], ["M9", 76.36, 8.69], ["M9", 76.36, 12.69], ["M9", 76.36, 16.69], ["M9", 76.36, 20.69], ["M9", 119.56, 8.69], ["M9", 119.56, 12.69], ["M9", 119.56, 16.69], ["M9", 119.56, 20.69], ["M9", 130.36, 8.69], ["M9", 130.36, 12.69], ["M9", 130.36, 16.69], ["M9", 130.36, 20.69], ["M9", 173.56, 8.69], ["M9", 173.56, 12.69], ["M9", 173.56, 16.69], ["M9", 173.56, 20.69], ["M9", 227.56, 8.69], ["M9", 227.56, 12.69], ["M9", 227.56, 16.69], ["M9", 227.56, 20.69], ["M9", 270.76, 8.69], ["M9", 270.76, 12.69], ["M9", 270.76, 16.69], ["M9", 270.76, 20.69], ["M9", 281.56, 8.69], ["M9", 281.56, 12.69], ["M9", 281.56, 16.69], ["M9", 281.56, 20.69], ["M9", 43.96, 58.69], ["M9", 43.96, 62.69], ["M9", 43.96, 66.69], ["M9", 43.96, 70.69], ["M9", 54.76, 58.69], ["M9", 54.76, 62.69], ["M9", 54.76, 66.69], ["M9", 54.76, 70.69], ["M9", 97.96, 58.69], ["M9", 97.96, 62.69], ["M9", 97.96, 66.69], ["M9", 97.96, 70.69], ["M9", 151.96, 58.69], ["M9", 151.96, 62.69], ["M9", 151.96, 66.69], ["M9", 151.96, 70.69], ["M9", 195.16, 58.69], ["M9", 195.16, 62.69], ["M9", 195.16, 66.69], ["M9", 195.16, 70.69], ["M9", 205.96, 58.69], ["M9", 205.96, 62.69], ["M9", 205.96, 66.69], ["M9", 205.96, 70.69], ["M9", 249.16, 58.69], ["M9", 249.16, 62.69], ["M9", 249.16, 66.69], ["M9", 249.16, 70.69], ["M9", 292.36, 58.69], ["M9", 292.36, 62.69], ["M9", 292.36, 66.69], ["M9", 292.36, 70.69], ["M9", 303.16, 58.69], ["M9", 303.16, 62.69], ["M9", 303.16, 66.69], ["M9", 303.16, 70.69]]
+sources.VSS = [["M9", 49.36, 8.69], ["M9", 49.36, 12.69], ["M9", 49.36, 16.69], ["M9", 49.36, 20.69], ["M9", 92.56, 8.69], ["M9", 92.56, 12.69], ["M9", 92.56, 16.69], ["M9", 92.56, 20.69], ["M9", 103.36, 8.69], ["M9", 103.36, 12.69], ["M9", 103.36, 16.69], ["M9", 103.36, 20.69], ["M9", 146.56, 8.69], ["M9", 146.56, 12.69], ["M9", 146.56, 16.69], ["M9", 146.56, 20.69], ["M9", 157.36, 8.69], ["M9", 157.36, 12.69], ["M9", 157.36, 16.69], ["M9", 157.36, 20.69], ["M9", 200.56, 8.69], ["M9", 200.56, 12.69], ["M9", 200.56, 16.69], ["M9", 200.56, 20.69], ["M9", 243.76, 8.69], ["M9", 243.76, 12.69], ["M9", 243.76, 16.69], ["M9", 243.76, 20.69], ["M9", 254.56, 8.69], ["M9", 254.56, 12.69], ["M9", 254.56, 16.69], ["M9", 254.56, 20.69], ["M9", 297.76, 8.69], ["M9", 297.76, 12.69], ["M9", 297.76, 16.69], ["M9", 297.76, 20.69], ["M9", 27.76, 58.69], ["M9", 27.76, 62.69], ["M9", 27.76, 66.69], ["M9", 27.76, 70.69], ["M9", 70.96, 58.69], ["M9", 70.96, 62.69], ["M9", 70.96, 66.69], ["M9", 70.96, 70.69], ["M9", 81.76, 58.69], ["M9", 81.76, 62.69], ["M9", 81.76, 66.69], ["M9", 81.76, 70.69], ["M9", 124.96, 58.69], ["M9", 124.96, 62.69], ["M9", 124.96, 66.69], ["M9", 124.96, 70.69], ["M9", 168.16, 58.69], ["M9", 168.16, 62.69], ["M9", 168.16, 66.69], ["M9", 168.16, 70.69], ["M9", 178.96, 58.69], ["M9", 178.96, 62.69], ["M9", 178.96, 66.69], ["M9", 178.96, 70.69], ["M9", 222.16, 58.69], ["M9", 222.16, 62.69], ["M9", 222.16, 66.69], ["M9", 222.16, 70.69], ["M9", 232.96, 58.69], ["M9", 232.96, 62.69], ["M9", 232.96, 66.69], ["M9", 232.96, 70.69], ["M9", 276.16, 58.69], ["M9", 276.16, 62.69], ["M9", 276.16, 66.69], ["M9", 276.16, 70.69]]
 
 [[mode]]
 name = "func"

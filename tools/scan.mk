@@ -12,5 +12,5 @@ check-scan: $(SCAN_NETLIST) tb/scan/aec_scan_tb.sv scripts/scan_models.py
 		&& printf '%s\n' --timescale 1ns/1ps -nospecify $(SCAN_DIR)/cells.v sim/fakeregfile_64x64.sv \
 			sim/fakeram7_256x32.sv $(SCAN_NETLIST) tb/scan/aec_scan_tb.sv > $(SCAN_DIR)/scan.f \
 		&& poppy sim -f $(SCAN_DIR)/scan.f --top aec_scan_tb --threads 8 +flops=$$flops > $(SCAN_DIR)/scan.log 2>&1; \
-		status=$$?; grep -E "^scan:|Error|error" $(SCAN_DIR)/scan.log | head -40; \
+		status=$$?; grep -E "^scan:|^ERROR" $(SCAN_DIR)/scan.log | head -40; \
 		grep -q "^scan: PASS" $(SCAN_DIR)/scan.log && exit $$status; exit 1
