@@ -5,3 +5,9 @@ place-1,8155a21,detailed placement,4,55923,12463,115.5,0.0,0.55,0,,first_placeme
 place-engine-regions,8155a21,detailed placement,4,,12527,81.1,0.0,-1.59,0,,first_placement.rst
 place-engine-csr-regions,8155a21,detailed placement,4,,12543,50.8,0.0,1.73,0,,first_placement.rst
 place-2,38c54f2,detailed placement,4,55880,12467,102.1,0.0,1.83,0,,first_placement.rst
+place-3,cf0d258,detailed placement,4,55400,12877,,0.0,24.1,0,,scan_chains.rst
+route-1,008b5c7,detailed route (context banks abutting),4,,,,,,0,4,first_route.rst
+route-2,008b5c7,routed ECO,4,,,126.4,0.0,6.4,0,0,first_route.rst
+signoff-1,008b5c7,sign-off FAIL (structure crossings electrical record),4,55388,10228,137.9,0.0,5.0,0,0,first_route.rst
+signoff-se-2,cf0d258,sign-off slack electrical structure power ir (ir 4.45%),4,,,119.0,0.0,5.6,0,0,first_route.rst
+signoff-se-3,cf0d258,sign-off slack electrical power ir (ir 1.95%),4,,,109.7,0.0,4.4,0,0,power_grid.rst
