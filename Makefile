@@ -121,14 +121,25 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 		|| { grep "check floorplan" $(LOGS)/check_floorplan.log; exit 1; }
 	grep "check floorplan" $(LOGS)/check_floorplan.log
 
+# Sign-off from a clean checkout: every stage to GDS, the sign-off command in both modes at every corner, the
+# project's own checks and the hand-off views. Its failures are the next work.
+signoff: $(BUILD)/final/aec_final.gds
+	signoff run signoff/aec.toml --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(LOGS)/signoff.log; \
+		$(MAKE) --no-print-directory checks views || status=1; exit $$status
+
+# Slack and electrical rules alone, between layouts
+signoff-se: $(BUILD)/final/aec_final.gds
+	signoff run signoff/aec.toml --only slack,electrical --out build/signoff/se
+
 early: $(BUILD)/detail_place.def
 	signoff run signoff/aec.toml --early $(BUILD)/detail_place.def --out $(BUILD)/early
 
 picture: doc/layout.png
 
 # OpenROAD draws no standard cells at 1,000 pixels across the die, so the picture is drawn at 3,000 and shrunk.
-doc/layout.png: $(BUILD)/detail_place.def flow/picture.tcl scripts/shrink_png.py
-	DEF=$(BUILD)/detail_place.def IMAGE=$(BUILD)/layout_large.png QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(BUILD)/final/aec_final.def flow/picture.tcl scripts/shrink_png.py
+	DEF=$(BUILD)/final/aec_final.def IMAGE=$(BUILD)/layout_large.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/layout_large.png $@ 3
 
