@@ -78,14 +78,8 @@ puts "clock tree: trunk of $stages $trunk_buffer from ([format %.1f $pin_x], [fo
     ([format %.1f $root_x], [format %.1f $root_y]) um, [format %.1f $length] um"
 
 # Trees
-# The root below the trunk, cfg_clk and every gated clock get a tree each, the gated ones balanced into their
-# parents' trees.
-set tree_nets [list [$trunk_root getName] [[[$block findBTerm $config_clock_port] getNet] getName]]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
+# One tree below the trunk, through the clock gates, so the gated subtrees are balanced into it, and one for
+# cfg_clk. The trunk's cells and nets are kept as built.
 set_dont_touch [concat [lmap cell $trunk_cells {$cell getName}] [lmap cell $trunk_cells {[[$cell findITerm A] getNet] getName}]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \

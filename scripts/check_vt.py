@@ -5,7 +5,6 @@ import re
 import sys
 from pathlib import Path
 
-
 LIMIT = 0.28
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R))\s+(\\\S+|\w+)\s*\(", re.M)
