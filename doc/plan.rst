@@ -370,3 +370,75 @@ ends a patch. ``WINDOW_CYCLES`` counts its cycles and each engine's
 ``WINDOW_BINS`` its bins in it, so a cycle in which an engine starves counts
 against it. The throughput is the sum of ``WINDOW_BINS`` over
 ``WINDOW_CYCLES``.
+
+Floorplan
+=========
+
+The block is a strip with a 4:1 outline between the quantization partition to
+the north and the stream DMA to the south. The outline was fixed at RTL
+freeze from the frozen netlist: 9,211.6 um2 of standard cells after scan
+insertion and 3,277.1 um2 of macros, at a starting utilization of 53%, give a
+core of 23,564 um2. With the 2.16 um margin all round and a 4:1 die, that is a
+core of 278 rows of 0.27 um by 5,814 sites of 0.054 um (313.956 x 75.060 um)
+and a die of 318.276 x 79.380 um, 25,265 um2.
+
+The units lie along the strip in the order of the data flow:
+
+========= ==================================================================
+Region    Contents
+========= ==================================================================
+west      CSR, clock and reset entry, 14 um wide (the narrowest row strip
+          that gets well taps)
+engine 0  line buffer, front end, context banks, back end
+engine 1  as engine 0
+spine     intake (north half, under the ``syn_`` pins) and merge (south half,
+          over the ``bs_`` pins)
+engine 2  mirror image of engine 1
+engine 3  mirror image of engine 0
+========= ==================================================================
+
+Each region's width follows its units' area from the synthesis, macros
+included. In an engine the line buffer stands flush with the north core edge
+and the two context banks stack in one column from the south edge (bank 0
+south, bank 1 north). Every pin of both macro kinds is on one edge, on M4, and
+that edge faces the engine's own logic rows: engines 0 and 1 are mirrored
+(``MY``, pins east), engines 2 and 3 are ``R0`` (pins west). Halos are 2 um,
+and no row strip between or beside macros is narrower than 14 um. The
+``syn_`` pins spread over the middle half of the north edge and the ``bs_``
+pins over the middle half of the south edge, so the farthest engine is about
+100 um from either. AXI4-Lite, clocks, resets and scan enter on the west edge.
+
+Only the macros are fixed. Fencing each engine's logic into its region made
+the wires 44% longer and cost 34 ps of setup, because the placer then could
+not pull each engine's packer toward the merge and its front end toward the
+intake (``runs/first_placement.rst``). Signals use M1 to M7, and M8 and M9
+carry only power. The power grid has M1 rails, M5 and M6 straps, M7 straps
+joining M6 to M8, and an M8/M9 mesh whose M9 straps are the supply pins; its
+widths and pitches come from the IR analysis in ``runs/power_grid.rst``.
+
+Clocking
+========
+
+``clk`` enters on the west edge and runs through a trunk of buffers to a root
+at the strip's centre, so that both ends of the strip, about 160 um away, see
+the same latency. The tree below the root is built with a skew bound of
+25 ps, through the engines' and output FIFO words' clock gates. The macros'
+clock pins hang on the register tree through buffers of their own, tapped
+where their arrival comes out about 50 ps ahead of the registers, so that the
+macros' 50 ps input hold needs few buffers. ``cfg_clk`` clocks only the CSR at
+the west end, and delay buffers at its root bring its latency to that of
+``clk`` at the CSR, so that the single-cycle paths between the two clocks see
+little skew. The figures are in ``runs/clock_tree.rst``.
+
+Scan has sixteen chains, balanced by location: fifteen on ``clk``, cut west
+to east from the placed flops in equal shares, and one on ``cfg_clk`` for the
+CSR (``scan_in[15]`` to ``scan_out[15]``). No chain crosses clocks or reaches
+a reset synchronizer, whose flops stay plain flops. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit cf0d258, and the outline above was fixed from
+its netlist. From then on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
