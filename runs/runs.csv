@@ -12,3 +12,4 @@ signoff-1,008b5c7,sign-off FAIL (structure crossings electrical record),4,55388,
 signoff-se-2,cf0d258,sign-off slack electrical structure power ir (ir 4.45%),4,,,119.0,0.0,5.6,0,0,first_route.rst
 signoff-se-3,cf0d258,sign-off slack electrical power ir (ir 1.95%),4,,,109.7,0.0,4.4,0,0,power_grid.rst
 signoff-2,cf0d258,sign-off FAIL (record only; stale pending row),4,55507,10275,109.7,0.0,4.4,0,0,second_signoff.rst
+signoff-3,cf0d258,SIGNOFF PASS,4,55507,10275,109.7,0.0,4.4,0,0,second_signoff.rst

@@ -45,3 +45,22 @@ is that of the functional mode. The closest hold paths are short register
 paths inside the CSR at SS and TT, and a scan path in engine 3 at FF.
 
 The full lists of both runs are in ``runs/excerpts/``.
+
+Third run
+=========
+
+The same layout, with the pending list empty and ``runs/signoff.csv``
+committed, ``signoff run signoff/aec.toml`` (33 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the second run's. The project's checks pass on this
+layout too (``project_checks.rst``). A fresh build of every stage into another
+folder, with the flow as committed after this run, gave a DEF and a netlist
+identical byte for byte.
+
+Left unchecked: the DRC deck ran on 52 of the die's 256 windows, as sign-off
+samples a die of this size, and the macros' timing, power and IR figures rest
+on their typical-only views and the specification's power figures, so they
+are estimates.
