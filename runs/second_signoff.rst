@@ -16,10 +16,11 @@ the record::
     SIGNOFF FAIL aec (not signed off): 28 passed; failed: record
 
 The record failed only because ``signoff/pending`` still listed it while this
-run wrote ``runs/signoff.csv``. The crossings row went stale too. The reset
-synchronizers failed the rule in the first run, on the RTL at 008b5c7, and pass
-on cf0d258 with the same ``aec_reset_sync``. We did not trace why. Both rows
-are gone, and ``runs/signoff.csv`` holds this run's figures.
+run wrote ``runs/signoff.csv``. The crossings row went stale too: the
+configuration now declares the reset synchronizers as two stages (6826e3b),
+the second being the warning tap, with the internal reset one flop later, and
+the rule passes on that reading. Both rows are gone, and ``runs/signoff.csv``
+holds this run's figures.
 
 Figures
 =======
