@@ -83,6 +83,16 @@ set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_target / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
+# The outline is frozen: the netlist's own figure is printed beside it, and a
+# netlist that no longer fits it at 53% within a row stops the flow.
+puts "floorplan: netlist asks for $rows rows by $sites sites, frozen at $frozen_rows by $frozen_sites"
+if {abs($rows - $frozen_rows) > 1 || abs($sites - $frozen_sites) > 60} {
+    error "floorplan: the netlist no longer fits the frozen outline at $core_utilization"
+}
+set rows $frozen_rows
+set sites $frozen_sites
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
 source $kit_dir/openRoad/make_tracks.tcl
 align_tracks

@@ -23,6 +23,12 @@ set scan_twins {
 set core_utilization 0.53
 set die_aspect 4.0
 set core_margin 2.16
+
+# Outline fixed at RTL freeze (cf0d258): 9,211.6 um2 of cells after scan and
+# 3,277.1 um2 of macros at 53% give 278 rows by 5,814 sites, a die of
+# 318.276 x 79.380 um.
+set frozen_rows 278
+set frozen_sites 5814
 set macro_halo 2.0
 set min_channel 14.0
 set site asap7sc7p5t
