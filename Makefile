@@ -149,3 +149,4 @@ ci:: flow-ci eqcheck early check-floorplan check-macros check-withdrawn
 
 -include tb/bench.mk
 -include tools/sim.mk
+-include tests/tests.mk
