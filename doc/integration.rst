@@ -47,7 +47,9 @@ times every path between the two clocks as a single ``clk`` cycle, so the chip
 must deliver both clocks to the block's pins with their edges aligned, and
 must not treat them as asynchronous. Inside the block the latency of
 ``cfg_clk`` is matched to that of ``clk`` at the CSR block. The insertion
-delays of both clocks come from the clock tree run (see README).
+delay of ``clk`` from its pin to the registers is 333 to 350 ps at the slow
+corner and 197 to 214 ps at the fast corner, and that of ``cfg_clk`` is
+matched to it within a few picoseconds (``runs/clock_tree.rst``).
 
 In scan shift both clocks run at 10 ns (100 MHz).
 
@@ -73,8 +75,10 @@ The block is full scan with sixteen chains on ``scan_in[15:0]`` and
 and enables every clock gate, and ``test_mode`` takes the internal resets
 straight from their ports. In functional mode both must be held at 0,
 and in shift mode both at 1. The chains are stitched by location after
-placement, so their lengths come from the scan insertion of the final netlist
-(see README).
+placement. In the signed-off netlist the fifteen ``clk`` chains hold 947 or
+948 flops each, and chain 15 (``scan_in[15]`` to ``scan_out[15]``, on
+``cfg_clk``) holds 130. The chains invert, because the scan flops have only
+an inverted output.
 
 Pins and layers
 ===============
@@ -90,8 +94,8 @@ Pins                           Edge             Neighbor
 ``scan_*``, ``test_mode``      west (short)     test controller
 ============================== ================ ==============================
 
-The exact pin positions, the outline and its size are in the LEF (see README
-for the figures). Signals are routed on M1 to M7 inside the block. M8 and M9
+The exact pin positions are in the LEF that ``make views`` writes. The die
+is 318.276 x 79.380 um. Signals are routed on M1 to M7 inside the block. M8 and M9
 carry power only, and the supply pins are on M9, where the chip's grid joins
 the block's mesh.
 
@@ -115,18 +119,22 @@ Ports                               Mode    Budget (input and output delay)
 IR drop
 =======
 
-The static IR drop of the block is held to 3% per rail, measured from the M9
-supply pins. That limit is the block's share of the chip's budget, not the
+The static IR drop of the block is held to 3% per rail. The analysis feeds
+each rail at bump points on a 50 um pitch, VDD and VSS interleaved, each on a
+pad about 16 um wide over the M9 straps, so the chip must feed the block's
+M9 mesh at least that densely (``runs/power_grid.rst``). That limit is the block's share of the chip's budget, not the
 whole of it, because the drops of the levels add. The chip's grid must
 deliver the supply to the block's M9 pins within the rest of the budget. The
 block's analysis assumes 3 mW for each ``fakeregfile_64x64`` and 1 mW for
-each ``fakeram7_256x32``, and the figures it reaches are in the README.
+each ``fakeram7_256x32``. On the workload at the typical corner the block
+takes 89.2 mW and drops 1.95% on VDD and 1.78% on VSS.
 
 Hand-off views
 ==============
 
-The Makefile builds the views that chip integration needs from the routed
-database:
+``make views`` builds the views that chip integration needs from the routed
+database, into ``build/aec/views``, with Liberty and SPEF for each corner
+(SS, TT, FF):
 
 =========== ===================================================================
 View        Content
@@ -139,5 +147,3 @@ SPEF        Parasitics of the routed block
 SDC         The block's constraints, one file for each mode (func, shift)
 =========== ===================================================================
 
-The README gives the make target, where the views are written, and which
-runs they come from.
