@@ -253,6 +253,7 @@ def case_latency():
 
 def case_random():
     rng = Rng(303)
+    holes = Rng(313)
     geometry = Geometry(rng.between(8, 40), rng.between(6, 30), rng.below(2))
     kinds = [SPLIT, SPLIT, CU, CU, CU, PRED, MVD, CBF, COEF, COEF, RAW, TERM]
     patch_count = rng.between(8, 12)
@@ -297,6 +298,11 @@ def case_random():
                 slots[position] = junk(element(rng.choice(kinds)))
                 bins += bin_count(slots[position])
             beat_slots.append(slots)
+        # beats with every slot empty, first and in the middle, code no bin
+        # but must still return their queue entry
+        for position in range(len(beat_slots), -1, -1):
+            if holes.chance(0.12 if position else 0.5):
+                beat_slots.insert(position, [0] * SLOTS)
         pending.append(patch_beats(tag, beat_slots))
 
     # interleave with at most four patches open
