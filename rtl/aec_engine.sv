@@ -249,7 +249,9 @@ module aec_engine (
 
   // Reset and a monitor clear must reach the engine's flops, so both open the
   // gate as well as work in hand.
-  assign engine_enable = beat_valid || !idle || low_pending || packer_busy || mon_clear || !rst_n;
+  // beat_taken is a flop on this clock: the clock runs until it falls, or an
+  // empty beat that leaves the engine idle would repeat the credit each cycle.
+  assign engine_enable = beat_valid || !idle || beat_taken || low_pending || packer_busy || mon_clear || !rst_n;
 
   aec_clock_gate u_engine_gate (
     .clk         (clk),
