@@ -441,4 +441,8 @@ RTL freeze
 
 The RTL was frozen at commit cf0d258, and the outline above was fixed from
 its netlist. From then on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. One change followed: f93ed5a
+keeps an engine's clock running until its credit pulse falls, because the
+``random`` run, given beats with every slot empty, lost beats when an empty
+beat left the engine idle with the pulse still high. The netlist still fits
+the frozen outline.
