@@ -14,3 +14,4 @@ signoff-se-3,cf0d258,sign-off slack electrical power ir (ir 1.95%),4,,,109.7,0.0
 signoff-2,cf0d258,sign-off FAIL (record only; stale pending row),4,55507,10275,109.7,0.0,4.4,0,0,second_signoff.rst
 signoff-3,cf0d258,SIGNOFF PASS,4,55507,10275,109.7,0.0,4.4,0,0,second_signoff.rst
 signoff-4,f93ed5a,sign-off FAIL (record only: setup slack moved from +109.7 to +135.9 ps) from a clean checkout by make signoff,4,55259,10181,135.9,0.0,4.8,0,0,final_signoff.rst
+signoff-4r,f93ed5a,sign-off --only slack record --record (record renewed from the signoff-4 layout),4,,,135.9,0.0,4.8,0,0,final_signoff.rst
