@@ -85,3 +85,10 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_max_cycles"
 max = 10
+
+# Outline, fixed at RTL freeze from the starting utilization: 53% of the
+# frozen netlist's cells after scan and its macros, at 4:1, gives a die of
+# 318.276 x 79.380 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25265
