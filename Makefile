@@ -113,6 +113,20 @@ check-withdrawn:
 		echo "check-withdrawn: the macro check passed a netlist that names fakeregfile_128x64"; exit 1; fi
 	@$(MAKE) --no-print-directory link-withdrawn
 
+# Cells per unit of the synthesized netlist, the table of the specification's section Size
+.PHONY: unit-cells check-unit-cells
+unit-cells: $(BUILD)/synth/aec_synth.v
+	python3 scripts/unit_cells.py $<
+
+# The count must refuse a netlist cut off inside an instance
+check-unit-cells:
+	@mkdir -p $(BUILD)/probe
+	@printf 'module aec (clk);\n  input clk;\n  DFFHQNx1_ASAP7_75t_L \\intake.now_q[0]$$_DFF_P_  (\n    .CLK(clk),\n' \
+		> $(BUILD)/probe/truncated.v
+	@if python3 scripts/unit_cells.py $(BUILD)/probe/truncated.v; then \
+		echo "check-unit-cells: the count passed a truncated netlist"; exit 1; fi
+	@echo "check-unit-cells: the truncated netlist is refused"
+
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1 \
 		|| { grep "check outline" $(LOGS)/check_outline.log; exit 1; }
