@@ -55,3 +55,26 @@ each corner in a session of its own from the functional constraints without
 the trees. ``bs_valid`` leaves 424 ps after the clock edge in the SS view and
 248 ps in the FF view. The views were built and read back by their tools only;
 no top level has used them yet.
+
+Cells per unit
+==============
+
+``make unit-cells`` counts the synthesized netlist by unit for the
+specification's section Size. It was run with ``BUILD`` set to a folder
+of its own, so that synthesis of f93ed5a ran there: 55,271 instances, 55,259
+standard cells and 12 macros, the same total as synthesis reports, and every
+row accounted for. The netlist then in ``build/aec/synth`` gave 55,519
+instances. It is byte for byte the netlist of cf0d258, so the table was not
+taken from it.
+
+``make check-unit-cells`` writes a netlist cut off inside an instance and
+sees the count refuse it::
+
+    FAIL $(BUILD)/probe/truncated.v: line 4: the netlist ends inside '('
+    check-unit-cells: the truncated netlist is refused
+
+The f93ed5a netlist cut at 3 MB fails the same way (``the netlist ends inside
+module aec``), and ``--cells 55259``, the standard cells without the macros,
+fails with ``the netlist holds 55,271 instances, 55,259 were expected``. The
+rows-against-netlist test itself cannot be reached from an input, because
+every instance falls into a row, so it guards the script's grouping only.
