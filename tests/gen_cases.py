@@ -503,6 +503,53 @@ def case_uneven():
     return order, geometry
 
 
+def case_queue():
+    """Runs of one-bin SPLITs and CUs below the patch's first row, on all four engines.
+
+    Every such element reads its above word, so the line buffer's port is taken by a read in
+    each cycle and CU writes wait in its queue, three or four deep. Many reads then take their
+    word from the second or a later queued write, newest first where several write one word.
+    """
+    rng = Rng(909)
+    geometry = Geometry(256, 64, 1)
+    tags = [0x70, 0x71, 0x72, 0x73]
+    sizes = [0, 0, 0, 1, 1, 1, 2, 2, 3, 4, 6]
+
+    def patch_elements():
+        elements = []
+        recent = []
+        window = rng.below(28)
+        while len(elements) < 8 * 40:
+            if rng.chance(0.05):
+                window = rng.below(28)
+
+            # a cycle without a read now and then lets the queue drain by a word
+            if rng.chance(0.08):
+                elements.append(cbf(rng.below(3), rng.below(2)))
+                continue
+
+            if recent and rng.chance(0.6):
+                x = rng.choice(recent) + rng.below(2)
+            else:
+                x = 8 * (window + rng.below(4)) + rng.below(8)
+            y = rng.between(1, 24) if rng.chance(0.9) else 0
+            size = rng.choice(sizes)
+            if rng.chance(0.6):
+                elements.append(cu(x, y, size, rng.below(2)))
+                recent = (recent + [x])[-6:]
+            else:
+                elements.append(split(x, y, size, rng.below(2)))
+        return elements
+
+    streams = []
+    for tag in tags:
+        elements = patch_elements()
+        streams.append(patch_beats(tag, [elements[i:i + SLOTS] for i in range(0, len(elements), SLOTS)]))
+    length = max(len(stream) for stream in streams)
+    order = [stream[i] for i in range(length) for stream in streams if i < len(stream)]
+    return order, geometry
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -512,6 +559,7 @@ CASES = {
     "errors": case_errors,
     "single": case_single,
     "uneven": case_uneven,
+    "queue": case_queue,
 }
 
 

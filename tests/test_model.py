@@ -17,7 +17,7 @@ from model.binarize import BYPASS, REGULAR, TERMINATE, exp_golomb  # noqa: E402
 from model.coder import lps_range  # noqa: E402
 from model.geometry import Geometry  # noqa: E402
 from model.context import log_probability, update  # noqa: E402
-from model.syntax import CBF, COEF, CU, RAW, canonical, pack_slot, skeleton  # noqa: E402
+from model.syntax import CBF, COEF, CU, RAW, SPLIT, canonical, pack_slot, skeleton, unpack_slot  # noqa: E402
 
 CASE_NAMES = list(gen_cases.CASES)
 
@@ -99,6 +99,26 @@ def test_boundary_short_patches_share_engine_3():
     short = [patch for patch in result.patches if patch.tag >= 0x80]
     assert len(short) > 30
     assert {patch.engine for patch in short} == {3}
+
+
+def test_queue_reads_words_of_recent_cus():
+    beats, _words, _meta, geometry = committed_case("queue")
+    result = run_stream(beats, geometry)
+    assert [patch.engine for patch in result.patches] == [0, 1, 2, 3]
+    for patch in result.patches:
+        recent = []
+        hits = 0
+        for word in patch.elements:
+            kind, fields = unpack_slot(word)
+            if kind not in (SPLIT, CU):
+                continue
+            if fields["x"] >> 3 in {address for words in recent for address in words}:
+                hits += 1
+            if kind == CU:
+                units = 2 << min(fields["size"], 4)
+                base = fields["x"] & ~(units - 1)
+                recent = (recent + [range(base >> 3, (base + units - 1) // 8 + 1)])[-4:]
+        assert hits >= 150, (patch.tag, hits)
 
 
 def test_single_binds_round_robin():
