@@ -886,6 +886,7 @@ module aec_tb;
       "reset_cfg": run_reset_cfg();
       "csr": run_csr();
       "uneven": run_uneven();
+      "queue": run_plain("queue");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

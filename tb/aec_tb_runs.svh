@@ -88,9 +88,14 @@
     run_case(name, 1'b1, 1'b0, 0, BS_ALWAYS, 100, id);
   endtask
 
+  // The queue case rides in the words run, since sign-off takes twelve runs at most
   task automatic run_words();
     int id;
     run_case("words", 1'b0, 1'b0, 0, BS_ALWAYS, 100, id);
+    if (id < 0)
+      return;
+    full_reset();
+    run_plain("queue");
   endtask
 
   // Beats in any order that keeps binding, some withdrawn or changed while not taken
