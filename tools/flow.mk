@@ -53,19 +53,23 @@ $(BUILD)/final/aec_final.def $(BUILD)/final/aec_final.v: $(BUILD)/final.sha $(BU
 		|| { tail -20 $(LOGS)/final.log; exit 1; }
 	grep "^final:" $(LOGS)/final.log
 
-# Hand-off views, each corner's Liberty and SPEF in a session of its own
+# Hand-off views, each corner's Liberty and SPEF in a session of its own. No view depends on the thread count, so
+# each session takes four threads, not the stages' pinned count, and several can run side by side.
 VIEW_DIR := $(BUILD)/views
+VIEW_MODEL_SDC := $(BUILD)/view_model.sdc
+VIEW_THREADS := 4
+VIEW_RUN = THREADS=$(VIEW_THREADS) RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) $(LAYPNR) flow/views.tcl
+
 $(VIEW_DIR)/aec.lef: $(BUILD)/final/aec_final.def flow/views.tcl
-	VIEW=lef RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) $(LAYPNR) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 \
-		|| { tail -20 $(LOGS)/views_lef.log; exit 1; }
+	VIEW=lef $(VIEW_RUN) > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
 
-$(VIEW_DIR)/aec_%.lib $(VIEW_DIR)/aec_%.spef: $(BUILD)/final/aec_final.def $(VIEW_DIR)/views.sdc flow/views.tcl
-	VIEW=corner CORNER=$* VIEW_SDC=$(VIEW_DIR)/views.sdc RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) \
-		$(LAYPNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(VIEW_DIR)/aec_%.lib $(VIEW_DIR)/aec_%.spef: $(BUILD)/final/aec_final.def $(VIEW_MODEL_SDC) flow/views.tcl
+	VIEW=corner CORNER=$* MODEL_SDC=$(VIEW_MODEL_SDC) $(VIEW_RUN) > $(LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc: $(VIEW_DIR)/aec_%.sdc: $(BUILD)/final/aec_final.def constraints/%.sdc flow/views.tcl
-	VIEW=sdc MODE=$* RESULT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) $(LAYPNR) flow/views.tcl > $(LOGS)/views_$*_sdc.log 2>&1 \
-		|| { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
+$(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc: $(VIEW_DIR)/aec_%.sdc: $(VIEW_DIR)/aec_SS.spef constraints/%.sdc \
+		flow/views.tcl
+	VIEW=sdc MODE=$* $(VIEW_RUN) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
 
 # The flow through global placement, failing on an unconstrained endpoint, a constraint that names nothing, an
 # illegal macro or an unconnected supply
