@@ -213,4 +213,14 @@ module aec_unpack (
 
   assign queue_empty = count == 2'd0;
 
+  // The intake measures a beat only while both credits of the engine are
+  // home, so a measured beat always finds the queue empty. Entry 1 relies on
+  // this and never stores a measurement.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_arrival_1 && beat_measure))
+        else $error("measured beat loaded into the second queue entry");
+    end
+  end
+
 endmodule
