@@ -213,17 +213,28 @@ module aec_ctx_store (
   assign s5_context = s5_ctx[0] ? chosen_word[63:32] : chosen_word[31:0];
   assign s5_partner = s5_ctx[0] ? chosen_word[31:0] : chosen_word[63:32];
 
+  // The checks start with the first cycle in reset. Before it, rst_n comes
+  // from a synchronizer that can power up at 1 beside registers of any value.
+  // Only the checks read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // hazard checks
   always_ff @(posedge clk) begin
-    if (rst_n && bin_valid) begin
+    if (reset_seen && rst_n && bin_valid) begin
       assert (bin_patch_end == (bin_kind == KIND_TERMINATE && bin_value))
         else $error("patch end flag does not match a terminate bin of value 1");
     end
-    if (rst_n && s5_valid && s5_kind == KIND_REGULAR && !s6_hit && recent_hit == '0 && macro_valid) begin
+    if (reset_seen && rst_n && s5_valid && s5_kind == KIND_REGULAR && !s6_hit && recent_hit == '0 && macro_valid) begin
       assert (!$isunknown(macro_word))
         else $error("context word %0d read unknown from its macro", s5_address);
     end
-    if (rst_n && write_pending && (s4_read[0] || s4_read[1])) begin
+    if (reset_seen && rst_n && write_pending && (s4_read[0] || s4_read[1])) begin
       assert (recent_address[0] != s4_ctx[7:1])
         else $error("read and write of context word %0d in one cycle", s4_ctx[7:1]);
     end

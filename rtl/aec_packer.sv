@@ -400,10 +400,21 @@ module aec_packer (
 
   assign busy = queue_level != 4'd0 || offer || byte_state != BYTE_IDLE || out_valid;
 
+  // As in the context store, the checks start with the first cycle in reset,
+  // because rst_n can power up at 1 beside registers of any value. Only the
+  // checks read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The carry rules guarantee that none of these happen; a miss would corrupt
   // the bitstream silently, so they are checked here.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(in_valid && queue_level == 4'(QUEUE) && !consume))
         else $error("packer queue overflow");
       assert (!(carry_in && bit_first))
