@@ -17,7 +17,9 @@ BENCH_TESTS := workload latency random boundary words errors single stalls reset
 
 TEST ?= workload
 SEED ?=
-BENCH_ARGS = +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(PERIOD_NS)
+# Extra plusargs for every run, such as +verilator+rand+reset+1 for an all-ones start
+BENCH_PLUSARGS ?=
+BENCH_ARGS = +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(PERIOD_NS) $(BENCH_PLUSARGS)
 
 .PHONY: bench-build bench-run bench-all
 
@@ -41,10 +43,42 @@ bench-run: $(BENCH_BIN)
 bench-all: $(BENCH_BIN)
 	@status=0; \
 	for test in $(BENCH_TESTS); do \
-	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/run.$$test.log 2>&1; \
+	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD_NS) $(BENCH_PLUSARGS) > $(BENCH_DIR)/run.$$test.log 2>&1; \
 	  verdict=`grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/run.$$test.log | tail -1`; \
 	  seconds=`sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/run.$$test.log`; \
 	  printf "%-12s %-40s %s s\n" $$test "$${verdict:-no verdict}" "$$seconds"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# RTL assertions seen to fire on a bad input. Each unit bench also runs without the bad input and must pass.
+UNIT_DIR := $(BENCH_DIR)/unit
+UNIT_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -O1 -j $(BENCH_THREADS)
+
+.PHONY: check-unpack-assertion check-ctx-store-assertion
+
+$(UNIT_DIR)/unpack/obj/bench: tb/unit/unpack_measure_tb.sv rtl/aec_unpack.sv
+	@mkdir -p $(UNIT_DIR)/unpack
+	verilator $(UNIT_OPTIONS) --top-module unpack_measure_tb --Mdir $(@D) -o bench $^ \
+	  > $(UNIT_DIR)/unpack/build.log 2>&1 || { tail -20 $(UNIT_DIR)/unpack/build.log; exit 1; }
+
+$(UNIT_DIR)/ctx_store/obj/bench: tb/unit/ctx_store_reset_tb.sv rtl/aec_ctx_store.sv rtl/aec_ctx_ram.sv sim/fakeregfile_64x64.sv
+	@mkdir -p $(UNIT_DIR)/ctx_store
+	verilator $(UNIT_OPTIONS) --top-module ctx_store_reset_tb --Mdir $(@D) -o bench $^ \
+	  > $(UNIT_DIR)/ctx_store/build.log 2>&1 || { tail -20 $(UNIT_DIR)/ctx_store/build.log; exit 1; }
+
+# A measured beat loaded into the second entry of an engine's beat queue
+check-unpack-assertion: $(UNIT_DIR)/unpack/obj/bench
+	@$< > $(UNIT_DIR)/unpack/good.log 2>&1 && grep -q "^PASS" $(UNIT_DIR)/unpack/good.log || { tail -5 $(UNIT_DIR)/unpack/good.log; exit 1; }
+	@if $< +bad > $(UNIT_DIR)/unpack/bad.log 2>&1; then \
+		echo "check-unpack-assertion: a measured beat entered the second queue entry unseen"; exit 1; fi
+	@grep -m1 "Assertion failed.*measured beat loaded into the second queue entry" $(UNIT_DIR)/unpack/bad.log
+
+# From an all-ones start, bad bins before the first reset pass unchecked and one after it fails
+check-ctx-store-assertion: $(UNIT_DIR)/ctx_store/obj/bench
+	@$< +verilator+rand+reset+1 > $(UNIT_DIR)/ctx_store/good.log 2>&1 && grep -q "^PASS" $(UNIT_DIR)/ctx_store/good.log || { tail -5 $(UNIT_DIR)/ctx_store/good.log; exit 1; }
+	@if $< +verilator+rand+reset+1 +bad > $(UNIT_DIR)/ctx_store/bad.log 2>&1; then \
+		echo "check-ctx-store-assertion: a bin broke the patch end rule after reset unseen"; exit 1; fi
+	@grep -m1 "Assertion failed.*patch end flag does not match" $(UNIT_DIR)/ctx_store/bad.log
+
+ci:: check-unpack-assertion check-ctx-store-assertion
