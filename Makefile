@@ -67,18 +67,40 @@ $(BUILD)/final/aec_final.gds: $(BUILD)/final/aec_final.def scripts/merge_gds.py 
 		$(foreach gds,$(shell tclsh scripts/views.tcl gds),--gds $(gds)) \
 		--allow-empty 'fake.*' --out $@
 
-# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode. Each must stand alone, so building
+# them ends with the check that no view names a file outside the views folder.
+.PHONY: check-views check-views-probe
 VIEW_CORNERS := SS TT FF
-views: $(VIEW_DIR)/aec.gds $(VIEW_DIR)/aec.lef $(VIEW_DIR)/aec.v $(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/aec_$(corner).lib $(VIEW_DIR)/aec_$(corner).spef)
+VIEW_FILES := aec.gds aec.lef aec.v aec_func.sdc aec_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),aec_$(corner).lib aec_$(corner).spef)
+views: check-views
+check-views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) scripts/check_views.py
+	python3 scripts/check_views.py --dir $(VIEW_DIR) $(VIEW_FILES)
+
 $(VIEW_DIR)/aec.gds: $(BUILD)/final/aec_final.gds
 	mkdir -p $(@D) && cp $< $@
 $(VIEW_DIR)/aec.v: $(BUILD)/final/aec_final.v
 	mkdir -p $(@D) && cp $< $@
-# The timing views' constraints are the functional mode's without the port drivers, since a driver's delay would
-# be counted into every arc of the model.
-$(VIEW_DIR)/views.sdc: constraints/func.sdc
+
+# The timing model's constraints are the functional mode's without the port drivers, so that no driver's delay
+# enters the model's arcs. They still source the sign-off helper, so they stay out of the views folder.
+$(VIEW_MODEL_SDC): constraints/func.sdc
 	mkdir -p $(@D) && grep -v "^set_driving_cell" $< > $@
+
+# The check must pass a clean set of views and fail one whose functional SDC sources a file outside the folder,
+# as the model's constraints do.
+check-views-probe:
+	@rm -rf $(BUILD)/probe/views && mkdir -p $(BUILD)/probe/views $(LOGS)
+	@for view in $(VIEW_FILES); do echo "view $$view" > $(BUILD)/probe/views/$$view; done
+	@python3 scripts/check_views.py --dir $(BUILD)/probe/views $(VIEW_FILES) > $(LOGS)/check_views_probe.log \
+		|| { cat $(LOGS)/check_views_probe.log; echo "check-views-probe: the check failed clean views"; exit 1; }
+	@grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD)/probe/views/aec_func.sdc
+	@if python3 scripts/check_views.py --dir $(BUILD)/probe/views $(VIEW_FILES) > $(LOGS)/check_views_probe.log; then \
+		echo "check-views-probe: the check passed an SDC that sources a file outside the folder"; exit 1; fi
+	@grep "FAIL" $(LOGS)/check_views_probe.log
+	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
+
+ci:: check-views-probe
 
 # Project checks
 check-macros: $(BUILD)/synth/aec_synth.v

@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/settings.tcl
 set result_dir $::env(RESULT_DIR)
 set view_dir $::env(VIEW_DIR)
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 file mkdir $view_dir
 
 read_db $result_dir/final/aec_final.odb
@@ -15,8 +15,7 @@ switch $::env(VIEW) {
         write_abstract_lef -bloat_occupied_layers $view_dir/aec.lef
     }
     corner {
-        # One corner a session, so that no other corner's views leak into this one's model. The constraints are
-        # the functional mode's without the port drivers, which the chip's own cells replace.
+        # One corner a session, since with several loaded the fast model can take the slow clock-to-output.
         set corner $::env(CORNER)
         foreach lib [kit_libs $corner] {
             read_liberty $lib
@@ -26,24 +25,54 @@ switch $::env(VIEW) {
         extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
         write_spef $view_dir/aec_$corner.spef
         read_spef $view_dir/aec_$corner.spef
+
+        # The model's constraints are the functional mode's without set_driving_cell, so that no driver's delay
+        # enters the arcs. The chip's own drivers take its place.
         set ::clock_tree_built 1
-        read_sdc $::env(VIEW_SDC)
+        read_sdc $::env(MODEL_SDC)
         set_propagated_clock [all_clocks]
-        write_timing_model -library_name aec_$corner $view_dir/aec_$corner.lib
+        set model $view_dir/aec_$corner.lib
+        write_timing_model -library_name aec_$corner $model
+
+        # The writer gives the block the area of its cells. The chip places it by its outline, so that is its area.
+        set die [[ord::get_db_block] getDieArea]
+        set dbu [[ord::get_db_block] getDefUnits]
+        set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+        set file [open $model]
+        set text [read $file]
+        close $file
+        if {![regsub {(cell \("aec"\) \{\s*area : )[0-9.]+;} $text "\\1$area;" text]} {
+            error "views: no area in the model of $corner"
+        }
+        set file [open $model w]
+        puts -nonewline $file $text
+        close $file
     }
     sdc {
-        # Each mode's constraints as they stand on the routed block, port budgets resolved against its trees
+        # Each mode's constraints as they stand on the routed block, port budgets resolved against its trees.
+        # The budgets take the register nearest the mean clock arrival at SS as their reference pin, so the
+        # written file needs neither the helper that found it nor the extraction.
         foreach lib [kit_libs SS] {
             read_liberty $lib
         }
-        source $kit_dir/setRC.tcl
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-        write_spef $result_dir/views_$::env(MODE).spef
-        read_spef $result_dir/views_$::env(MODE).spef
+        read_spef $view_dir/aec_SS.spef
         set ::clock_tree_built 1
         read_sdc constraints/$::env(MODE).sdc
         set_propagated_clock [all_clocks]
-        write_sdc -no_timestamp $view_dir/aec_$::env(MODE).sdc
+        set written $view_dir/aec_$::env(MODE).sdc
+        write_sdc -no_timestamp $written
+
+        # The writer lists the libraries that the session read. The chip reads its own, so the list goes.
+        set file [open $written]
+        set lines [split [read -nonewline $file] \n]
+        close $file
+        set file [open $written w]
+        puts $file "# aec constraints, mode $::env(MODE), resolved on the routed block (ps, fF)"
+        foreach line $lines {
+            if {![string match "# libraries:*" $line]} {
+                puts $file $line
+            }
+        }
+        close $file
     }
 }
