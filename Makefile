@@ -69,7 +69,7 @@ $(BUILD)/final/aec_final.gds: $(BUILD)/final/aec_final.def scripts/merge_gds.py 
 
 # Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode. Each must stand alone, so building
 # them ends with the check that no view names a file outside the views folder.
-.PHONY: check-views check-views-probe
+.PHONY: check-views check-views-probe integration-figures
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := aec.gds aec.lef aec.v aec_func.sdc aec_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),aec_$(corner).lib aec_$(corner).spef)
@@ -101,6 +101,23 @@ check-views-probe:
 	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
 
 ci:: check-views-probe
+
+# Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
+# corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
+integration-figures: $(REPORTS)/integration_figures.txt
+$(LOGS)/integration_%.log: $(BUILD)/final/aec_final.def $(VIEW_DIR)/aec_%.spef scripts/integration_figures.tcl \
+		scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	DEF=$< SPEF=$(VIEW_DIR)/aec_$*.spef CORNER=$* $(if $(filter SS,$*),LAYOUT=1) \
+		openroad -no_init -threads $(VIEW_THREADS) -exit scripts/integration_figures.tcl > $@.part 2>&1 \
+		|| { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+$(REPORTS)/integration_figures.txt: $(foreach corner,$(VIEW_CORNERS),$(LOGS)/integration_$(corner).log) \
+		scripts/integration_report.py
+	@mkdir -p $(@D)
+	python3 scripts/integration_report.py --def $(BUILD)/final/aec_final.def --corners "$(VIEW_CORNERS)" \
+		$(filter %.log,$^) > $@.part && mv $@.part $@
+	cat $@
 
 # Project checks
 check-macros: $(BUILD)/synth/aec_synth.v

@@ -1,5 +1,5 @@
-# Skew and insertion delay of each clock at every register and macro clock pin, at both corners
-# (openroad; DEF, optional SPEF, optional LIMITS as "skew_ps latency_ps")
+# Skew and insertion delay of each clock at every register and macro clock pin, at both corners or at CORNER alone
+# (openroad; DEF, optional SPEF, optional LIMITS as "skew_ps latency_ps", optional CORNER as SS, TT or FF)
 
 source flow/setup.tcl
 source flow/settings.tcl
@@ -9,11 +9,20 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(DEF)
-source flow/read_corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-# One set of extraction rules serves both corners.
+if {[info exists ::env(CORNER)]} {
+    # One corner a session, as sign-off times each
+    set corners [list $::env(CORNER)]
+    define_corners $::env(CORNER)
+    foreach lib [kit_libs $::env(CORNER)] {
+        read_liberty -corner $::env(CORNER) $lib
+    }
+    source $kit_dir/setRC.tcl
+} else {
+    set corners {slow fast}
+    source flow/read_corners.tcl
+}
+
+# One set of extraction rules serves every corner.
 if {[info exists ::env(SPEF)]} {
     set spef $::env(SPEF)
 } else {
@@ -22,8 +31,14 @@ if {[info exists ::env(SPEF)]} {
     set spef [file rootname $::env(DEF)].spef
     write_spef $spef
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+
+# The port budgets take their reference registers from the extracted trees.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 # Rising-edge arrival at one clock pin and corner (ps), midway between early and late as sign-off takes it
 proc arrival {pin corner} {
@@ -58,7 +73,7 @@ foreach pin [all_registers -clock_pins] {
 
 set failures 0
 set limits [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : ""}]
-foreach corner {slow fast} {
+foreach corner $corners {
     set table [dict create]
     set named [dict create]
     dict for {kind pins} $groups {
