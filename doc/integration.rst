@@ -46,10 +46,22 @@ with every rising edge of ``cfg_clk`` on a rising edge of ``clk``. The block
 times every path between the two clocks as a single ``clk`` cycle, so the chip
 must deliver both clocks to the block's pins with their edges aligned, and
 must not treat them as asynchronous. Inside the block the latency of
-``cfg_clk`` is matched to that of ``clk`` at the CSR block. The insertion
-delay of ``clk`` from its pin to the registers is 333 to 350 ps at the slow
-corner and 197 to 214 ps at the fast corner, and that of ``cfg_clk`` is
-matched to it within a few picoseconds (``runs/clock_tree.rst``).
+``cfg_clk`` is matched to that of ``clk`` at the CSR block. Timed one corner
+at a time on the final layout, the clocks reach the registers as follows:
+
+============= ======= ================= ======== ==========
+Clock         Corner  Insertion (ps)    Mean     Skew (ps)
+============= ======= ================= ======== ==========
+``clk``       SS      332.6 to 348.9    342.1    16.4
+``clk``       TT      245.6 to 260.7    254.6    15.1
+``clk``       FF      196.1 to 211.6    204.9    15.5
+``cfg_clk``   SS      349.5 to 352.7    351.3    3.2
+``cfg_clk``   TT      257.7 to 260.8    259.6    3.1
+``cfg_clk``   FF      203.6 to 206.6    205.5    3.0
+============= ======= ================= ======== ==========
+
+The twenty macro clock pins of ``clk`` arrive 38 ps ahead of the registers'
+mean on average at SS (16 to 51 ps) and 26 ps ahead at FF (11 to 35 ps).
 
 In scan shift both clocks run at 10 ns (100 MHz).
 
@@ -77,8 +89,10 @@ straight from their ports. In functional mode both must be held at 0,
 and in shift mode both at 1. The chains are stitched by location after
 placement. In the signed-off netlist the fifteen ``clk`` chains hold 947 or
 948 flops each, and chain 15 (``scan_in[15]`` to ``scan_out[15]``, on
-``cfg_clk``) holds 130. The chains invert, because the scan flops have only
-an inverted output.
+``cfg_clk``) holds 130. Every scan flop inverts, because it has only an
+inverted output, and some chains also pass pairs of inverters. A chain with
+an odd number of flops (947) therefore shifts out the complement of what was
+shifted in, and the chains of 948 and 130 flops shift it out unchanged.
 
 Pins and layers
 ===============
@@ -116,6 +130,10 @@ Ports                               Mode    Budget (input and output delay)
 ``scan_*``                          shift   2.5 ns
 =================================== ======= ==================================
 
+At FF the block leaves at least 10 ps of hold slack at every input (the
+AXI4-Lite write address) and 43 ps at every output, with the functional
+constraints, the 8 ps hold uncertainty and 5% on-chip variation.
+
 IR drop
 =======
 
@@ -132,18 +150,117 @@ takes 89.2 mW and drops 1.95% on VDD and 1.78% on VSS.
 Hand-off views
 ==============
 
-``make views`` builds the views that chip integration needs from the routed
-database, into ``build/aec/views``, with Liberty and SPEF for each corner
-(SS, TT, FF):
+``make views`` writes the views from the final database, the routed block
+after the ECO round and fill, into ``build/aec/views``. Every view stands
+alone: none names a file outside that folder, and ``make views`` ends with a
+check of exactly that (``make check-views``). The cells of the ASAP7 kit and
+the memory release's two macros are named, never read from a path, so the
+chip supplies their own views.
 
-=========== ===================================================================
-View        Content
-=========== ===================================================================
-GDS         Layout of the block with the macros merged in
-LEF         Abstract of the block: outline, pins and routing obstructions
-Liberty     Timing model of the block's ports
-Netlist     Final Verilog netlist with scan
-SPEF        Parasitics of the routed block
-SDC         The block's constraints, one file for each mode (func, shift)
-=========== ===================================================================
+================================== ======= ============ ===========================
+File                               Format  Corner, mode Written by
+================================== ======= ============ ===========================
+``aec.gds``                        GDSII   all          GDS merge of the final DEF
+``aec.lef``                        LEF 5.8 all          abstract of the final
+                                                        database
+``aec_SS.lib``, ``aec_TT.lib``,    Liberty one corner   timing model, one corner a
+``aec_FF.lib``                             each         session
+``aec_SS.spef``, ``aec_TT.spef``,  SPEF    one corner   extraction in the same
+``aec_FF.spef``                            each         session as the Liberty
+``aec.v``                          Verilog all          final stage
+``aec_func.sdc``,                  SDC     func, shift  the timer, after reading
+``aec_shift.sdc``                                       each mode on the routed
+                                                        block
+================================== ======= ============ ===========================
 
+GDS
+---
+
+The GDS holds the block's own layout as the top cell ``aec``, 318.276 x
+79.380 um, with the kit's standard cells, all wires and vias up to M9, and a
+text label on every pin. The kit gives no layout for the memory macros, so the
+eight ``fakeregfile_64x64`` and four ``fakeram7_256x32`` instances point to
+empty cells of those names. The chip must merge the memory release's layouts
+into these cells before DRC and LVS.
+
+LEF
+---
+
+The LEF describes ``aec`` as a block of class ``BLOCK``: its size, 562 signal
+pins and the two supply pins. The signal pins sit on the die edge, on M4 on
+the west edge and on M5 on the north and south edges. ``VDD`` and ``VSS`` are
+the M9 straps of the block's mesh, 29 of each. Every layer from M1 to M9, and
+the threshold-voltage implant layers, are obstructed over the whole outline,
+so the chip routes nothing across the block, and its grid joins the block only
+at the M9 straps.
+
+Liberty
+-------
+
+Each Liberty file holds one cell, ``aec``, in a library named for its corner
+(``aec_SS`` at 0.63 V and 100 C, ``aec_TT`` at 0.70 V and 25 C, ``aec_FF`` at
+0.77 V and 0 C). It gives the setup and hold of every input and the
+clock-to-output of every output against ``clk`` or ``cfg_clk``, with the clock
+tree's delay inside, and the area of the outline. Each arc has two timing
+groups: the one with an ``sdf_cond`` holds the early times, the other the late
+ones. The model is written from the functional constraints without
+``set_driving_cell``, so that no driver's delay enters the arcs, and the
+chip's own drivers take its place. The block's 5% on-chip variation is in the
+setup and hold values, but not in the clock-to-output arcs, so the chip
+derates those like the arcs of any cell.
+
+Each corner is written in a session of its own, because with several corners
+loaded the fast model can take the slow corner's clock-to-output, which would
+hide hold misses at the chip. Some arcs at the smallest clock slew and load:
+
+=============================== ======= ======= =======
+Arc (ps)                        SS      TT      FF
+=============================== ======= ======= =======
+``clk`` to ``bs_valid``, early  423.5   312.2   248.1
+``clk`` to ``bs_valid``, late   638.1   469.1   371.8
+``syn_valid`` setup to ``clk``  175.3   124.6   98.0
+``syn_valid`` hold to ``clk``   233.8   179.6   148.5
+=============================== ======= ======= =======
+
+SPEF
+----
+
+Each SPEF file holds the resistance and capacitance of every routed net,
+coupling included, in ns, pF and ohms. The kit's extraction rules have a
+single process corner, so the three files carry the same values, apart from
+rounding in the last digit. Each is named for the Liberty file that was
+written with it.
+
+Netlist
+-------
+
+``aec.v`` is the flat netlist of the final database, with scan: one module
+``aec`` that instantiates the kit's LVT and SLVT cells (``*_ASAP7_75t_L`` and
+``*_ASAP7_75t_SL``), ``fakeregfile_64x64`` and ``fakeram7_256x32``. It has no
+supply pins, and it also lists the well taps and fill cells, which have no
+signal connections. The chip reads it with the kit's cell models and the
+memory release's models.
+
+SDC
+---
+
+``aec_func.sdc`` and ``aec_shift.sdc`` are the block's own constraints in
+each mode, as the timer holds them on the routed block: the clocks and their
+uncertainty, the on-chip variation, case analysis on ``scan_en`` and
+``test_mode``, the port drivers and loads, and the port budgets. Each budget
+names as its reference pin the register clock pin nearest the mean clock
+arrival at SS (for example ``csr.width_q[8]$_DFF_P_/CLK`` for the AXI4-Lite
+ports), so the files need no helper script and every pin that they name is
+in ``aec.v``. Times are in ps and loads in fF. They serve to time the block
+alone against its budgets, and the chip's own constraints replace them at the
+top.
+
+Figures
+=======
+
+``make integration-figures`` prints the figures that these notes quote from
+the final database and the views: clock insertion and skew per clock and
+corner, the macros' clock arrival against the registers, the worst hold slack
+at the ports, the scan chains, the die and the pins on each edge. Each corner
+is timed in a session of its own on its SPEF view. The report is written to
+``build/aec/reports/integration_figures.txt``.

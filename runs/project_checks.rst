@@ -20,6 +20,13 @@ check-macros     neither 128x64 shape in the synthesized,     a netlist that nam
 check-scan       16 chains, 947 or 948 flops for clk and 130  one SI pin tied low: chain 10 passes no
                  for cfg_clk, 14,339 flops, pass              step, 3 errors (``scan_chains.rst``)
 check-clocks     see below, pass                              limits of 20 ps and 300 ps: 2 failures
+check-views      the eleven views of the f93ed5a layout       the views folder as it was before the
+                 exist, are not empty and name no file        change: ``FAIL aec_func.sdc:2: names a
+                 outside their folder, pass                   file``, and stand-ins whose functional SDC
+                                                              sources the sign-off helper (``make
+                                                              check-views-probe``): ``FAIL
+                                                              aec_func.sdc:29: reads a file outside the
+                                                              folder``
 ================ ============================================ ============================================
 
 Clocks
@@ -30,6 +37,8 @@ wires and reports every register clock pin of each clock at the slow and the
 fast corner, taking each arrival midway between early and late as sign-off
 does. Sign-off's own clock figures count the registers at the ports only. The
 limits are 60 ps of skew (a twentieth of the period) and 500 ps of insertion.
+Given one corner (``CORNER``), the script loads that corner alone, as the
+integration figures (``make integration-figures``) do for SS, TT and FF.
 
 =========== ======= ============== ================= ======== ==========
 Clock       Corner  Pins           Insertion (ps)    Mean     Skew (ps)
@@ -48,13 +57,53 @@ at the fast corner), against the planned 50 ps.
 Hand-off views
 ==============
 
-``make views`` writes build/aec/views/: the GDS and the final netlist, the LEF
-abstract (318.276 x 79.38 um, 564 pins), Liberty and SPEF at SS, TT and FF,
-each corner in a session of its own from the functional constraints without
-``set_driving_cell``, and one SDC a mode with the port budgets resolved against
-the trees. ``bs_valid`` leaves 424 ps after the clock edge in the SS view and
-248 ps in the FF view. The views were built and read back by their tools only;
-no top level has used them yet.
+``make views`` writes build/aec/views/ and ends with ``make check-views``
+(``scripts/check_views.py``). The check fails on a view that is missing or
+empty, and on one that names an absolute path, a path through ``$FLOW_HOME``
+or another variable, the build folder or a parent folder, that sources or
+includes a file not in the folder (SDC ``source``, Liberty ``include_file``,
+Verilog include), or whose SDC, Liberty or LEF names a library or script file
+that is not a view. ``make check-views-probe``, which continuous integration
+runs, writes a clean set of stand-ins, which must pass, and then gives the
+functional SDC the model's constraints, which must fail.
+
+Before the change, the check failed the views folder on two counts. The
+timing model's constraints, ``views.sdc``, lay in the folder and still sourced
+the sign-off helper from ``/opt``, and each mode's SDC listed the kit's
+Liberty files that its session had read::
+
+    check views: FAIL aec_func.sdc:2: names a file: # libraries: asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz, ...
+    check views: FAIL views.sdc:29: reads a file outside the folder, absolute path, names a file: source /opt/signoff/sdc.tcl
+
+The model's constraints now lie beside the views folder, not in it, and the
+library list is dropped from each SDC. The mode SDC files resolve every port
+budget to a reference pin, so they need no helper. On the f93ed5a layout the
+check passes for all eleven views (GDS 110 MB, SPEF 72 MB each).
+
+Beyond the check, the views were compared with the final DEF and read back:
+
+* LEF: the 564 pins (562 signal pins, ``VDD`` and ``VSS`` with 29 M9 straps
+  each) have the same layer, shapes, direction and use as in the DEF, the size
+  is the die, and M1 to M9, every layer that the DEF uses, are obstructed over
+  the whole outline.
+* GDS: the top cell ``aec`` spans the die, holds the same 336,852 instances of
+  the same masters as the DEF plus the vias, and labels all 564 pins. The 8
+  ``fakeregfile_64x64`` and 4 ``fakeram7_256x32`` instances point to empty
+  cells, which are the only empty cells.
+* Liberty: each corner's clock-to-output, setup and hold differ as the corners
+  do (``bs_valid`` early clock-to-output 423.5 ps at SS, 312.2 at TT, 248.1
+  at FF). The area is now the outline, 25,264.7 um2, where the writer gave the
+  cells' 13,485.8 um2. Written without the derate, the SS model had the same
+  clock-to-output arcs, and ``syn_valid`` lost 22 ps of hold and 38 ps of
+  setup, so the derate stands in the checks only. With ``set_driving_cell``
+  left in its constraints, the FF model came out byte for byte the same, so
+  the drivers' removal changes nothing in this writer and only guards
+  against a driver entering the arcs.
+* Netlist, SPEF and SDC: read into a new session with only the kit's Liberty
+  and LEF files, they linked and timed with no unmatched object, in both modes
+  (functional setup +104.2 ps and hold +6.6 ps at SS in OpenROAD's timer).
+
+No chip level has used the views yet.
 
 Cells per unit
 ==============
