@@ -71,6 +71,17 @@ $(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc: $(VIEW_DIR)/aec_%.sdc: $(VIE
 		flow/views.tcl
 	VIEW=sdc MODE=$* $(VIEW_RUN) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
 
+# Hold buffers by class and the macros' path figures on the final database
+hold-report: $(BUILD)/final/aec_final.def
+	DB=$(BUILD)/final/aec_final.odb $(LAYPNR) flow/hold_report.tcl > $(LOGS)/hold_report.log 2>&1 \
+		|| { tail -20 $(LOGS)/hold_report.log; exit 1; }
+	grep "^hold" $(LOGS)/hold_report.log | tee $(REPORTS)/hold_classes.txt
+
+macro-paths: $(BUILD)/final/aec_final.def
+	DB=$(BUILD)/final/aec_final.odb $(LAYPNR) flow/macro_paths.tcl > $(LOGS)/macro_paths.log 2>&1 \
+		|| { tail -20 $(LOGS)/macro_paths.log; exit 1; }
+	grep "^macro paths" $(LOGS)/macro_paths.log | tee $(REPORTS)/macro_paths.txt
+
 # The flow through global placement, failing on an unconstrained endpoint, a constraint that names nothing, an
 # illegal macro or an unconnected supply
 flow-ci: $(BUILD)/global_place.odb
