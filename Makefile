@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth synth3 floorplan global-place place cts route eco final gds flow-ci checks check-outline \
 	check-vt check-clocks check-scan views signoff signoff-se eqcheck early check-floorplan check-macros \
-	check-withdrawn picture ci FORCE
+	check-withdrawn picture ci hold-report macro-paths FORCE
 
 BUILD := build/aec
 LOGS := $(BUILD)/logs
@@ -25,8 +25,9 @@ INPUTS_floorplan := $(BUILD)/synth.sha $(LAYOUT_COMMON) flow/floorplan.tcl flow/
 INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 INPUTS_detail_place := $(BUILD)/global_place.sha $(LAYOUT_COMMON) flow/detail_place.tcl
 ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
-INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl
-INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl
+INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl \
+	flow/scan_order.tcl flow/port_clocks.tcl
+INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl flow/decap.tcl
 INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) flow/eco.tcl
 INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl flow/clock_procs.tcl
 

@@ -115,15 +115,16 @@ proc count_macro_hold_buffers {} {
     list $buffers [dict size $inputs]
 }
 
-# Tree net of a clock, driven by a tree buffer within reach of a point (dbu), whose driver's arrival plus the
-# buffer delay and the wire from there lies closest to the target (ps). Returns the net and its driver's place.
+# Tree net of a clock, driven by a tree buffer or by the clock gate at the tree's root, within reach of a point
+# (dbu), whose driver's arrival plus the buffer delay and the wire from there lies closest to the target (ps).
+# Returns the net and its driver's place.
 proc pick_tree_net {root x y target} {
     set dbu [[ord::get_db_block] getDefUnits]
     set best [list $root $x $y]
     set best_cost 1e9
     foreach net [tree_nets $root BUF|INV] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]
             || [string match *_clock_buffer* [[$driver getInst] getName]]} {
             continue
         }

@@ -236,6 +236,15 @@ if {$added && $arrival - $target > $target - $before} {
 }
 puts "clock tree: cfg_clk [format %.1f $arrival] ps after $added delay buffers, clk at the CSR [format %.1f $target] ps"
 
+# The port budgets need the constraints with the trees built.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/port_clocks.tcl
+estimate_parasitics -placement
+source flow/scan_order.tcl
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -11,6 +11,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 puts "final: [llength [[ord::get_db_block] getInsts]] instances"
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+        incr decaps
+    }
+}
+puts "final: $decaps decap cells"
 lassign [count_macro_hold_buffers] macro_buffers macro_inputs
 puts "final: [count_hold_buffers] hold buffers, $macro_buffers of them at $macro_inputs macro inputs"
 

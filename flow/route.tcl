@@ -43,6 +43,10 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/globa
 write_db $result_dir/global_route.odb
 write_guides $result_dir/global_route.guide
 
+source flow/decap.tcl
+global_connect
+check_placement
+
 # Detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/route_antenna.rpt

@@ -53,8 +53,9 @@ set place_seed 1
 
 # Clock trees
 # Clock wires are estimated as M5, where the trees are routed, not by the platform's average. Clock buffers stay
-# LVT. The macros' clock pins join the tree about 50 ps ahead of their registers, so that the 50 ps of input hold
-# that the macros ask for costs few buffers.
+# LVT. The macros' clock pins join the tree ahead of their engine's registers: their inputs need 20 ps of lead at
+# FF to meet hold without buffers, and their input setup slack of over 240 ps at SS allows far more. The tap
+# choice scatters by about 25 ps either way, so the aim is 70 ps at SS.
 set core_clock_port clk
 set config_clock_port cfg_clk
 set clock_wire_layer M5
@@ -68,7 +69,7 @@ set clock_cluster_diameter 20
 # sign-off holds the port registers to 30 ps of it.
 set clock_max_skew 25
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_offset 50.0
+set macro_clock_offset 70.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_tap_buffer BUFx6f_ASAP7_75t_L
 set macro_buffer_delay 55.0
@@ -87,7 +88,10 @@ set hold_margin 5
 # Global routing keeps a share of each layer's tracks back for detailed routing's pin access and vias.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 
-# Fill after routing: fillers only, since decap cells would meet routed M1.
+# Decap cells go into the free row space before detailed routing, so the router sees their M1, first within
+# 5 um of the clock cells. Fillers close the gaps narrower than a decap cell after routing.
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set decap_reach 5.0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Units of the floorplan, by the hierarchical names of the flat netlist. Engine instances carry their index.
