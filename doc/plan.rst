@@ -521,6 +521,10 @@ intake (``runs/first_placement.rst``). Signals use M1 to M7, and M8 and M9
 carry only power. The power grid has M1 rails, M5 and M6 straps, M7 straps
 joining M6 to M8, and an M8/M9 mesh whose M9 straps are the supply pins; its
 widths and pitches come from the IR analysis in ``runs/power_grid.rst``.
+Decap cells fill the free row space before detailed routing, first in the
+gaps within 5 um of the clock trunk, the tree roots, the clock gates and the
+macros' clock buffers, then everywhere a decap cell fits. Fillers close the
+narrower gaps after routing.
 
 Clocking
 ========
@@ -528,18 +532,36 @@ Clocking
 ``clk`` enters on the west edge and runs through a trunk of buffers to a root
 at the strip's centre, so that both ends of the strip, about 160 um away, see
 the same latency. The tree below the root is built with a skew bound of
-25 ps, through the engines' and output FIFO words' clock gates. The macros'
-clock pins hang on the register tree through buffers of their own, tapped
-where their arrival comes out about 50 ps ahead of the registers, so that the
-macros' 50 ps input hold needs few buffers. ``cfg_clk`` clocks only the CSR at
+25 ps, through the engines' and output FIFO words' clock gates.
+
+The macros' clock pins hang on their engine's gated tree through buffers of
+their own, tapped on the tree net (the clock gate's own output included)
+whose arrival puts them ahead of the engine's registers. The lead that the
+macro paths need was read from the routed layout (``make macro-paths``,
+``runs/hold_buffers.rst``). Their inputs need at least 20 ps of lead at FF
+(about 30 ps at SS) to meet the macros' input hold without buffers, with
+5 ps to spare. Their input setup slack at SS is over 240 ps, and the read
+paths' over 500 ps, so a lead of up to about 250 ps costs no setup. The
+tree aims at 70 ps at SS, because the choice of tap scatters by about 25 ps
+either way, and every macro must stay above the hold bound.
+
+The leaf buffers that clock the registers capturing ``syn_*``, ``bs_*`` and
+``axi_*`` inputs are moved one stage up their tree, because the input
+budgets count from the mean arrival and those registers otherwise sit 20 to
+30 ps after it at FF. ``cfg_clk`` clocks only the CSR at
 the west end, and delay buffers at its root bring its latency to that of
 ``clk`` at the CSR, so that the single-cycle paths between the two clocks see
 little skew. The figures are in ``runs/clock_tree.rst``.
 
 Scan has sixteen chains, balanced by location: fifteen on ``clk``, cut west
 to east from the placed flops in equal shares, and one on ``cfg_clk`` for the
-CSR (``scan_in[15]`` to ``scan_out[15]``). No chain crosses clocks or reaches
-a reset synchronizer, whose flops stay plain flops. In shift mode
+CSR (``scan_in[15]`` to ``scan_out[15]``). Once the trees are built, each
+chain keeps its flops but is stitched again in clock-tree order: its flops
+are grouped by leaf, the leaves follow a depth-first walk of the tree, and
+each leaf is walked as a serpentine. A shift path then shares nearly all of
+its clock path between launch and capture, so the derates cost it little.
+No chain crosses clocks or reaches a reset synchronizer, whose flops stay
+plain flops. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 
 RTL freeze
