@@ -10,8 +10,11 @@ fix that went into the specification or the reason for none, and the test or
 run that covers it. Rows R1 to R8 come from a first review of the plan, rows
 R9 to R13 from a second one.
 
-The bench runs named here are runs of the top-level testbench (``tb/``), the
-checks are make targets, and the layout runs are recorded in ``runs/``.
+The bench runs named here are runs of the top-level testbench, the checks are
+the sign-off command's checks or make targets, and unless a cell says CI, all
+of them are those of run ``release-1`` on the signed-off commit, which is
+``make signoff`` from a clean checkout followed by ``signoff run
+signoff/aec.toml --release`` (recorded in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +33,11 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        link and pass the check.
      - The set-up builds the macro library list without the views of both
        128x64 macros, and the macro check rejects both names.
-     - ``make check-macros`` on the final netlist and GDS, seen to fail on a
-       netlist that names ``fakeregfile_128x64``. The set-up's
-       library list without the withdrawn views, so that a reference fails
-       at link.
+     - ``make check-macros``, which ``make checks`` runs in ``release-1`` on
+       the synthesized, placed and final netlists and the GDS.
+       ``make check-withdrawn`` (CI only) sees the macro check fail on a
+       netlist that names ``fakeregfile_128x64``, and sees synthesis and the
+       layout flow both refuse to link it with the set-up's library list.
    * - R2
      - serious
      - Three faults of binding. With a new patch bound to the lowest-numbered
@@ -48,10 +52,15 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        interleaves them, and ``NUM_ENGINES`` is readable in ``ID``. A beat
        that is not a first beat and has no bound tag is dropped, counted and
        flagged (``UNBOUND``).
-     - Bench runs ``boundary`` (patches back to back on every engine),
-       ``workload`` (four interleaved patches), ``errors`` (a beat of an
-       unbound patch) and ``reset_core`` (the rest of a patch after ``rst_n``
-       alone).
+     - Bench runs ``single`` (one-beat patches back to back, bound to
+       engines 0 to 3 in turn), ``boundary`` (one-beat patches back to back
+       while three long patches hold engines 0 to 2), ``workload`` (four
+       interleaved patches), ``errors`` (a beat of an unbound patch),
+       ``reset_core`` (the rest of patches cut by ``rst_n`` alone) and
+       ``csr`` (``NUM_ENGINES`` in ``ID``), in the ``bench`` and ``gatesim``
+       checks of ``release-1``. Every run checks ``syn_next`` against
+       round-robin binding at each first beat, and fails if the testbench
+       sends a first beat with no engine free.
    * - R3
      - serious
      - Contexts 10 and 11 share word 5 of bank 0. Bin A codes context 10 and
@@ -63,10 +72,12 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        written words are held whole with their word address and patch, a
        read that matches is not issued to the macro, and writes are whole
        words.
-     - Bench run ``words``: sequences c, x, c^1 and c, x, y, c^1 in both
-       banks. The macro model returns unknown data for a read and
-       a write of one word in one cycle, so a missed hazard fails the
-       bit-exact compare.
+     - Bench run ``words`` (sequences c, x, c^1 and c, x, y, c^1 in both
+       banks), in the ``bench`` and ``gatesim`` checks of ``release-1``.
+       The macro model returns unknown data for a read and a write of one
+       word in one cycle, so a missed hazard fails the bit-exact compare, and
+       on the RTL the context store also asserts that no word is read and
+       written in one cycle.
    * - R4
      - serious
      - At a patch boundary, forwarding from S6 and from the recent words,
@@ -79,10 +90,13 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        is the newest match of the same patch, else the initial value if its
        valid bit is clear, else the macro data. Writes of an earlier patch
        set no valid bit of the new one.
-     - Bench runs ``boundary`` (patches queued back to back in one engine
-       whose last and first bins share contexts at distances 1 to 6 bins)
-       and ``single`` (patches of a single bin), bit-exact against the
-       model.
+     - Bench runs ``boundary`` (one-beat patches back to back in engine 3
+       whose last and first bins share a context word at 2 to 8 bins in
+       bank 0 and 4 to 8 bins in bank 1, patches of a single bin, and a
+       context reused four patches later under the same engine-local patch
+       number) and ``single`` (24 one-beat patches of one to eight
+       elements), bit-exact against the model, in the ``bench`` and
+       ``gatesim`` checks of ``release-1``.
    * - R5
      - serious
      - With the reset port driven straight into synchronously reset flops,
@@ -93,10 +107,13 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
      - Each reset is synchronized in its own domain, with a warning one
        cycle ahead that holds the domain's handshake outputs at 0 until the
        internal reset ends (interface, section Resets).
-     - Bench runs ``reset_core`` and ``reset_cfg``: each reset alone in
+     - Bench runs ``reset_core`` and ``reset_cfg`` (each reset alone in
        mid-traffic with a handshake offered in every phase, an access in the
        first cycle after the reset ends, and a check that no transfer
-       completes while its domain is in reset.
+       completes while its domain is in reset) and ``latency`` (a beat in the
+       first cycle after each reset), in the ``bench`` and ``gatesim`` checks
+       of ``release-1``. The ``crossings`` check of ``release-1`` finds the
+       two-flop synchronizer of each reset port in the netlist.
    * - R6
      - serious
      - The 12 um channel between facing context macros broke the 14 um
@@ -109,9 +126,15 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        rows are at least 14 um wide, and only the S5 multiplexers and the S6
        update sit at the context pins. The arrangement is derived again from
        the unit areas of the first synthesis before RTL freeze.
-     - ``make check-floorplan`` (rows, keep-outs, pin sides, macro
-       orientation) and the trial floorplan and placement run with its
-       congestion map, recorded in ``runs/``.
+     - In ``release-1``, the ``placement`` and ``macros`` checks (legal
+       placement, macros inside the die, overlapping nothing and reaching
+       the grid) and ``make check-outline`` in ``make checks``.
+       ``make check-floorplan`` (CI only, on CI's placed design) holds the
+       macros to R0 or MY, the line buffers to the north edge and the banks
+       stacked from the south edge, the halos, rows of at least 14 um and
+       the port pins to their edges. No check holds which way each macro's
+       pin edge faces. The arrangement was derived in run ``place-1`` on
+       8155a21, before RTL freeze, with its congestion map.
    * - R7
      - moderate
      - Counters and sticky bits held in the ``cfg_clk`` CSR sampled
@@ -122,8 +145,9 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        domain in the unit that sees the event, and the CSR reads them
        through one register stage.
      - Bench runs ``workload`` (each engine's bin count checked exactly
-       against the model) and ``errors`` (every single-cycle error event
-       seen in ``ERROR``).
+       against the model, as after every case) and ``errors`` (every
+       single-cycle error event seen in ``ERROR``), in the ``bench`` and
+       ``gatesim`` checks of ``release-1``.
    * - R8
      - moderate
      - The latency bound was read as holding for every element of a beat.
@@ -136,9 +160,14 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        latency, for an element whose engine holds no earlier bin and whose
        output is not stalled, less one cycle for each bin ahead of it in its
        beat. The monitors measure every element that meets the condition.
-     - Bench run ``latency``: single-element and full beats into idle
+     - Bench run ``latency`` (single-element and full beats into idle
        engines, every element kind, every engine, at patch start and after
-       each reset, giving ``latency_max_cycles``.
+       each reset), whose ``latency_max_cycles`` the ``goals`` check holds to
+       10, and runs ``uneven`` and ``stalls``, which check the bound too, in
+       the ``bench``, ``gatesim`` and ``goals`` checks of ``release-1``.
+       ``aec_unpack`` asserts in every bench run that no measured beat enters
+       the second queue entry, where its measurement would be lost, and
+       ``make check-unpack-assertion`` (CI only) sees that assertion fire.
    * - R9
      - serious
      - One full engine queue blocks the shared link. Patch A's beats hold 64
@@ -151,7 +180,11 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        beat is offered only when its engine has room. With the rule the link
        never blocks, and the latency bound and the throughput hold. A
        neighbor that ignores the rule only delays its own beats.
-     - Bench run ``uneven``.
+     - Bench run ``uneven`` (beats of 64 bins for one patch and of 8 bins
+       for three, offered by room, failing below 3.9 bins per cycle or at a
+       latency other than 7 cycles), in the ``bench`` and ``gatesim`` checks
+       of ``release-1``. Runs ``words``, ``random`` and ``stalls`` offer
+       beats without regard to room.
    * - R10
      - serious
      - Patch 5 has sent its last beat from engine 0 but still has words to
@@ -161,7 +194,9 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
      - A tag is busy from its first beat until its ``bs_last`` word is
        transferred. The neighbor must not reuse a busy tag, and a first beat
        with a busy tag is dropped and flagged (``TAG_REUSE``).
-     - Bench run ``errors``.
+     - Bench run ``errors`` (a first beat on the tag of an open patch, and
+       on that of a closed patch whose ``bs_last`` word still waits), in the
+       ``bench`` and ``gatesim`` checks of ``release-1``.
    * - R11
      - serious
      - Software moves from 2048 x 1024 units to a patch of 480 x 270 units
@@ -171,7 +206,9 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
      - ``WIDTH``, ``HEIGHT`` and ``CTU`` are staged, and a write to
        ``COMMIT`` makes them active together. A patch takes the active
        geometry at binding.
-     - Bench run ``csr``.
+     - Bench run ``csr`` (staged geometry has no effect until ``COMMIT``,
+       which makes it active at once), in the ``bench`` and ``gatesim``
+       checks of ``release-1``.
    * - R12
      - moderate
      - After ``cfg_rst_n`` alone, engines copied the reset geometry at patch
@@ -183,7 +220,11 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
        and travel with the patch. Bound patches finish, and other open
        patches go on. The enable resets to 0, so every new patch is dropped
        whole and flagged (``DISABLED``) until software enables the block.
-     - Bench runs ``reset_cfg`` and ``errors``.
+     - Bench runs ``reset_cfg`` (``cfg_rst_n`` alone with patches in
+       flight, and a new patch dropped until the enable is written again)
+       and ``errors`` (a bound patch finishes and a new one is dropped whole
+       with the enable at 0), in the ``bench`` and ``gatesim`` checks of
+       ``release-1``.
    * - R13
      - serious
      - A recent word matched in S4 can leave the last four before S5 uses
@@ -194,5 +235,6 @@ checks are make targets, and the layout runs are recorded in ``runs/``.
      - S4 suppresses the macro read only when the same word is written in
        that cycle. S5 compares afresh against the S6 word and the last four
        written words, and otherwise uses the macro data, which then holds A.
-     - Bench run ``words``: reuse of a word at every distance from 1 to 8
-       bins, in both banks.
+     - Bench run ``words`` (a bank 0 word used again after 0 to 7 other
+       words, at 1 to 8 bins, and bank 1 words used again at 1 to 8 bins),
+       in the ``bench`` and ``gatesim`` checks of ``release-1``.
