@@ -48,3 +48,6 @@ sim-xcheck: $(SIM_DIR)/xcheck.f
 	  > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
 	  tail -5 $(SIM_DIR)/xcheck.log; \
 	  exit $$status
+
+# The four-state check of the control outputs after reset runs in CI
+ci:: sim-xcheck
