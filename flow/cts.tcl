@@ -1,5 +1,5 @@
 # Clock trees: a trunk for clk from the west pin to the strip's centre, trees below it, the macros hung early
-# on the register tree, cfg_clk matched to clk at the CSR, then setup and hold repair at both corners
+# on the register tree, cfg_clk matched to clk at the CSR, then setup repair at both corners
 
 source flow/setup.tcl
 source flow/settings.tcl
@@ -258,7 +258,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

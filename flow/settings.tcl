@@ -55,7 +55,8 @@ set place_seed 1
 # Clock wires are estimated as M5, where the trees are routed, not by the platform's average. Clock buffers stay
 # LVT. The macros' clock pins join the tree ahead of their engine's registers: their inputs need 20 ps of lead at
 # FF to meet hold without buffers, and their input setup slack of over 240 ps at SS allows far more. The tap
-# choice scatters by about 25 ps either way, so the aim is 70 ps at SS.
+# choice scatters by about 25 ps either way, so the aim is 70 ps at SS. The engines' clock gates sit near the
+# strip's centre, up to 140 um from their far macros, so taps may lie 160 um away.
 set core_clock_port clk
 set config_clock_port cfg_clk
 set clock_wire_layer M5
@@ -73,7 +74,7 @@ set macro_clock_offset 70.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_tap_buffer BUFx6f_ASAP7_75t_L
 set macro_buffer_delay 55.0
-set macro_clock_reach 100.0
+set macro_clock_reach 160.0
 set macro_clock_rounds 3
 set macro_clock_tolerance 10.0
 set macro_clock_ps_per_um 0.2
@@ -81,6 +82,8 @@ set config_delay_buffer BUFx4_ASAP7_75t_L
 set config_clock_tolerance 5.0
 
 # Repair after the clock tree (ps)
+# Hold is repaired only on the global routes, where the routed clock wires have moved each engine's arrivals by
+# 6 to 16 ps from their placement estimate.
 set setup_margin 10
 set hold_margin 5
 
