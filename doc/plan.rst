@@ -543,12 +543,17 @@ macro paths need was read from the routed layout (``make macro-paths``,
 5 ps to spare. Their input setup slack at SS is over 240 ps, and the read
 paths' over 500 ps, so a lead of up to about 250 ps costs no setup. The
 tree aims at 70 ps at SS, because the choice of tap scatters by about 25 ps
-either way, and every macro must stay above the hold bound.
+either way. The engines' clock gates sit near the strip's centre, up to
+140 um from their far macros, so a tap may lie up to 160 um from its macro.
+On the layout the lead is 45 to 84 ps at SS and 29 to 52 ps at FF, above the
+hold bound for every macro.
 
 The leaf buffers that clock the registers capturing ``syn_*``, ``bs_*`` and
 ``axi_*`` inputs are moved one stage up their tree, because the input
 budgets count from the mean arrival and those registers otherwise sit 20 to
-30 ps after it at FF. ``cfg_clk`` clocks only the CSR at
+30 ps after it at FF. Hold is repaired once, on the global routes, because
+the routed clock wires move each engine's arrivals by 6 to 16 ps from their
+placement estimate. ``cfg_clk`` clocks only the CSR at
 the west end, and delay buffers at its root bring its latency to that of
 ``clk`` at the CSR, so that the single-cycle paths between the two clocks see
 little skew. The figures are in ``runs/clock_tree.rst``.

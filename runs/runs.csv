@@ -15,3 +15,9 @@ signoff-2,cf0d258,sign-off FAIL (record only; stale pending row),4,55507,10275,1
 signoff-3,cf0d258,SIGNOFF PASS,4,55507,10275,109.7,0.0,4.4,0,0,second_signoff.rst
 signoff-4,f93ed5a,sign-off FAIL (record only: setup slack moved from +109.7 to +135.9 ps) from a clean checkout by make signoff,4,55259,10181,135.9,0.0,4.8,0,0,final_signoff.rst
 signoff-4r,f93ed5a,sign-off --only slack record --record (record renewed from the signoff-4 layout),4,,,135.9,0.0,4.8,0,0,final_signoff.rst
+hold-0,f93ed5a,routed ECO (flow of 5795ef2; 6299 hold buffers),4,,,124.7,0.0,5.2,0,0,hold_buffers.rst
+hold-1,f93ed5a,routed ECO (chains in clock-tree order; 2699 hold buffers),4,,,129.0,0.0,6.1,0,0,hold_buffers.rst
+hold-2,f93ed5a,routed ECO (input-port leaves one stage up; 2194 hold buffers),4,,,125.3,0.0,7.2,0,0,hold_buffers.rst
+hold-3,042d41b,routed ECO (macro taps aim 70 ps; decap cells; 2206 hold buffers),4,,,108.5,0.0,7.1,0,0,hold_buffers.rst
+signoff-5,984740b,sign-off FAIL (record only: cell area and wire length) from a clean checkout by make signoff,4,55259,9847,116.9,0.0,6.9,0,0,hold_buffers.rst
+hold-4,499e519,routed ECO (hold repair on the global routes; taps within 160 um; 1888 hold buffers),4,,,98.2,0.0,5.7,0,0,hold_buffers.rst
