@@ -52,16 +52,26 @@ at a time on the final layout, the clocks reach the registers as follows:
 ============= ======= ================= ======== ==========
 Clock         Corner  Insertion (ps)    Mean     Skew (ps)
 ============= ======= ================= ======== ==========
-``clk``       SS      332.6 to 348.9    342.1    16.4
-``clk``       TT      245.6 to 260.7    254.6    15.1
-``clk``       FF      196.1 to 211.6    204.9    15.5
-``cfg_clk``   SS      349.5 to 352.7    351.3    3.2
-``cfg_clk``   TT      257.7 to 260.8    259.6    3.1
-``cfg_clk``   FF      203.6 to 206.6    205.5    3.0
+``clk``       SS      288.2 to 334.2    318.9    46.0
+``clk``       TT      213.5 to 247.6    236.3    34.2
+``clk``       FF      170.7 to 198.8    189.6    28.1
+``cfg_clk``   SS      315.2 to 334.5    326.0    19.3
+``cfg_clk``   TT      232.6 to 246.6    240.6    14.1
+``cfg_clk``   FF      183.6 to 195.0    190.4    11.4
 ============= ======= ================= ======== ==========
 
-The twenty macro clock pins of ``clk`` arrive 38 ps ahead of the registers'
-mean on average at SS (16 to 51 ps) and 26 ps ahead at FF (11 to 35 ps).
+Most of the skew is intended. The leaves that clock the registers behind the
+``syn_*``, ``bs_*`` and ``axi_*`` inputs were moved one stage up their tree,
+so those registers capture about 30 ps (SS) ahead of the rest and the input
+hold budgets need fewer buffers. The twenty macro clock pins of ``clk``
+arrive 58 ps ahead of the registers' mean on average at SS (44 to 77 ps) and
+38 ps ahead at FF (31 to 47 ps), because the macros' inputs need that lead for
+hold.
+
+The chip's divider must keep that alignment at the block's pins. The block
+adds no margin for an offset between the two clocks, so any offset at the
+pins comes straight off the single-cycle paths between the domains, in setup
+one way and in hold the other.
 
 In scan shift both clocks run at 10 ns (100 MHz).
 
@@ -85,14 +95,16 @@ The block is full scan with sixteen chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Fifteen chains are clocked by ``clk`` and one by
 ``cfg_clk``, and no chain crosses between the two. ``scan_en`` selects shift
 and enables every clock gate, and ``test_mode`` takes the internal resets
-straight from their ports. In functional mode both must be held at 0,
-and in shift mode both at 1. The chains are stitched by location after
-placement. In the signed-off netlist the fifteen ``clk`` chains hold 947 or
-948 flops each, and chain 15 (``scan_in[15]`` to ``scan_out[15]``, on
-``cfg_clk``) holds 130. Every scan flop inverts, because it has only an
-inverted output, and some chains also pass pairs of inverters. A chain with
-an odd number of flops (947) therefore shifts out the complement of what was
-shifted in, and the chains of 948 and 130 flops shift it out unchanged.
+straight from their ports. In functional mode both must be held at 0, and in
+shift mode both at 1. Each chain takes the flops of one stretch of the strip,
+and once the clock trees are built its flops are stitched again in the order
+of the tree, leaf by leaf. In the signed-off netlist the fifteen ``clk``
+chains hold 947 or 948 flops each, and chain 15 (``scan_in[15]`` to
+``scan_out[15]``, on ``cfg_clk``) holds 130. Every scan flop inverts, because
+it has only an inverted output, and some chains also pass pairs of inverters.
+A chain with an odd number of flops (947) therefore shifts out the complement
+of what was shifted in, and the chains of 948 and 130 flops shift it out
+unchanged.
 
 Pins and layers
 ===============
@@ -130,9 +142,56 @@ Ports                               Mode    Budget (input and output delay)
 ``scan_*``                          shift   2.5 ns
 =================================== ======= ==================================
 
-At FF the block leaves at least 10 ps of hold slack at every input (the
-AXI4-Lite write address) and 43 ps at every output, with the functional
-constraints, the 8 ps hold uncertainty and 5% on-chip variation.
+At FF the block leaves at least 6.8 ps of hold slack at every input (the
+AXI4-Lite read address, ``axi_araddr[4]``) and 32.9 ps at every output
+(``bs_data``), with the functional constraints, the 8 ps hold uncertainty and
+5% on-chip variation:
+
+========== ========= ====== ====== ======
+Ports      Direction SS     TT     FF
+========== ========= ====== ====== ======
+``syn_*``  input     26.7   14.0   9.4
+``syn_*``  output    103.2  68.5   46.9
+``bs_*``   input     24.3   12.5   7.6
+``bs_*``   output    74.1   49.1   32.9
+``axi_*``  input     26.5   16.3   6.8
+``axi_*``  output    82.0   54.9   39.0
+========== ========= ====== ====== ======
+
+Memories
+========
+
+The block holds two memory kinds of the memory release. Neither 128x64
+shape, which the release withdraws, appears in the netlist or the GDS.
+
+===================== ===== ========================================================
+Macro                 Count Instances
+===================== ===== ========================================================
+``fakeregfile_64x64`` 8     ``engine[N].core.u_ctx_store.g_bank[B].u_ctx_ram.u_ram``
+                            (context banks, B is 0 or 1)
+``fakeram7_256x32``   4     ``engine[N].core.u_front.u_neighbor.u_line_ram.u_ram``
+                            (line buffers)
+===================== ===== ========================================================
+
+N is the engine, 0 to 3. The chip needs the release's GDS of both kinds (the
+block's GDS holds them as empty cells), their LEF, which must equal the one
+the block was placed with, their Liberty at the corners that the chip signs
+off, and their simulation models. The kit gives typical timing only for
+both, so the block times them with 10% derates each way, and its figures
+that involve them are estimates. Its power analysis assumes 3 mW for each
+``fakeregfile_64x64`` and 1 mW for each ``fakeram7_256x32``.
+
+Hold at the chip
+================
+
+The block's own worst hold slack at FF is given in the README's targets
+table, register to register on extracted wires. It is timed with the ports'
+budgets counted from the mean clock arrival and with 5% on-chip variation.
+The chip's flat timing puts its own clock tree in front of ``clk`` and
+``cfg_clk``, which can change the common part of the clock paths inside the
+block. We have not timed the block flat inside a chip, so the chip should
+check hold through the block's boundary with both netlists and the block's
+SPEF, and keep a few picoseconds of margin over the block's own figures.
 
 IR drop
 =======
@@ -216,10 +275,10 @@ hide hold misses at the chip. Some arcs at the smallest clock slew and load:
 =============================== ======= ======= =======
 Arc (ps)                        SS      TT      FF
 =============================== ======= ======= =======
-``clk`` to ``bs_valid``, early  423.5   312.2   248.1
-``clk`` to ``bs_valid``, late   638.1   469.1   371.8
-``syn_valid`` setup to ``clk``  175.3   124.6   98.0
-``syn_valid`` hold to ``clk``   233.8   179.6   148.5
+``clk`` to ``bs_valid``, early  383.0   280.2   221.6
+``clk`` to ``bs_valid``, late   601.0   433.6   337.3
+``syn_valid`` setup to ``clk``  191.1   123.0   88.2
+``syn_valid`` hold to ``clk``   198.9   150.4   122.7
 =============================== ======= ======= =======
 
 SPEF
