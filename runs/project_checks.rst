@@ -3,16 +3,16 @@ The project's own checks
 =====================================
 
 These cover the targets that the sign-off command does not measure. Each was
-run on the final layout of the RTL at cf0d258 and once on a bad input, to see
-it fail. ``make checks`` runs them all, and ``make signoff`` runs them after
+run on the final layout of 499e519 (run ``signoff-6``) and once on a bad
+input, to see it fail. ``make checks`` runs them all, and ``make signoff`` runs them after
 the sign-off command.
 
 ================ ============================================ ============================================
 Target           Final layout                                 Bad input
 ================ ============================================ ============================================
-check-outline    utilization 0.5300, die 318.276 x 79.380 um, the floorplan DEF with the die 20 um taller:
+check-outline    utilization 0.5290, die 318.276 x 79.380 um, the floorplan DEF with the die 20 um taller:
                  pass                                         ``FAIL die aspect 3.203 is not 4.0``
-check-vt         SLVT 299 of 66,499 instances (0.4%), no SLVT a probe netlist with 4 of 10 cells SLVT:
+check-vt         SLVT 384 of 61,587 instances (0.6%), no SLVT a probe netlist with 4 of 10 cells SLVT:
                  register or clock gate, pass                 ``FAIL ... 40.0% (limit 28%)``
 check-macros     neither 128x64 shape in the synthesized,     a netlist that names fakeregfile_128x64
                  placed and final netlists and the GDS        (``make check-withdrawn``): fails, and both
@@ -20,7 +20,7 @@ check-macros     neither 128x64 shape in the synthesized,     a netlist that nam
 check-scan       16 chains, 947 or 948 flops for clk and 130  one SI pin tied low: chain 10 passes no
                  for cfg_clk, 14,339 flops, pass              step, 3 errors (``scan_chains.rst``)
 check-clocks     see below, pass                              limits of 20 ps and 300 ps: 2 failures
-check-views      the eleven views of the f93ed5a layout       the views folder as it was before the
+check-views      the eleven views of the 499e519 layout       the views folder as it was before the
                  exist, are not empty and name no file        change: ``FAIL aec_func.sdc:2: names a
                  outside their folder, pass                   file``, and stand-ins whose functional SDC
                                                               sources the sign-off helper (``make
@@ -43,16 +43,20 @@ integration figures (``make integration-figures``) do for SS, TT and FF.
 =========== ======= ============== ================= ======== ==========
 Clock       Corner  Pins           Insertion (ps)    Mean     Skew (ps)
 =========== ======= ============== ================= ======== ==========
-clk         slow    14,212         333.3 to 350.1    342.9    16.8
-cfg_clk     slow    133            348.1 to 351.1    349.9    3.0
-clk         fast    14,212         197.0 to 213.7    206.0    16.7
-cfg_clk     fast    133            203.0 to 205.9    204.8    2.9
+clk         slow    14,212         287.8 to 334.5    319.0    46.7
+cfg_clk     slow    133            314.0 to 333.2    324.8    19.2
+clk         fast    14,212         171.2 to 200.0    190.4    28.8
+cfg_clk     fast    133            183.1 to 194.5    189.9    11.4
 =========== ======= ============== ================= ======== ==========
 
-``cfg_clk`` arrives 7 ps after ``clk``'s mean at the slow corner and 1 ps
-before it at the fast one. The twenty macro clock pins arrive 291.6 to
-329.4 ps at the slow corner, 37.6 ps ahead of the registers on average (25.6 ps
-at the fast corner), against the planned 50 ps.
+These are the figures of the layout of 499e519 (run ``signoff-6``). The skew
+of ``clk`` grew from 16.8 ps on f93ed5a because the leaves of the input-port
+registers were moved one stage up their tree on purpose
+(``runs/hold_buffers.rst``). ``cfg_clk`` arrives 6 ps after ``clk``'s mean at
+the slow corner and at the same time at the fast one. The twenty macro clock
+pins arrive 245.9 to 275.9 ps at the slow corner, 56.6 ps ahead of the
+registers on average (36.5 ps at the fast corner), against the aim of 70 ps
+and the 20 ps at the fast corner that their input hold needs.
 
 Hand-off views
 ==============
