@@ -101,7 +101,7 @@ check-views-probe:
 	@grep "FAIL" $(LOGS)/check_views_probe.log
 	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
 
-ci:: check-views-probe
+ci:: check-views-probe check-unit-cells
 
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
