@@ -10,10 +10,12 @@ set decap_masters [lmap name $decap_cells {$db findMaster $name}]
 
 # Occupied spans of each row, from every placed instance
 set rows [dict create]
+set segments [dict create]
 set orients [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax] {}]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set rows [$box yMin] {}
     dict set orients [$box yMin] [$row getOrient]
 }
 set row_height [[lindex [$block getRows] 0] getBBox]
@@ -43,35 +45,35 @@ foreach box $boxes {
     lassign $box x_min y_min x_max y_max
     for {set y [expr {$y_min - ($y_min % $row_height)}]} {$y < $y_max} {incr y $row_height} {
         if {[dict exists $rows $y]} {
-            lassign [dict get $rows $y] low high spans
-            lappend spans [list $x_min $x_max]
-            dict set rows $y [list $low $high $spans]
+            dict lappend rows $y [list $x_min $x_max]
         }
     }
 }
 
-# Free gaps of a row between two x positions, as {start end} pairs
+# Free gaps of a row between two x positions, as {start end} pairs, within the row's segments
 proc row_gaps {y from to} {
-    lassign [dict get $::rows $y] low high spans
-    set from [expr {max($from, $low)}]
-    set to [expr {min($to, $high)}]
+    set spans [lsort -integer -index 0 [dict get $::rows $y]]
     set gaps {}
-    set at $from
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span start end
-        if {$end <= $at} {
-            continue
+    foreach segment [dict get $::segments $y] {
+        lassign $segment low high
+        set at [expr {max($from, $low)}]
+        set end [expr {min($to, $high)}]
+        foreach span $spans {
+            lassign $span start stop
+            if {$stop <= $at} {
+                continue
+            }
+            if {$start >= $end} {
+                break
+            }
+            if {$start > $at} {
+                lappend gaps [list $at $start]
+            }
+            set at [expr {max($at, $stop)}]
         }
-        if {$start >= $to} {
-            break
+        if {$at < $end} {
+            lappend gaps [list $at $end]
         }
-        if {$start > $at} {
-            lappend gaps [list $at $start]
-        }
-        set at [expr {max($at, $end)}]
-    }
-    if {$at < $to} {
-        lappend gaps [list $at $to]
     }
     return $gaps
 }
@@ -88,9 +90,7 @@ proc fill_gap {y start end prefix} {
             $inst setOrient [dict get $::orients $y]
             $inst setLocation $start $y
             $inst setPlacementStatus PLACED
-            lassign [dict get $::rows $y] low high spans
-            lappend spans [list $start [expr {$start + $width}]]
-            dict set ::rows $y [list $low $high $spans]
+            dict lappend ::rows $y [list $start [expr {$start + $width}]]
             incr start $width
             incr placed
         }
@@ -125,9 +125,8 @@ foreach inst [$block getInsts] {
 
 # Then every other gap
 set elsewhere 0
-dict for {y row} $rows {
-    lassign $row low high spans
-    foreach gap [row_gaps $y $low $high] {
+foreach y [dict keys $rows] {
+    foreach gap [row_gaps $y 0 [[$block getDieArea] xMax]] {
         incr elsewhere [fill_gap $y {*}$gap DECAP]
     }
 }
