@@ -52,8 +52,8 @@ at a time on the final layout, the clocks reach the registers as follows:
 ============= ======= ================= ======== ==========
 Clock         Corner  Insertion (ps)    Mean     Skew (ps)
 ============= ======= ================= ======== ==========
-``clk``       SS      288.2 to 334.2    318.9    46.0
-``clk``       TT      213.5 to 247.6    236.3    34.2
+``clk``       SS      288.3 to 334.3    318.9    46.0
+``clk``       TT      213.5 to 247.7    236.3    34.2
 ``clk``       FF      170.7 to 198.8    189.6    28.1
 ``cfg_clk``   SS      315.2 to 334.5    326.0    19.3
 ``cfg_clk``   TT      232.6 to 246.6    240.6    14.1
@@ -150,10 +150,10 @@ AXI4-Lite read address, ``axi_araddr[4]``) and 32.9 ps at every output
 ========== ========= ====== ====== ======
 Ports      Direction SS     TT     FF
 ========== ========= ====== ====== ======
-``syn_*``  input     26.7   14.0   9.4
-``syn_*``  output    103.2  68.5   46.9
-``bs_*``   input     24.3   12.5   7.6
-``bs_*``   output    74.1   49.1   32.9
+``syn_*``  input     28.4   15.5   9.4
+``syn_*``  output    101.6  67.0   46.9
+``bs_*``   input     25.9   14.0   7.6
+``bs_*``   output    72.5   47.6   32.9
 ``axi_*``  input     26.5   16.3   6.8
 ``axi_*``  output    82.0   54.9   39.0
 ========== ========= ====== ====== ======
@@ -204,7 +204,7 @@ whole of it, because the drops of the levels add. The chip's grid must
 deliver the supply to the block's M9 pins within the rest of the budget. The
 block's analysis assumes 3 mW for each ``fakeregfile_64x64`` and 1 mW for
 each ``fakeram7_256x32``. On the workload at the typical corner the block
-takes 89.2 mW and drops 1.95% on VDD and 1.78% on VSS.
+takes 88.6 mW and drops 1.94% on VDD and 1.77% on VSS (run ``signoff-7``).
 
 Hand-off views
 ==============
@@ -275,10 +275,10 @@ hide hold misses at the chip. Some arcs at the smallest clock slew and load:
 =============================== ======= ======= =======
 Arc (ps)                        SS      TT      FF
 =============================== ======= ======= =======
-``clk`` to ``bs_valid``, early  383.0   280.2   221.6
-``clk`` to ``bs_valid``, late   601.0   433.6   337.3
-``syn_valid`` setup to ``clk``  191.1   123.0   88.2
-``syn_valid`` hold to ``clk``   198.9   150.4   122.7
+``clk`` to ``bs_valid``, early  383.1   280.3   221.6
+``clk`` to ``bs_valid``, late   601.6   434.0   337.6
+``syn_valid`` setup to ``clk``  191.2   123.0   88.2
+``syn_valid`` hold to ``clk``   199.0   150.4   122.7
 =============================== ======= ======= =======
 
 SPEF

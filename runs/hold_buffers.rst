@@ -173,7 +173,9 @@ check and renewed the record::
 
 It ran in a work tree outside the project's usual place, where there is no
 locked copy to compare, so ``lock`` had nothing to judge. The full list is in
-``excerpts/signoff_full_6.txt``.
+``excerpts/signoff_full_6.txt``. After the decap fix below, the whole sign-off
+of 5ef461b's layout (``signoff-7``) passed again with the same figures, the
+wire length included, so the record stood.
 
 ============================= ============ ============
 Figure                        signoff-4    signoff-6
@@ -195,5 +197,12 @@ on the global routes and before detailed routing: first the gaps within
 5 um, in the same row and two rows on either side, of the clock trunk, the
 tree roots, the clock gates, the macros' clock buffers and the ``cfg_clk``
 delay buffers, then every gap a decap cell fits. Fillers close the rest
-after routing. hold-4 has 5,737 decap cells, and detailed routing still
-ended with no violation.
+after routing.
+
+hold-4 had only 5,737 decap cells, 26 of them beside clock cells. The rows are
+split around the macros, and the script kept one segment of each row height,
+so it saw only part of the free space. It now fills every segment. The layout
+of 5ef461b (run ``signoff-7``) has 40,908 decap cells, 1,230 of them within
+reach of the clock cells, with the same 1,888 hold buffers, setup within
+0.1 ps of hold-4 on the router's extraction, and detailed routing still
+ending with no violation.

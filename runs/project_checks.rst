@@ -3,7 +3,7 @@ The project's own checks
 =====================================
 
 These cover the targets that the sign-off command does not measure. Each was
-run on the final layout of 499e519 (run ``signoff-6``) and once on a bad
+run on the final layout of 5ef461b (run ``signoff-7``) and once on a bad
 input, to see it fail. ``make checks`` runs them all, and ``make signoff`` runs them after
 the sign-off command.
 
@@ -20,7 +20,7 @@ check-macros     neither 128x64 shape in the synthesized,     a netlist that nam
 check-scan       16 chains, 947 or 948 flops for clk and 130  one SI pin tied low: chain 10 passes no
                  for cfg_clk, 14,339 flops, pass              step, 3 errors (``scan_chains.rst``)
 check-clocks     see below, pass                              limits of 20 ps and 300 ps: 2 failures
-check-views      the eleven views of the 499e519 layout       the views folder as it was before the
+check-views      the eleven views of the 5ef461b layout       the views folder as it was before the
                  exist, are not empty and name no file        change: ``FAIL aec_func.sdc:2: names a
                  outside their folder, pass                   file``, and stand-ins whose functional SDC
                                                               sources the sign-off helper (``make
@@ -49,7 +49,7 @@ clk         fast    14,212         171.2 to 200.0    190.4    28.8
 cfg_clk     fast    133            183.1 to 194.5    189.9    11.4
 =========== ======= ============== ================= ======== ==========
 
-These are the figures of the layout of 499e519 (run ``signoff-6``). The skew
+These are the figures of the layout of 5ef461b (run ``signoff-7``). The skew
 of ``clk`` grew from 16.8 ps on f93ed5a because the leaves of the input-port
 registers were moved one stage up their tree on purpose
 (``runs/hold_buffers.rst``). ``cfg_clk`` arrives 6 ps after ``clk``'s mean at

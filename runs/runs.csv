@@ -22,3 +22,4 @@ hold-3,042d41b,routed ECO (macro taps aim 70 ps; decap cells; 2206 hold buffers)
 signoff-5,984740b,sign-off FAIL (record only: cell area and wire length) from a clean checkout by make signoff,4,55259,9847,116.9,0.0,6.9,0,0,hold_buffers.rst
 hold-4,499e519,routed ECO (hold repair on the global routes; taps within 160 um; 1888 hold buffers),4,,,98.2,0.0,5.7,0,0,hold_buffers.rst
 signoff-6,499e519,sign-off PASS with --record (work tree of 67c31e9 with the flow of 499e519; lock not applicable there),4,55259,9839,108.0,0.0,5.7,0,0,hold_buffers.rst
+signoff-7,5ef461b,sign-off PASS (work tree with the flow of 5ef461b; 40908 decap cells; record unchanged),4,55259,9839,108.0,0.0,5.7,0,0,hold_buffers.rst
