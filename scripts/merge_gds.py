@@ -64,7 +64,10 @@ def main():
         print(f"merge_gds: no layout for {', '.join(sorted(missing))}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # GDS headers carry the date of writing, which would make every build differ.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_gds: {args.out}, top {top.name}, {len(list(top.each_child_cell()))} cells,"
           f" empty: {', '.join(sorted(empty)) or 'none'}")
     return 0
