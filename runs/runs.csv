@@ -23,3 +23,4 @@ signoff-5,984740b,sign-off FAIL (record only: cell area and wire length) from a 
 hold-4,499e519,routed ECO (hold repair on the global routes; taps within 160 um; 1888 hold buffers),4,,,98.2,0.0,5.7,0,0,hold_buffers.rst
 signoff-6,499e519,sign-off PASS with --record (work tree of 67c31e9 with the flow of 499e519; lock not applicable there),4,55259,9839,108.0,0.0,5.7,0,0,hold_buffers.rst
 signoff-7,5ef461b,sign-off PASS (work tree with the flow of 5ef461b; 40908 decap cells; record unchanged),4,55259,9839,108.0,0.0,5.7,0,0,hold_buffers.rst
+release-1,0ec9287,make signoff then signoff run --release from a clean clone: SIGNOFF PASS (29 checks) in both,4,55259,9839,108.0,0.0,5.7,0,0,release.rst
