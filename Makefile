@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth synth3 floorplan global-place place cts route eco final gds flow-ci checks check-outline \
-	check-vt check-clocks check-scan views signoff signoff-se eqcheck early check-floorplan check-macros \
+	check-vt check-clocks check-scan views signoff signoff-se equivalence early check-floorplan check-macros \
 	check-withdrawn picture ci hold-report macro-paths FORCE
 
 BUILD := build/aec
@@ -199,7 +199,7 @@ doc/layout.png: $(BUILD)/final/aec_final.def flow/picture.tcl scripts/shrink_png
 
 # Continuous integration: the flow through global placement with its checks, equivalence, the early sign-off
 # run and the floorplan check on the placed design. Other makefiles add their own prerequisites to ci.
-ci:: flow-ci eqcheck early check-floorplan check-macros check-withdrawn
+ci:: flow-ci equivalence early check-floorplan check-macros check-withdrawn
 
 -include tb/bench.mk
 -include tools/sim.mk

@@ -121,10 +121,10 @@ constraints set them, and the early run passes all five of its checks.
 Equivalence first ran as one proof, from the RTL straight to the globally
 placed netlist. It ended without an answer (exit 2) twice: at once without the
 resets named, and after 1,357 s with them, having found no relation between
-the registers. ``make eqcheck`` now proves it in two steps, which both pass:
-the synthesized netlist against the RTL, guided by the synthesis stages, in
-26 s, and the placed netlist against the synthesized one, register by register
-with ``scan_en`` at 0, in 9 s.
+the registers. ``make equivalence`` now proves it in two steps, which both
+pass: the synthesized netlist against the RTL, guided by the synthesis stages,
+in 26 s, and the placed netlist against the synthesized one, register by
+register with ``scan_en`` at 0, in 9 s.
 
 Not run yet: clock tree, routing, the fast corner, hold repair and the rest of
 sign-off. Hold here is with ideal clocks only.
