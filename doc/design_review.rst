@@ -238,3 +238,84 @@ signoff/aec.toml --release`` (recorded in ``runs/``).
      - Bench run ``words`` (a bank 0 word used again after 0 to 7 other
        words, at 1 to 8 bins, and bank 1 words used again at 1 to 8 bins),
        in the ``bench`` and ``gatesim`` checks of ``release-1``.
+
+Release 1.1
+===========
+
+Release 1.1 puts clock gates on the register groups that have a load enable,
+to save power. Every register bit is a DFFHQN flop with an inverter on its
+output, and with a load enable a feedback cell in front of D recirculates the
+old value, so a gate takes that feedback cell away. The plan for the gates was
+reviewed in the same way, and rows G1 to G5 are its result. The cells under
+Covered by name the checks and make targets that cover each row, since no run
+of release 1.1 exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - serious
+     - On the plain copy registers (the skid register loaded from
+       ``syn_data``, the intake head copied into the engines' input
+       registers, and the input register copied into the second beat queue
+       entry) the feedback cell is the only cell on D, with 7 to 19 ps at
+       FF. In 1.0 those paths had 0 to 20 ps of hold slack at FF. Gating them brings
+       back about 2,470 endpoints as hold buffers, more than the 1,888 of
+       1.0. The port clock step also skips a leaf whose parent is a clock
+       gate, so the input-port leaves would no longer move one stage up, and
+       the port class of hold buffers would grow back.
+     - Hold at FF without the feedback cell is a criterion in the
+       specification's table of gated groups. A group left ungated, or gated
+       with a hold budget, has its reason in the table. The port clock step
+       moves input-port leaves up under a clock gate too. The area goal is
+       ``cell_area_um2``, which counts hold buffers.
+     - The table of gated groups in the specification, ``make
+       hold-report`` on the final layout (hold buffers by class, against
+       those of 1.0), and the ``goals`` check on ``cell_area_um2``.
+   * - G2
+     - serious
+     - A goal of 48,000 synthesized cells needs 7,259 of the 10,822 feedback
+       cells gone. One-bit enables, four-bit entries, groups that load in
+       almost every cycle and the copy registers of G1 prevent that, and
+       gating falls short of the goal by about 2,500 cells.
+     - No goal on the cell count. The goals are the standard cells' power at
+       TT on the workload (``power_mw`` less ``macro_power_mw``, at most
+       15.9 mW) and ``cell_area_um2`` at most 9,838.6 um2, the figure of 1.0.
+       Cell counts are reported, and the section Size of the specification
+       takes the table of gated groups as its plan.
+     - The goals in ``signoff/aec.toml``, held by the ``goals`` check of the
+       release run.
+   * - G3
+     - moderate
+     - At a release only the runs of the locked testbench count for mutants,
+       and an extra testbench does not. A new enable stuck at 1 that no
+       output shows is set aside only if its proof ends.
+     - The mutant check runs with the release bars on the gated RTL before
+       the layout. A survivor that a port can show is listed with the run
+       that would catch it, and that run is added as a unit bench. A survivor
+       that no port can show is listed with the reasoning.
+     - The ``mutants`` check with the release bars on the gated RTL, and
+       the ``mutants`` check of the release run.
+   * - G4
+     - minor
+     - The sign-off record holds the figures of 1.0, and its check fails at
+       2% once the cell count and power move.
+     - The record is renewed from the layout of 1.1, with the reason, before
+       the release run. The figures of 1.0 stay in the record of its
+       release run.
+     - The ``record`` check of the release run.
+   * - G5
+     - no fault
+     - Checked and found sound: synchronous resets behind a closed gate, a reset of one
+       domain alone, scan shift with gated clocks, and a four-state start.
+     - None needed. Each enable has the reset term in it and each gate takes
+       ``scan_en`` on its test pin. A missing reset term shows in the
+       gate-level runs from all ones.
+     - The ``gatesim`` check (gate-level runs from all ones), and ``make
+       sim-xcheck`` (no control output unknown after reset).
