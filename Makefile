@@ -101,7 +101,7 @@ check-views-probe:
 	@grep "FAIL" $(LOGS)/check_views_probe.log
 	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
 
-ci:: check-views-probe check-unit-cells
+ci:: check-views-probe check-unit-cells check-cell-kinds
 
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
@@ -166,6 +166,20 @@ check-unit-cells:
 	@if python3 scripts/unit_cells.py $(BUILD)/probe/truncated.v; then \
 		echo "check-unit-cells: the count passed a truncated netlist"; exit 1; fi
 	@echo "check-unit-cells: the truncated netlist is refused"
+
+# Cells by kind of the synthesized netlist, and of the final netlist once it is built
+.PHONY: cell-kinds check-cell-kinds
+cell-kinds: $(BUILD)/synth/aec_synth.v
+	python3 scripts/cell_kinds.py $< $(wildcard $(BUILD)/final/aec_final.v)
+
+# The kind count must refuse a netlist cut off inside an instance
+check-cell-kinds:
+	@mkdir -p $(BUILD)/probe
+	@printf 'module aec (clk);\n  input clk;\n  DFFHQNx1_ASAP7_75t_L \\intake.now_q[0]$$_DFF_P_  (\n    .CLK(clk),\n' \
+		> $(BUILD)/probe/truncated_kinds.v
+	@if python3 scripts/cell_kinds.py $(BUILD)/probe/truncated_kinds.v; then \
+		echo "check-cell-kinds: the kind count passed a truncated netlist"; exit 1; fi
+	@echo "check-cell-kinds: the truncated netlist is refused"
 
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1 \
