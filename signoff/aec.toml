@@ -5,6 +5,18 @@ design = "design.json"
 # rising edges coincide with rising edges of clk.
 related_clocks = [["clk", "cfg_clk"]]
 
+# Release 1.1 targets beside the locked limits: the standard cells' power on
+# the workload at the typical corner, release 1.0's 19.9 mW less a fifth, and
+# a cell area no larger than release 1.0's, hold buffers included.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9838.6
+
 [files]
 synth = "build/aec/synth/aec_synth.v"
 def = "build/aec/final/aec_final.def"
