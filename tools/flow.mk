@@ -77,6 +77,12 @@ hold-report: $(BUILD)/final/aec_final.def
 		|| { tail -20 $(LOGS)/hold_report.log; exit 1; }
 	grep "^hold" $(LOGS)/hold_report.log | tee $(REPORTS)/hold_classes.txt
 
+# Hold at FF of each load-enabled group, with and without its feedback cell, on the routed extraction
+gate-hold: $(BUILD)/final/aec_final.def
+	DB=$(BUILD)/final/aec_final.odb SPEF=$(BUILD)/eco_before.spef $(LAYPNR) flow/gate_hold.tcl > $(LOGS)/gate_hold.log 2>&1 \
+		|| { tail -20 $(LOGS)/gate_hold.log; exit 1; }
+	grep "^gate hold" $(LOGS)/gate_hold.log | tee $(REPORTS)/gate_hold.txt
+
 macro-paths: $(BUILD)/final/aec_final.def
 	DB=$(BUILD)/final/aec_final.odb $(LAYPNR) flow/macro_paths.tcl > $(LOGS)/macro_paths.log 2>&1 \
 		|| { tail -20 $(LOGS)/macro_paths.log; exit 1; }
