@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth synth3 floorplan global-place place cts route eco final gds flow-ci checks check-outline \
 	check-vt check-clocks check-scan views signoff signoff-se equivalence early check-floorplan check-macros \
-	check-withdrawn picture ci hold-report macro-paths FORCE
+	check-withdrawn picture ci hold-report macro-paths gate-hold FORCE
 
 BUILD := build/aec
 LOGS := $(BUILD)/logs
