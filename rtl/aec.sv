@@ -135,6 +135,7 @@ module aec #(
     .clk(clk),
     .reset_n(core_reset_n),
     .handshake_enable(core_handshake_enable),
+    .scan_en(scan_en),
     .syn_valid(syn_valid),
     .syn_ready(syn_ready),
     .syn_data(syn_data),

@@ -16,6 +16,7 @@ module aec_intake #(
   input  logic clk,
   input  logic reset_n,
   input  logic handshake_enable,
+  input  logic scan_en,
 
   input  logic syn_valid,
   output logic syn_ready,
@@ -318,6 +319,19 @@ module aec_intake #(
     if (head_stays && !head_decided) begin
       head_engine <= decide_engine;
     end
+  end
+
+  // Head register
+  logic head_clk;
+
+  aec_clock_gate head_gate (
+    .clk(clk),
+    .enable(head_load_skid | head_load_port),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_load_skid) begin
       head_data <= skid_data;
       head_tag <= skid_tag;
@@ -328,7 +342,7 @@ module aec_intake #(
       head_height <= skid_height;
       head_ctu <= skid_ctu;
       head_stamp <= skid_stamp;
-    end else if (head_load_port) begin
+    end else begin
       head_data <= syn_data;
       head_tag <= syn_patch;
       head_first <= syn_first;
@@ -339,25 +353,35 @@ module aec_intake #(
       head_ctu <= ctu_q;
       head_stamp <= now_q;
     end
-    if (skid_load) begin
-      skid_data <= syn_data;
-      skid_tag <= syn_patch;
-      skid_first <= syn_first;
-      skid_last <= syn_last;
-      skid_enable <= enable_q;
-      skid_width <= width_q;
-      skid_height <= height_q;
-      skid_ctu <= ctu_q;
-      skid_stamp <= now_q;
-    end
   end
 
-  // Table, busy tags, dropped patches and credits
+  // Skid register
+  logic skid_clk;
+
+  aec_clock_gate skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= syn_data;
+    skid_tag <= syn_patch;
+    skid_first <= syn_first;
+    skid_last <= syn_last;
+    skid_enable <= enable_q;
+    skid_width <= width_q;
+    skid_height <= height_q;
+    skid_ctu <= ctu_q;
+    skid_stamp <= now_q;
+  end
+
+  // Table, dropped patches and credits
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bound_q <= '0;
       last_q <= LAST_ENGINE;
-      busy_q <= '0;
       discard_valid_q <= '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
         credit_q[e] <= 2'd2;
@@ -366,18 +390,36 @@ module aec_intake #(
       bound_q <= bound_d;
       last_q <= last_d;
       credit_q <= credit_d;
-      for (int t = 0; t < 256; t++) begin
-        if (bind_now && head_tag == 8'(t)) begin
-          busy_q[t] <= 1'b1;
-        end else if (tag_done_valid && tag_done_tag == 8'(t)) begin
-          busy_q[t] <= 1'b0;
-        end
-      end
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (head_drop && drop_disabled && !head_last && slot_found && slot_index == 2'(e)) begin
           discard_valid_q[e] <= 1'b1;
         end else if (head_drop && discard_match[e] && !head_first && head_last) begin
           discard_valid_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Busy tags
+  // Reset opens the gate as well, because the table's reset is synchronous.
+  logic busy_clk;
+
+  aec_clock_gate busy_gate (
+    .clk(clk),
+    .enable(bind_now | tag_done_valid | ~reset_n),
+    .test_enable(scan_en),
+    .gated_clk(busy_clk)
+  );
+
+  always_ff @(posedge busy_clk) begin
+    if (!reset_n) begin
+      busy_q <= '0;
+    end else begin
+      for (int t = 0; t < 256; t++) begin
+        if (bind_now && head_tag == 8'(t)) begin
+          busy_q[t] <= 1'b1;
+        end else if (tag_done_valid && tag_done_tag == 8'(t)) begin
+          busy_q[t] <= 1'b0;
         end
       end
     end
@@ -412,22 +454,38 @@ module aec_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (send_to[e]) begin
-        beat_data_q[e] <= head_data;
-        beat_first_q[e] <= head_first;
-        beat_last_q[e] <= head_last;
-        beat_tag_q[e] <= head_tag;
-        beat_stamp_q[e] <= head_stamp;
-        beat_measure_q[e] <= head_fresh & engine_idle[e] & (credit_q[e] == 2'd2);
-      end
-      // Geometry taken in the same cycle as the enable, at acceptance
-      if (send_to[e] && head_first) begin
-        engine_width_q[e] <= head_width;
-        engine_height_q[e] <= head_height;
-        engine_ctu_q[e] <= head_ctu;
-      end
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
+    logic beat_clk;
+    logic geometry_clk;
+
+    aec_clock_gate beat_gate (
+      .clk(clk),
+      .enable(send_to[e]),
+      .test_enable(scan_en),
+      .gated_clk(beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_data_q[e] <= head_data;
+      beat_first_q[e] <= head_first;
+      beat_last_q[e] <= head_last;
+      beat_tag_q[e] <= head_tag;
+      beat_stamp_q[e] <= head_stamp;
+      beat_measure_q[e] <= head_fresh & engine_idle[e] & (credit_q[e] == 2'd2);
+    end
+
+    // Geometry taken in the same cycle as the enable, at acceptance
+    aec_clock_gate geometry_gate (
+      .clk(clk),
+      .enable(send_to[e] & head_first),
+      .test_enable(scan_en),
+      .gated_clk(geometry_clk)
+    );
+
+    always_ff @(posedge geometry_clk) begin
+      engine_width_q[e] <= head_width;
+      engine_height_q[e] <= head_height;
+      engine_ctu_q[e] <= head_ctu;
     end
   end
 

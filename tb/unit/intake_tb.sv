@@ -38,7 +38,7 @@ module intake_tb;
   logic disabled_event;
 
   aec_intake #(.NUM_ENGINES(N)) dut (
-    .clk(clk), .reset_n(reset_n), .handshake_enable(1'b1),
+    .clk(clk), .reset_n(reset_n), .handshake_enable(1'b1), .scan_en(1'b0),
     .syn_valid(syn_valid), .syn_ready(syn_ready), .syn_data(syn_data), .syn_patch(syn_patch),
     .syn_first(syn_first), .syn_last(syn_last), .syn_room(syn_room), .syn_next(syn_next),
     .cfg_enable(cfg_enable), .cfg_width(12'd100), .cfg_height(11'd50), .cfg_ctu(1'b1),
