@@ -215,6 +215,7 @@ module aec #(
     .clk(clk),
     .reset_n(core_reset_n),
     .handshake_enable(core_handshake_enable),
+    .scan_en(scan_en),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data),

@@ -10,6 +10,7 @@ module aec_merge #(
   input  logic clk,
   input  logic reset_n,
   input  logic handshake_enable,
+  input  logic scan_en,
 
   input  logic [NUM_ENGINES-1:0] out_valid,
   output logic [NUM_ENGINES-1:0] out_ready,
@@ -89,24 +90,42 @@ module aec_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
+  logic output_clk;
+  logic skid_clk;
+
+  aec_clock_gate output_gate (
+    .clk(clk),
+    .enable(output_free & (skid_valid | take)),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_valid) begin
       output_data <= skid_data;
       output_tag <= skid_tag;
       output_last <= skid_last;
       output_bytes <= skid_bytes;
-    end else if (output_free && take) begin
+    end else begin
       output_data <= take_data;
       output_tag <= take_tag;
       output_last <= take_last;
       output_bytes <= take_bytes;
     end
-    if (!output_free && take) begin
-      skid_data <= take_data;
-      skid_tag <= take_tag;
-      skid_last <= take_last;
-      skid_bytes <= take_bytes;
-    end
+  end
+
+  aec_clock_gate skid_gate (
+    .clk(clk),
+    .enable(~output_free & take),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= take_data;
+    skid_tag <= take_tag;
+    skid_last <= take_last;
+    skid_bytes <= take_bytes;
   end
 
   // Round robin after the engine granted last

@@ -22,7 +22,7 @@ module merge_tb;
   logic [7:0] tag_done_tag;
 
   aec_merge #(.NUM_ENGINES(N)) dut (
-    .clk(clk), .reset_n(reset_n), .handshake_enable(1'b1),
+    .clk(clk), .reset_n(reset_n), .handshake_enable(1'b1), .scan_en(1'b0),
     .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data), .out_bytes(out_bytes),
     .out_last(out_last), .out_tag(out_tag),
     .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_data(bs_data), .bs_patch(bs_patch),
