@@ -59,6 +59,7 @@ module aec_engine (
   aec_front u_front (
     .clk             (engine_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .now             (now),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),

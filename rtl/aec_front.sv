@@ -3,6 +3,7 @@
 module aec_front (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [7:0]   now,
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
@@ -54,6 +55,7 @@ module aec_front (
   aec_unpack u_unpack (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hold         (hold),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),

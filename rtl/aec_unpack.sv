@@ -7,6 +7,7 @@
 module aec_unpack (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
 
   input  logic         beat_valid,
@@ -139,7 +140,17 @@ module aec_unpack (
   assign load_shift_0 = count == 2'd2 && done;
   assign load_arrival_1 = beat_valid && ((count == 2'd1 && !done) || (count == 2'd2 && done));
 
-  always_ff @(posedge clk) begin
+  logic entry_0_clk;
+  logic entry_1_clk;
+
+  aec_clock_gate u_entry_0_gate (
+    .clk         (clk),
+    .enable      (load_shift_0 || load_arrival_0),
+    .test_enable (scan_en),
+    .gated_clk   (entry_0_clk)
+  );
+
+  always_ff @(posedge entry_0_clk) begin
     if (load_shift_0) begin
       data[0] <= data[1];
       tag[0] <= tag[1];
@@ -148,7 +159,7 @@ module aec_unpack (
       height[0] <= height[1];
       ctu[0] <= ctu[1];
       stamp[0] <= stamp[1];
-    end else if (load_arrival_0) begin
+    end else begin
       data[0] <= beat_data;
       tag[0] <= beat_tag;
       last[0] <= beat_last;
@@ -159,16 +170,21 @@ module aec_unpack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_arrival_1) begin
-      data[1] <= beat_data;
-      tag[1] <= beat_tag;
-      last[1] <= beat_last;
-      width[1] <= beat_width;
-      height[1] <= beat_height;
-      ctu[1] <= beat_ctu;
-      stamp[1] <= beat_stamp;
-    end
+  aec_clock_gate u_entry_1_gate (
+    .clk         (clk),
+    .enable      (load_arrival_1),
+    .test_enable (scan_en),
+    .gated_clk   (entry_1_clk)
+  );
+
+  always_ff @(posedge entry_1_clk) begin
+    data[1] <= beat_data;
+    tag[1] <= beat_tag;
+    last[1] <= beat_last;
+    width[1] <= beat_width;
+    height[1] <= beat_height;
+    ctu[1] <= beat_ctu;
+    stamp[1] <= beat_stamp;
   end
 
   // A beat stored while the head still holds elements starts unpacked; the

@@ -57,7 +57,7 @@ UNIT_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial un
 
 .PHONY: check-unpack-assertion check-ctx-store-assertion
 
-$(UNIT_DIR)/unpack/obj/bench: tb/unit/unpack_measure_tb.sv rtl/aec_unpack.sv
+$(UNIT_DIR)/unpack/obj/bench: tb/unit/unpack_measure_tb.sv rtl/aec_unpack.sv rtl/aec_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv
 	@mkdir -p $(UNIT_DIR)/unpack
 	verilator $(UNIT_OPTIONS) --top-module unpack_measure_tb --Mdir $(@D) -o bench $^ \
 	  > $(UNIT_DIR)/unpack/build.log 2>&1 || { tail -20 $(UNIT_DIR)/unpack/build.log; exit 1; }

@@ -2,6 +2,7 @@
 module aec_front (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [7:0]   now,
   input  logic         beat_valid,
   input  logic [255:0] beat_data,

@@ -5,6 +5,7 @@ module aec_front_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic [7:0] now = 8'd0;
 
   always #0.625 clk = ~clk;

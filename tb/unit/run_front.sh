@@ -8,7 +8,8 @@ mkdir -p "$work"
 verilator --binary --timing -j 4 -Wno-fatal --x-assign unique --x-initial unique \
   --top-module aec_front_tb -Mdir "$work/obj" \
   tb/unit/aec_front_tb.sv rtl/aec_front.sv rtl/aec_unpack.sv rtl/aec_binarizer.sv \
-  rtl/aec_neighbor.sv rtl/aec_line_ram.sv sim/fakeram7_256x32.sv > "$work/build.log"
+  rtl/aec_neighbor.sv rtl/aec_line_ram.sv rtl/aec_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv \
+  sim/fakeram7_256x32.sv > "$work/build.log"
 
 generate() {
   python3 tb/unit/front_cases.py --out "$work/$1" "${@:2}"

@@ -25,6 +25,7 @@ module unpack_measure_tb;
   aec_unpack dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .hold         (1'b0),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
