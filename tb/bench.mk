@@ -51,6 +51,42 @@ bench-all: $(BENCH_BIN)
 	done; \
 	exit $$status
 
+# Value dump of the workload run, the activity behind the load rates of the register groups. The locked
+# testbench runs inside a wrapper that only adds the dump, so the run is the one that the sign-off bench sees.
+ACTIVITY_DIR := $(BENCH_DIR)/activity
+ACTIVITY_BIN := $(ACTIVITY_DIR)/obj/bench
+ACTIVITY_TEST ?= workload
+ACTIVITY_DUMP := $(ACTIVITY_DIR)/$(ACTIVITY_TEST).vcd
+
+.PHONY: activity
+
+activity: $(ACTIVITY_DUMP)
+
+$(ACTIVITY_BIN): $(BENCH_SOURCES) $(BENCH_INCLUDES) tb/aec_activity_tb.sv
+	@mkdir -p $(ACTIVITY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --trace \
+	  -O1 -j $(BENCH_THREADS) -I. --top-module aec_activity_tb --Mdir $(ACTIVITY_DIR)/obj -o bench \
+	  $(BENCH_SOURCES) tb/aec_activity_tb.sv > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -30 $(ACTIVITY_DIR)/build.log; exit 1; }
+
+$(ACTIVITY_DUMP): $(ACTIVITY_BIN)
+	@timeout $(BENCH_TIMEOUT) $(ACTIVITY_BIN) +verilator+seed+1 +test=$(ACTIVITY_TEST) +period_ns=$(PERIOD_NS) \
+	  +dump=$@.part > $(ACTIVITY_DIR)/run.$(ACTIVITY_TEST).log 2>&1; \
+	  grep -q "^BENCH PASS" $(ACTIVITY_DIR)/run.$(ACTIVITY_TEST).log || { tail -20 $(ACTIVITY_DIR)/run.$(ACTIVITY_TEST).log; exit 1; }
+	mv $@.part $@
+
+# Load rate, size and feedback cost of every load-enabled register group, from the synthesized netlist and the
+# dump. The whole run after reset is counted, since the power analysis takes the workload run with no window.
+LOAD_NETLIST ?= $(BUILD)/synth/aec_synth.v
+LOAD_RATES := $(ACTIVITY_DIR)/load_rates
+
+.PHONY: load-rates
+
+load-rates: $(LOAD_NETLIST) $(ACTIVITY_DUMP) scripts/load_rates.py
+	python3 scripts/load_rates.py --netlist $(LOAD_NETLIST) --dump $(ACTIVITY_DUMP) \
+	  --log $(ACTIVITY_DIR)/run.$(ACTIVITY_TEST).log --csv $(LOAD_RATES).csv > $(LOAD_RATES).rst
+	cat $(LOAD_RATES).rst
+
 # RTL assertions seen to fire on a bad input. Each unit bench also runs without the bad input and must pass.
 UNIT_DIR := $(BENCH_DIR)/unit
 UNIT_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -O1 -j $(BENCH_THREADS)
