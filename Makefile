@@ -101,7 +101,7 @@ check-views-probe:
 	@grep "FAIL" $(LOGS)/check_views_probe.log
 	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
 
-ci:: check-views-probe check-unit-cells
+ci:: check-views-probe check-unit-cells check-load-rates
 
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
@@ -166,6 +166,34 @@ check-unit-cells:
 	@if python3 scripts/unit_cells.py $(BUILD)/probe/truncated.v; then \
 		echo "check-unit-cells: the count passed a truncated netlist"; exit 1; fi
 	@echo "check-unit-cells: the truncated netlist is refused"
+
+# The load rates must refuse a netlist cut off inside an instance, a dump cut off inside a line and a dump that
+# ends before the run did
+.PHONY: check-load-rates check-load-rates-dump
+check-load-rates:
+	@mkdir -p $(BUILD)/probe
+	@printf 'module aec (clk);\n  input clk;\n  DFFHQNx1_ASAP7_75t_L \\intake.now_q[0]$$_DFF_P_  (\n    .CLK(clk),\n' \
+		> $(BUILD)/probe/truncated.v
+	@printf '$$timescale 1ps $$end\n' > $(BUILD)/probe/empty.vcd
+	@if python3 scripts/load_rates.py --netlist $(BUILD)/probe/truncated.v --dump $(BUILD)/probe/empty.vcd \
+		> $(BUILD)/probe/load_rates.log 2>&1; then \
+		echo "check-load-rates: the load rates passed a truncated netlist"; exit 1; fi
+	@grep "^FAIL netlist" $(BUILD)/probe/load_rates.log
+	@echo "check-load-rates: the truncated netlist is refused"
+
+check-load-rates-dump: $(LOAD_NETLIST) $(ACTIVITY_DUMP)
+	@mkdir -p $(BUILD)/probe
+	@head -c $$(( $$(stat -c %s $(ACTIVITY_DUMP)) / 2 )) $(ACTIVITY_DUMP) > $(BUILD)/probe/cut.vcd
+	@if python3 scripts/load_rates.py --netlist $(LOAD_NETLIST) --dump $(BUILD)/probe/cut.vcd \
+		> $(BUILD)/probe/load_rates.log 2>&1; then \
+		echo "check-load-rates-dump: the load rates passed a dump cut inside a line"; exit 1; fi
+	@grep "^FAIL dump" $(BUILD)/probe/load_rates.log
+	@head -n $$(( $$(wc -l < $(ACTIVITY_DUMP)) / 2 )) $(ACTIVITY_DUMP) > $(BUILD)/probe/cut.vcd
+	@if python3 scripts/load_rates.py --netlist $(LOAD_NETLIST) --dump $(BUILD)/probe/cut.vcd \
+		--log $(ACTIVITY_DIR)/run.$(ACTIVITY_TEST).log > $(BUILD)/probe/load_rates.log 2>&1; then \
+		echo "check-load-rates-dump: the load rates passed a dump that ends before the run"; exit 1; fi
+	@grep "^FAIL dump" $(BUILD)/probe/load_rates.log
+	@echo "check-load-rates-dump: both cut dumps are refused"
 
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1 \
