@@ -131,3 +131,42 @@ module aec``), and ``--cells 55259``, the standard cells without the macros,
 fails with ``the netlist holds 55,271 instances, 55,259 were expected``. The
 rows-against-netlist test itself cannot be reached from an input, because
 every instance falls into a row, so it guards the script's grouping only.
+
+Register load rates
+===================
+
+``make load-rates`` lists every load-enabled register group with its flops,
+the feedback cells in front of them and the share of cycles in which it loads
+on the workload run. The dump comes from ``make activity``, which runs the
+testbench's ``+test=workload`` inside a wrapper that only adds a VCD of the
+design. We count the whole run after reset, since the power analysis takes the
+workload run with no window: 3,450 clk cycles and 1,726 cfg_clk cycles, to
+4,321,250 ps. The first table was taken from release 1.0's netlist
+(``LOAD_NETLIST`` set to it) and the dump of fab5d0f's RTL, which is release
+1.0's. It has 135 groups with 11,029 flops, 10,997 of them with an enable, and
+10,687 feedback cells. These are the largest by idle flops:
+
+================================================ ===== ========= ========= ==========
+Group                                            Flops Load rate Gate open Idle flops
+================================================ ===== ========= ========= ==========
+``engine[*].core.u_front.u_neighbor.word_valid`` 1024  0.0927    0.9080    929.1
+``engine[*].core.u_front.u_unpack.data[1]``      928   0.0406    0.9080    890.3
+``engine[*].core.u_front.u_unpack.data[0]``      928   0.0409    0.9080    890.1
+``intake.beat_data_q``                           928   0.0409              890.1
+``engine[*].core.u_ctx_store.recent_word[*]``    1024  0.4649    0.9080    548.0
+================================================ ===== ========= ========= ==========
+
+A group with a named load condition in the RTL is measured on that condition,
+and on an engine only in cycles in which the engine's clock gate is open. The
+others are measured by the cycles in which any of their bits changes, which is
+a lower bound. For an array the rate is that of the condition shared by its
+entries, so a single entry loads less often.
+
+``make check-load-rates`` writes a netlist cut off inside an instance and sees
+it refused (``FAIL netlist ends before endmodule (instance)``). Release 1.0's
+netlist cut at 7 MB fails with ``netlist line 184701: cannot read '    .'``.
+``make check-load-rates-dump`` cuts the dump inside a line (``FAIL dump line
+562713: cannot read 'b0110...'``) and at a line half way through the run
+(``FAIL dump ends at 2076875 ps, the run at 4321250 ps``). A netlist without
+the flops of ``intake.head_tag`` and a dump without ``head_load_skid`` also
+fail, each naming what is missing.

@@ -564,7 +564,7 @@ def rows_of(groups, probes, cycles, gate_open):
             "beat storage": "yes" if BEAT_STORAGE.match(group) else "",
             "clock": clock,
             "flops": count,
-            "per engine": count // ENGINES if engine_group else "",
+            "per engine": count // ENGINES if engine_group or len(parts) == ENGINES else "",
             "with enable": sum(flop["enable"] for flop in flops),
             "with reset": sum(flop["reset"] for flop in flops),
             "feedback cells": sum(feedback.values()),
