@@ -84,9 +84,11 @@ set sites [expr {int(round($core_target / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 # The outline is frozen: the netlist's own figure is printed beside it, and a
-# netlist that no longer fits it at 53% within a row stops the flow.
+# netlist that needs more core area at 53% than the frozen outline holds, by
+# more than a row, stops the flow. A smaller netlist keeps the outline and runs
+# at a lower starting utilization, so that the pins and die do not move.
 puts "floorplan: netlist asks for $rows rows by $sites sites, frozen at $frozen_rows by $frozen_sites"
-if {abs($rows - $frozen_rows) > 1 || abs($sites - $frozen_sites) > 60} {
+if {$core_target > ($frozen_rows + 1) * $row_height * $frozen_sites * $site_width} {
     error "floorplan: the netlist no longer fits the frozen outline at $core_utilization"
 }
 set rows $frozen_rows

@@ -32,8 +32,15 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / $core_area}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 note "starting utilization [format %.4f $utilization], die [format %.3f [microns [$die dx]]] x [format %.3f [microns [$die dy]]] um"
-if {abs($utilization - $core_utilization) > 0.005} {
-    fail "starting utilization [format %.4f $utilization] is not $core_utilization"
+# The outline is the one frozen at RTL freeze from 53%. A later netlist may fill it less, never more.
+set site [[lindex [$block getRows] 0] getSite]
+set rows [expr {round(double([$core dy]) / [$site getHeight])}]
+set core_sites [expr {round(double([$core dx]) / [$site getWidth])}]
+if {$rows != $frozen_rows || $core_sites != $frozen_sites} {
+    fail "core of $rows rows by $core_sites sites is not the frozen $frozen_rows by $frozen_sites"
+}
+if {$utilization > $core_utilization + 0.005} {
+    fail "starting utilization [format %.4f $utilization] is over $core_utilization"
 }
 if {abs($aspect - $die_aspect) / $die_aspect > 0.01} {
     fail "die aspect [format %.3f $aspect] is not $die_aspect"
