@@ -115,8 +115,9 @@ puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, as
     [format %.3f [expr {$die_width / $die_height}]], utilization\
     [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 dict for {unit area} [lsort -stride 2 -index 0 $unit_area] {
-    puts "floorplan: unit $unit [format %.1f $area] um2"
+    puts "floorplan: unit $unit [format %.1f $area] um2, frozen [format %.1f [dict get $frozen_unit_area $unit]] um2"
 }
+set unit_area $frozen_unit_area
 
 # Macros of each engine
 set line_macros [dict create]
@@ -276,7 +277,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Pins by interface
 # The syntax link takes the middle half of the north edge and the bitstream link that of the south edge. Clocks,
 # resets, test and AXI4-Lite enter on the west edge.
-set quarter [expr {$die_width / 4}]
 set north [list]
 set south [list]
 set west [list]
@@ -293,11 +293,9 @@ foreach port [$block getBTerms] {
         lappend west $name
     }
 }
-set_io_pin_constraint -pin_names $north -region top:[format %.3f $quarter]-[format %.3f [expr {3 * $quarter}]]
-set_io_pin_constraint -pin_names $south -region bottom:[format %.3f $quarter]-[format %.3f [expr {3 * $quarter}]]
-set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south
-puts "floorplan: pins north [llength $north], south [llength $south], west [llength $west]"
+# The pins were placed so for release 1.0 and are now read back from its floorplan, so that they do not move.
+source $frozen_pins
+puts "floorplan: pins north [llength $north], south [llength $south], west [llength $west], as in $frozen_pins"
 
 source flow/scan_swap.tcl
 source flow/pdn.tcl

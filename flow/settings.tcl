@@ -29,6 +29,15 @@ set core_margin 2.16
 # 318.276 x 79.380 um.
 set frozen_rows 278
 set frozen_sites 5814
+# Columns and macro places stay as frozen with the outline. They follow these unit areas of the RTL-freeze
+# netlist after scan (um2), not the current netlist's, which the floorplan prints beside them.
+set frozen_unit_area {
+    config 127.3 spine 1470.1
+    {engine0 front} 867.0 {engine0 back} 1030.7 {engine1 front} 867.0 {engine1 back} 1030.7
+    {engine2 front} 867.0 {engine2 back} 1030.7 {engine3 front} 867.0 {engine3 back} 1030.7
+}
+# Signal pins stay where release 1.0 placed them, so that the chip's wiring to the block holds.
+set frozen_pins flow/pin_places.tcl
 set macro_halo 2.0
 set min_channel 14.0
 set site asap7sc7p5t
