@@ -152,6 +152,7 @@ module aec_front (
   aec_neighbor u_neighbor (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .next_valid    (elem_valid),
     .next_wants    (next_wants),
     .next_word     (elem_slot[24:17]),

@@ -8,6 +8,7 @@
 module aec_neighbor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // next element, in S2
   input  logic        next_valid,
@@ -152,12 +153,22 @@ module aec_neighbor (
   end
 
   // valid bits, set as each word is written
+  // Reset and the patch clear open the gate as well, because both are
+  // synchronous.
   logic [255:0] word_valid;
+  logic         valid_clk;
 
-  always_ff @(posedge clk) begin
+  aec_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (write_enable | patch_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n || patch_clear) begin
       word_valid <= '0;
-    end else if (write_enable) begin
+    end else begin
       word_valid[ram_address] <= 1'b1;
     end
   end
@@ -227,7 +238,16 @@ module aec_neighbor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  aec_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (cu_write | write_done),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (cu_write && write_count_after == COUNT_BITS'(i)) begin
         write_base[i] <= cu_base;
@@ -259,11 +279,20 @@ module aec_neighbor (
     row_free[4] = row_free[4] || !head_ctu;
   end
 
-  always_ff @(posedge clk) begin
+  logic left_clk;
+
+  aec_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (cu_write | patch_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
     for (int i = 0; i < 32; i++) begin
       if (!rst_n || patch_clear) begin
         left[i] <= 4'd0;
-      end else if (cu_write && ((5'(i) ^ head_y) & ~row_free) == 5'd0) begin
+      end else if (((5'(i) ^ head_y) & ~row_free) == 5'd0) begin
         left[i] <= state;
       end
     end
