@@ -8,6 +8,7 @@
 module aec_binarizer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
 
   // next element
@@ -341,13 +342,26 @@ module aec_binarizer (
     end
   end
 
+  // element fields
+  logic element_clk;
+
+  aec_clock_gate u_element_gate (
+    .clk         (clk),
+    .enable      (elem_take),
+    .test_enable (scan_en),
+    .gated_clk   (element_clk)
+  );
+
+  always_ff @(posedge element_clk) begin
+    slot <= elem_slot;
+    in_patch <= elem_inside;
+    close <= elem_close;
+    tag <= elem_tag;
+    ctu <= elem_ctu;
+  end
+
   always_ff @(posedge clk) begin
     if (elem_take) begin
-      slot <= elem_slot;
-      in_patch <= elem_inside;
-      close <= elem_close;
-      tag <= elem_tag;
-      ctu <= elem_ctu;
       measure <= elem_measure;
       first_bin <= 1'b1;
       index <= 5'd0;

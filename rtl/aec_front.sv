@@ -101,6 +101,7 @@ module aec_front (
   aec_binarizer u_binarizer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .hold            (hold),
     .elem_valid      (elem_valid),
     .elem_slot       (elem_slot),
