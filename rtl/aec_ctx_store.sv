@@ -7,6 +7,7 @@
 module aec_ctx_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bin_valid,
   input  logic        bin_value,
@@ -125,12 +126,21 @@ module aec_ctx_store (
     end
   end
 
+  logic valid_clk;
+
+  aec_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (patch_clear | s6_write),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
   for (genvar word = 0; word < 128; word++) begin : g_valid
     if (word_used(word)) begin : g_used
-      always_ff @(posedge clk) begin
+      always_ff @(posedge valid_clk) begin
         if (patch_clear) begin
           word_valid[word] <= 1'b0;
-        end else if (s6_write && s6_pnum == valid_pnum && s6_address == 7'(word)) begin
+        end else if (s6_pnum == valid_pnum && s6_address == 7'(word)) begin
           word_valid[word] <= 1'b1;
         end
       end
@@ -164,16 +174,24 @@ module aec_ctx_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s6_write) begin
-      recent_word[0] <= s6_word;
-      recent_address[0] <= s6_address;
-      recent_pnum[0] <= s6_pnum;
-      for (int i = 1; i < RECENT; i++) begin
-        recent_word[i] <= recent_word[i - 1];
-        recent_address[i] <= recent_address[i - 1];
-        recent_pnum[i] <= recent_pnum[i - 1];
-      end
+  // Every write shifts all four entries, so one gate serves them.
+  logic recent_clk;
+
+  aec_clock_gate u_recent_gate (
+    .clk         (clk),
+    .enable      (s6_write),
+    .test_enable (scan_en),
+    .gated_clk   (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
+    recent_word[0] <= s6_word;
+    recent_address[0] <= s6_address;
+    recent_pnum[0] <= s6_pnum;
+    for (int i = 1; i < RECENT; i++) begin
+      recent_word[i] <= recent_word[i - 1];
+      recent_address[i] <= recent_address[i - 1];
+      recent_pnum[i] <= recent_pnum[i - 1];
     end
   end
 

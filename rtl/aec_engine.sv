@@ -110,6 +110,7 @@ module aec_engine (
   aec_ctx_store u_ctx_store (
     .clk             (engine_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .bin_valid       (bin_valid),
     .bin_value       (bin_value),
     .bin_kind        (bin_kind),

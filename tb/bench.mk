@@ -62,7 +62,8 @@ $(UNIT_DIR)/unpack/obj/bench: tb/unit/unpack_measure_tb.sv rtl/aec_unpack.sv rtl
 	verilator $(UNIT_OPTIONS) --top-module unpack_measure_tb --Mdir $(@D) -o bench $^ \
 	  > $(UNIT_DIR)/unpack/build.log 2>&1 || { tail -20 $(UNIT_DIR)/unpack/build.log; exit 1; }
 
-$(UNIT_DIR)/ctx_store/obj/bench: tb/unit/ctx_store_reset_tb.sv rtl/aec_ctx_store.sv rtl/aec_ctx_ram.sv sim/fakeregfile_64x64.sv
+$(UNIT_DIR)/ctx_store/obj/bench: tb/unit/ctx_store_reset_tb.sv rtl/aec_ctx_store.sv rtl/aec_ctx_ram.sv rtl/aec_clock_gate.sv \
+		sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv
 	@mkdir -p $(UNIT_DIR)/ctx_store
 	verilator $(UNIT_OPTIONS) --top-module ctx_store_reset_tb --Mdir $(@D) -o bench $^ \
 	  > $(UNIT_DIR)/ctx_store/build.log 2>&1 || { tail -20 $(UNIT_DIR)/ctx_store/build.log; exit 1; }

@@ -30,6 +30,7 @@ module ctx_store_reset_tb;
   aec_ctx_store dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .bin_valid       (bin_valid),
     .bin_value       (bin_value),
     .bin_kind        (bin_kind),
