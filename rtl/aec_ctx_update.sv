@@ -7,6 +7,7 @@
 module aec_ctx_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s5_valid,
   input  logic        s5_value,
@@ -65,12 +66,20 @@ module aec_ctx_update (
     s6_stamp <= s5_stamp;
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_valid && s5_kind == KIND_REGULAR) begin
-      fast <= s5_context[15:0];
-      slow <= s5_context[31:16];
-      partner <= s5_partner;
-    end
+  // estimates, taken for regular bins only
+  logic estimate_clk;
+
+  aec_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (s5_valid & (s5_kind == KIND_REGULAR)),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    fast <= s5_context[15:0];
+    slow <= s5_context[31:16];
+    partner <= s5_partner;
   end
 
   // update, the context loop

@@ -154,6 +154,7 @@ module aec_engine (
   aec_ctx_update u_ctx_update (
     .clk           (engine_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .s5_valid      (s5_valid),
     .s5_value      (s5_value),
     .s5_kind       (s5_kind),
