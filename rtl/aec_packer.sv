@@ -52,13 +52,23 @@ module aec_packer (
   logic [3:0] queue_level;
   logic       consume;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      queue_bits[queue_write] <= in_bits;
-      queue_count[queue_write] <= in_count;
-      queue_carry[queue_write] <= in_carry;
-      queue_end[queue_write] <= in_end;
-      queue_tag[queue_write] <= in_tag;
+  // entries, each on its own clock gate
+  for (genvar i = 0; i < QUEUE; i++) begin : g_entry
+    logic entry_clk;
+
+    aec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && queue_write == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_bits[i] <= in_bits;
+      queue_count[i] <= in_count;
+      queue_carry[i] <= in_carry;
+      queue_end[i] <= in_end;
+      queue_tag[i] <= in_tag;
     end
   end
 
@@ -248,14 +258,11 @@ module aec_packer (
     if (!rst_n) begin
       byte_state <= BYTE_IDLE;
       held_valid <= 1'b0;
-      ff_count <= '0;
     end else begin
       case (byte_state)
         BYTE_IDLE: begin
-          if (byte_take) begin
-            if (!resolve) begin
-              ff_count <= ff_count + 24'd1;
-            end else if (ff_count == 24'd0 && !offer_last) begin
+          if (byte_take && resolve) begin
+            if (ff_count == 24'd0 && !offer_last) begin
               held_valid <= 1'b1;
             end else if (ff_count != 24'd0) begin
               byte_state <= BYTE_RUN;
@@ -266,7 +273,6 @@ module aec_packer (
         end
         BYTE_RUN: begin
           if (segment_fire) begin
-            ff_count <= ff_count - {19'd0, segment_length};
             if (ff_count == {19'd0, segment_length}) begin
               if (next_last) begin
                 byte_state <= BYTE_TAIL;
@@ -287,13 +293,45 @@ module aec_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (byte_take && resolve) begin
-      next_byte <= offer_byte;
-      next_carry <= bit_carry;
-      next_last <= offer_last;
-      byte_tag <= bit_tag;
+  // Count of 0xff bytes: up for each unresolved byte taken, down as a run
+  // leaves. Reset opens the gate as well, because the reset is synchronous.
+  logic count_clk;
+
+  aec_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((byte_take & ~resolve) | ((byte_state == BYTE_RUN) & segment_fire) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      ff_count <= '0;
+    end else if (byte_state == BYTE_RUN) begin
+      ff_count <= ff_count - {19'd0, segment_length};
+    end else begin
+      ff_count <= ff_count + 24'd1;
     end
+  end
+
+  // resolving byte
+  logic next_clk;
+
+  aec_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (byte_take & resolve),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_byte <= offer_byte;
+    next_carry <= bit_carry;
+    next_last <= offer_last;
+    byte_tag <= bit_tag;
+  end
+
+  always_ff @(posedge clk) begin
     if (byte_take && resolve && ff_count == 24'd0 && !offer_last) begin
       held_byte <= offer_byte;
     end else if (byte_state == BYTE_RUN && segment_fire && ff_count == {19'd0, segment_length}) begin
@@ -325,10 +363,17 @@ module aec_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (segment_fire) begin
-      word_data <= merged;
-    end
+  logic fill_clk;
+
+  aec_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (segment_fire),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    word_data <= merged;
   end
 
   always_ff @(posedge clk) begin

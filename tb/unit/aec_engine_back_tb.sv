@@ -131,8 +131,11 @@ module aec_engine_back_tb;
     measured = 0;
     received = 0;
     errors = 0;
+    // Reset changes at the falling edge, as after a synchronizer flop. A change
+    // at the rising edge would race the clock gates that reset opens.
     repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
 
     // reset in mid-patch, once the cut patch's bits are in the packer
     if (cut_count > 0) begin
@@ -141,9 +144,10 @@ module aec_engine_back_tb;
       end
       repeat (12) @(posedge clk);
       $display("reset after %0d bins, packer level %0d", cut_count, dut.u_packer.bit_level);
-      rst_n <= 1'b0;
-      repeat (3) @(posedge clk);
-      rst_n <= 1'b1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
     end
     while (received < word_count && cycles < 40 * bin_count + 20000) begin
       @(posedge clk);
