@@ -281,13 +281,9 @@ module aec_engine (
     if (!rst_n) begin
       mon_bins <= '0;
       mon_window_bins <= '0;
-      mon_lat_last <= '0;
-      mon_lat_max <= '0;
     end else if (mon_clear) begin
       mon_bins <= {31'd0, ev_bin};
       mon_window_bins <= {31'd0, window_bin};
-      mon_lat_last <= lat_event ? latency : 8'd0;
-      mon_lat_max <= lat_event ? latency : 8'd0;
     end else begin
       if (ev_bin) begin
         mon_bins <= mon_bins + 32'd1;
@@ -295,11 +291,30 @@ module aec_engine (
       if (window_bin) begin
         mon_window_bins <= mon_window_bins + 32'd1;
       end
-      if (lat_event) begin
-        mon_lat_last <= latency;
-        if (latency > mon_lat_max) begin
-          mon_lat_max <= latency;
-        end
+    end
+  end
+
+  // latency monitor; reset opens its gate as well, because it is synchronous
+  logic latency_clk;
+
+  aec_clock_gate u_latency_gate (
+    .clk         (engine_clk),
+    .enable      (mon_clear | lat_event | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
+  );
+
+  always_ff @(posedge latency_clk) begin
+    if (!rst_n) begin
+      mon_lat_last <= '0;
+      mon_lat_max <= '0;
+    end else if (mon_clear) begin
+      mon_lat_last <= lat_event ? latency : 8'd0;
+      mon_lat_max <= lat_event ? latency : 8'd0;
+    end else begin
+      mon_lat_last <= latency;
+      if (latency > mon_lat_max) begin
+        mon_lat_max <= latency;
       end
     end
   end
