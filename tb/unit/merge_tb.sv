@@ -42,7 +42,9 @@ module merge_tb;
   int worst_wait = 0;
   int done_count = 0;
 
-  // Engine FIFOs: word k of engine e carries {e, k}; every eighth word ends a patch
+  // Engine FIFOs: word k of engine e carries {e, k}; every eighth word ends a patch.
+  // Their state changes by non-blocking assignment, as a register's would, so that
+  // the merge's gated registers sample the words of the cycle before the edge.
   always_comb begin
     for (int e = 0; e < N; e++) begin
       out_valid[e] = fifo_count[e] > 0;
@@ -60,7 +62,7 @@ module merge_tb;
         automatic int count = fifo_count[e];
         if (out_valid[e] && out_ready[e]) begin
           count--;
-          consumed[e]++;
+          consumed[e] <= consumed[e] + 1;
           since_last[e] = 0;
         end else if (out_valid[e]) begin
           since_last[e]++;
@@ -70,7 +72,7 @@ module merge_tb;
           count++;
           produced[e]++;
         end
-        fifo_count[e] = count;
+        fifo_count[e] <= count;
       end
       if (bs_valid && bs_ready) begin
         automatic int e = int'(bs_data[31:16]);
