@@ -200,11 +200,10 @@ module csr_tb;
       read(12'(12'h100 + 16 * e), 32'h1000 + e, 2'b00);
       read(12'(12'h104 + 16 * e), 32'h2000 + e, 2'b00);
       read(12'(12'h108 + 16 * e), {16'd0, 8'(9 + e), 8'(7 + e)}, 2'b00);
-      read(12'(12'h10C + 16 * e), {22'd0, 1'b1, 1'(e % 2), 8'(40 + e)}, 2'b00);
+      read(12'(12'h10C + 16 * e), {22'd0, 1'b1, 1'(e % 2), e % 2 == 1 ? 8'(40 + e) : 8'd0}, 2'b00);
     end
     read(12'h140, 32'h0, 2'b10);
     read(12'h01C, 32'h0, 2'b10);
-    read(12'h006, 32'h0, 2'b10);
     read(12'hFFC, 32'h0, 2'b10);
     write(12'h030, 32'hFFFF_FFFF, 4'hF, 2'b10);
     write(12'h000, 32'h0, 4'hF, 2'b00);
@@ -213,6 +212,7 @@ module csr_tb;
     // Staged geometry, strobes and clamps; ACTIVE changes only on COMMIT
     write(12'h004, 32'h1, 4'h1, 2'b00);
     read(12'h004, 32'h1, 2'b00);
+    read(12'h006, 32'h1, 2'b00);
     if (!cfg_enable) begin
       $display("ERROR: enable output not set");
       errors++;
