@@ -20,11 +20,18 @@ foreach path [find_timing_paths -path_delay min -from $port_inputs -scenes fast 
     }
 }
 
+# A leaf that hangs straight on a clock gate cannot pass the gate, so the gate itself moves one stage up, which
+# takes the stage off every register of that gate. The log lists the gates moved.
 set moved 0
 set parents {}
+set gates [dict create]
 dict for {name leaf} $leaf_drivers {
     set input [$leaf findITerm A]
     set parent [[[$input getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$parent getMaster] getName]]} {
+        dict set gates [$parent getName] $parent
+        continue
+    }
     if {![string match BUF* [[$parent getMaster] getName]] || [string match clk_trunk_* [$parent getName]]} {
         continue
     }
@@ -33,6 +40,20 @@ dict for {name leaf} $leaf_drivers {
     $input connect $grandparent_net
     lappend parents $parent
     incr moved
+}
+set gates_moved 0
+dict for {name gate} $gates {
+    set input [$gate findITerm CLK]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$parent getMaster] getName]] || [string match clk_trunk_* [$parent getName]]} {
+        continue
+    }
+    set grandparent_net [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $grandparent_net
+    lappend parents $parent
+    incr gates_moved
+    puts "port clocks: gate $name one stage up"
 }
 set removed 0
 foreach parent [lsort -unique $parents] {
@@ -43,4 +64,5 @@ foreach parent [lsort -unique $parents] {
         incr removed
     }
 }
-puts "port clocks: $moved of [dict size $leaf_drivers] leaf buffers one stage up, $removed parents removed"
+puts "port clocks: $moved of [dict size $leaf_drivers] leaf buffers one stage up, $gates_moved of\
+    [dict size $gates] clock gates one stage up, $removed parents removed"
