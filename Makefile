@@ -26,8 +26,8 @@ INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl fl
 INPUTS_detail_place := $(BUILD)/global_place.sha $(LAYOUT_COMMON) flow/detail_place.tcl
 ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
 INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl \
-	flow/scan_order.tcl flow/port_clocks.tcl
-INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl flow/decap.tcl
+	flow/scan_order.tcl flow/port_clocks.tcl flow/gate_leads.tcl
+INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl flow/port_hold.tcl flow/decap.tcl
 INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) flow/eco.tcl
 INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl flow/clock_procs.tcl
 

@@ -18,6 +18,31 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Clock gates against their registers
+# Each gate should stand among the registers that it clocks, so that its subtree stays short. The report gives
+# each gate's distance from the centre of its registers.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count} {
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $sum_x / $count) + abs($y - $sum_y / $count)) / $dbu}]
+        puts "clock tree: gate [$inst getName] [format %.1f $distance] um from the centre of its $count loads"
+    }
+}
+
 # Macro clock pins off the nets until the trees stand
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -243,6 +268,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/port_clocks.tcl
 estimate_parasitics -placement
+source flow/gate_leads.tcl
 source flow/scan_order.tcl
 
 global_connect

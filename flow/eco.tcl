@@ -31,14 +31,15 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Repair round
-# Only when the extracted timing fails: the changed nets lose their wires and are routed again.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Only when the extracted timing fails or hold lies under the ECO margin: the changed nets lose their wires and
+# are routed again.
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
     global_route -start_incremental
     repair_design
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 0
     }
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

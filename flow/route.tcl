@@ -28,7 +28,10 @@ report_worst_slack -min
 # Repair on the global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source flow/port_hold.tcl
+# Hold is padded only where it misses the margin, since the placement estimate asks for more than the routed
+# wires need. What the routed wires still miss is repaired in the ECO stage.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route -start_incremental

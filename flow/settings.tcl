@@ -87,14 +87,35 @@ set macro_clock_reach 160.0
 set macro_clock_rounds 3
 set macro_clock_tolerance 10.0
 set macro_clock_ps_per_um 0.2
+# Copy registers behind their own gates take their clock early, by these leads (ps at SS) ahead of the mean
+# arrival at the clk registers. Each later copy stage is led further than the stage that feeds it, and the port
+# registers (skid and head) stay inside sign-off's 30 ps of the mean.
+set gate_leads {
+    intake.skid_gate.gate 25.0
+    intake.head_gate.gate 25.0
+    intake.g_engine*.beat_gate.gate 25.0
+    engine*.u_unpack.u_entry_1_gate.gate 55.0
+    engine*.u_unpack.u_entry_0_gate.gate 65.0
+}
+set gate_lead_rounds 3
+set gate_lead_tolerance 5.0
 set config_delay_buffer BUFx4_ASAP7_75t_L
 set config_clock_tolerance 5.0
 
 # Repair after the clock tree (ps)
-# Hold is repaired only on the global routes, where the routed clock wires have moved each engine's arrivals by
-# 6 to 16 ps from their placement estimate.
+# Hold is repaired on the global routes, where the routed clock wires have moved each engine's arrivals by 6 to
+# 16 ps from their placement estimate, and only at the ends that miss the margin there. The routed ECO mends what
+# the extracted wires still miss.
 set setup_margin 10
 set hold_margin 5
+# The routed ECO keeps a little hold in hand for the sign-off's own extraction.
+set eco_hold_margin 2
+
+# Hold at the input ports: a stem buffer for each port while every load of the port still needs this much (ps)
+set port_hold_ports {syn_* bs_* axi_*}
+set port_hold_buffer BUFx2_ASAP7_75t_L
+set port_hold_least 8.0
+set port_hold_rounds 4
 
 # Routing
 # Global routing keeps a share of each layer's tracks back for detailed routing's pin access and vias.
