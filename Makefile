@@ -101,7 +101,7 @@ check-views-probe:
 	@grep "FAIL" $(LOGS)/check_views_probe.log
 	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
 
-ci:: check-views-probe check-unit-cells check-cell-kinds check-load-rates
+ci:: check-views-probe check-unit-cells check-cell-kinds check-output-inverters check-load-rates
 
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
@@ -180,6 +180,22 @@ check-cell-kinds:
 	@if python3 scripts/cell_kinds.py $(BUILD)/probe/truncated_kinds.v; then \
 		echo "check-cell-kinds: the kind count passed a truncated netlist"; exit 1; fi
 	@echo "check-cell-kinds: the truncated netlist is refused"
+
+# Output inverters of the synthesized netlist by what they drive
+.PHONY: output-inverters check-output-inverters
+output-inverters: $(BUILD)/synth/aec_synth.v
+	python3 scripts/output_inverters.py $<
+
+# The classification must refuse a netlist cut off inside an instance
+check-output-inverters:
+	@mkdir -p $(BUILD)/probe
+	@printf 'module aec (clk);\n  input clk;\n  DFFHQNx1_ASAP7_75t_L \\intake.now_q[0]$$_DFF_P_  (\n    .CLK(clk),\n' \
+		> $(BUILD)/probe/truncated_inverters.v
+	@if python3 scripts/output_inverters.py $(BUILD)/probe/truncated_inverters.v \
+		> $(BUILD)/probe/output_inverters.log 2>&1; then \
+		echo "check-output-inverters: the classification passed a truncated netlist"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/probe/output_inverters.log
+	@echo "check-output-inverters: the truncated netlist is refused"
 
 # The load rates must refuse a netlist cut off inside an instance, a dump cut off inside a line and a dump that
 # ends before the run did

@@ -477,6 +477,99 @@ The frozen netlist of cf0d258 had 55,507 cells with the same 14,345
 registers. The 248 fewer cells of f93ed5a come from combinational logic that
 synthesis built differently after the change to the engine's clock enable.
 
+Output inverters
+----------------
+
+The flops that synthesis may use have a single output, ``QN``. In the kit's
+Liberty files ``DFFHQNx1`` to ``DFFHQNx3`` store the complement of ``D`` and
+show it at ``QN``, and their scan twins ``SDFHx1`` to ``SDFHx3`` do the same
+with ``SI`` in shift. ``DFFHQx4`` is the only rising-edge flop with a ``Q``
+output, and it is barred because it has no scan twin. Synthesis keeps every
+register upright, with the RTL value at ``D``, so a reader that needs the
+true value gets it through an inverter on ``QN``. The register record of the
+synthesis of 1174371 lists all 14,345 bits as kept and read inverted at
+``QN``.
+
+No setting of ours lets synthesis store a complement instead. Under the kept
+register policy each register is paired by name with the RTL and stored
+upright, and the same-polarity rule only restates this for our design: a
+build without it gave the same netlist byte for byte. A build under the free
+register policy still stored every bit upright and had 103 fewer output
+inverters. The equivalence proof and the RTL check compare the netlist
+register by register from matching start states, so a register that held its
+complement would have to be matched with an inversion or be written as a
+complement in the RTL under a name of its own.
+
+The table counts the output inverters of the synthesized netlist of 1174371
+by what they drive, following buffers (``make output-inverters``). An
+inverter is mixed when its loads fall into more than one class. Of the 9,187
+inverters, 8,913 are ``INVx1``.
+
+=========================== ========= ======================================
+Inverter drives             Inverters Largest groups
+=========================== ========= ======================================
+D of another flop (copy)    922       head register to the four S1 beat
+                                      registers (232), recent words 1 to 2
+                                      and 2 to 3 (408)
+feedback cell of own flop   1,141     packer word being filled (480), valid
+                                      bits of the context store (320),
+                                      intake busy table (136)
+logic                       2,806     beat queue entry 1 (928), intake skid
+                                      (232), merge skid (128)
+output port                 168       merge output register (133), CSR read
+                                      data and response (33), ``syn_next``
+clock gate enable           0
+macro pin                   96        line buffer write data
+mixed                       4,054     line buffer valid bits, feedback and
+                                      logic (1,024), S1 beat registers, copy
+                                      and logic (928)
+**total**                   9,187
+=========================== ========= ======================================
+
+The other 5,158 flops need no output inverter, because every reader of their
+``QN`` takes the complement. Most of them are words that a multiplexer
+selects among, such as the four output FIFO words (2,048 flops) and beat
+queue entry 0 (812). Synthesis builds such a multiplexer from OR-AND cells on
+the ``QN`` of every word (``OA331x1``, ``OA332x1``, ``OA22x2``) and inverts
+once behind it.
+
+Each class stays for the following reasons.
+
+Copy registers
+  The copy is stored upright, so its ``D`` needs the true value. Storing every
+  second stage as a complement would remove the inverter, and also the one
+  behind the complemented stage where nothing reads its ``QN`` directly. The
+  inverter is then the only cell on that ``D`` path, and removing it leaves
+  the path about 14 ps shorter at the fast corner (an ``INVx1`` on such
+  paths in a routed layout). The worst hold slack at FF is 5.7 ps against an
+  8 ps uncertainty, so these paths would need hold buffers in place of the
+  inverters.
+Feedback cells
+  The cell in front of ``D`` holds the old value and needs it in true form.
+  Each of these bits loads under its own condition (a byte of the word being
+  filled, one valid bit or one busy tag), so a clock gate for the group would
+  not remove the feedback cell or its inverter.
+Logic
+  Most readers are arms of ``AO32x1`` multiplexers (3,237 pins). Synthesis
+  takes the complement only where every arm of a multiplexer can take it,
+  as for the FIFO words above. Here the other arms are true values, such as
+  the beat that bypasses the queue, and the inverting forms of these cells
+  (``AOI32``, ``AOI332``) exist only in the thin sizes that we bar.
+Ports, macro pins and clock gate enables
+  An output port and a macro's data pin must see the register's value. The
+  inverter is the driver of the port or of the pin. No inverter drives a clock
+  gate enable alone.
+Mixed
+  The inverter could go only if every load could take the complement, which
+  fails for the reasons above.
+
+The largest candidate is the beat path. Storing the four S1 beat registers
+as complements would remove the 232 inverters of the head register and the
+928 of the S1 registers, whose ``QN`` has no other reader. It would leave
+1,856 ``D`` paths without a cell (head to S1, S1 to queue entry 1), each
+about 14 ps shorter at FF, and would change the RTL names of 928 registers.
+We keep the registers upright.
+
 Floorplan
 =========
 
