@@ -101,7 +101,7 @@ check-views-probe:
 	@grep "FAIL" $(LOGS)/check_views_probe.log
 	@echo "check-views-probe: the check passes clean views and fails the one that reads a file outside"
 
-ci:: check-views-probe check-unit-cells check-cell-kinds check-output-inverters check-load-rates
+ci:: check-views-probe check-unit-cells check-cell-kinds check-output-inverters check-load-rates check-group-table
 
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
@@ -224,6 +224,29 @@ check-load-rates-dump: $(LOAD_NETLIST) $(ACTIVITY_DUMP)
 		echo "check-load-rates-dump: the load rates passed a dump that ends before the run"; exit 1; fi
 	@grep "^FAIL dump" $(BUILD)/probe/load_rates.log
 	@echo "check-load-rates-dump: both cut dumps are refused"
+
+# The specification's table of load-enabled groups, from release 1.0's load rates (make load-rates on the
+# netlist of 0ec9287) and hold report (make gate-hold on its routed layout), with the decisions of
+# doc/clock_gate_plan.csv
+.PHONY: group-table check-group-table
+GROUP_RATES ?= $(ACTIVITY_DIR)/load_rates.csv
+GROUP_HOLD ?= $(REPORTS)/gate_hold.txt
+group-table: $(GROUP_RATES) $(GROUP_HOLD) doc/clock_gate_plan.csv scripts/group_table.py
+	python3 scripts/group_table.py --rates $(GROUP_RATES) --hold $(GROUP_HOLD) --plan doc/clock_gate_plan.csv \
+		--source "the load rates of release 1.0's netlist and workload run and the hold report of its routed layout (make group-table)" \
+		> doc/clock_gate_groups.rst.part && mv doc/clock_gate_groups.rst.part doc/clock_gate_groups.rst
+
+# The table must refuse a group that no decision matches
+check-group-table:
+	@mkdir -p $(BUILD)/probe
+	@printf 'group,with enable,flops,load rate,measured,feedback cells\nintake.probe_q,1,1,0.5,condition,1\n' \
+		> $(BUILD)/probe/rates.csv
+	@printf 'gate hold: intake.probe_q[]  1  9.0  2.0  0  0  1\n' > $(BUILD)/probe/hold.txt
+	@if python3 scripts/group_table.py --rates $(BUILD)/probe/rates.csv --hold $(BUILD)/probe/hold.txt \
+		--plan doc/clock_gate_plan.csv --source probe > $(BUILD)/probe/group_table.log 2>&1; then \
+		echo "check-group-table: the table passed a group without a decision"; exit 1; fi
+	@grep "FAIL" $(BUILD)/probe/group_table.log
+	@echo "check-group-table: a group without a decision is refused"
 
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1 \

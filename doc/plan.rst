@@ -371,6 +371,120 @@ ends a patch. ``WINDOW_CYCLES`` counts its cycles and each engine's
 against it. The throughput is the sum of ``WINDOW_BINS`` over
 ``WINDOW_CYCLES``.
 
+Clock gating
+============
+
+A register with a load enable costs a flop, a feedback cell in front of ``D``
+that recirculates the old value, and the clock it takes every cycle whether it
+loads or not. Release 1.1 puts the groups that idle most of the time behind
+clock gates of their own, so that the feedback cell goes and the flops take no
+clock while they hold. The behaviour at the ports is unchanged cycle for
+cycle, and both single-cycle loops keep their form.
+
+Every gate is an ``aec_clock_gate`` (an ``ICGx1`` in synthesis, sized up by
+repair) whose enable is the group's load condition. Its test enable is
+``scan_en``, so that every flop takes the shift clock. A group that holds a
+register with a synchronous reset or a clear (``patch_clear``) carries that
+reset or clear in its enable, because a synchronous reset behind a closed gate
+never acts. A gate inside an engine hangs on the engine's own gated clock.
+The enables come from registers within a few cells, and the gate's clock is
+early by its subtree, so the enable paths keep over 200 ps at SS in synthesis.
+
+==================================== ===== ========= ===================================== =====
+Gate                                 Count Bits each Enable                                Reset
+==================================== ===== ========= ===================================== =====
+``intake.skid_gate``                 1     275       ``skid_load``                         no
+``intake.head_gate``                 1     275       ``head_load_skid | head_load_port``   no
+``intake.g_engine[e].beat_gate``     4     250       ``send_to[e]``                        no
+``intake.g_engine[e].geometry_gate`` 4     24        ``send_to[e] & head_first``           no
+``intake.busy_gate``                 1     256       ``bind_now | tag_done_valid``         yes
+``merge.output_gate``                1     142       ``output_free & (skid_valid | take)`` no
+``merge.skid_gate``                  1     142       ``~output_free & take``               no
+``u_unpack.u_entry_0_gate``          4     273       ``load_shift_0 | load_arrival_0``     no
+``u_unpack.u_entry_1_gate``          4     273       ``load_arrival_1``                    no
+``u_neighbor.u_valid_gate``          4     256       ``write_enable | patch_clear``        yes
+``u_neighbor.u_left_gate``           4     128       ``cu_write | patch_clear``            yes
+``u_neighbor.u_queue_gate``          4     168       ``cu_write | write_done``             no
+``u_binarizer.u_element_gate``       4     43        ``elem_take``                         no
+``u_ctx_store.u_recent_gate``        4     292       ``s6_write``                          no
+``u_ctx_store.u_valid_gate``         4     80        ``patch_clear | s6_write``            no
+``u_ctx_update.u_estimate_gate``     4     64        regular bin in S5                     no
+``u_packer.g_entry[i].u_gate``       32    24        ``in_valid & queue_write == i``       no
+``u_packer.u_fill_gate``             4     128       ``segment_fire``                      no
+``u_packer.u_next_gate``             4     18        ``byte_take & resolve``               no
+``u_packer.u_count_gate``            4     24        an unresolved byte taken, a run sent     yes
+``u_latency_gate``                   4     16        ``mon_clear | lat_event``             yes
+==================================== ===== ========= ===================================== =====
+
+These 97 gates join the 27 of release 1.0 (the CSR's registers, each engine and
+the four output FIFO words of each packer). Behind them stand 14,059 of the
+14,345 flops, against 11,873 before, where most stood only behind their
+engine's gate, which is open in nine cycles of ten on the workload.
+
+Which groups are gated
+----------------------
+
+The table lists every register group with a load enable in release 1.0. Bits
+count all four engines. Loads give the share of clock cycles in which the
+group's load condition holds in the workload run (``make activity`` and
+``make load-rates``); an asterisk marks a group whose condition has no single
+name in the RTL, measured instead as the cycles in which any bit changes,
+which is a lower bound. Feedback cells are those of release 1.0's netlist.
+Hold w/o is the least hold slack at FF of the group's ``D`` pins on release
+1.0's routed layout once the feedback cell's delay is taken off the worst
+short path (``make gate-hold``), and Under 0 counts the pins that it puts
+below zero.
+
+A group is gated when it idles most of the time and holds at least about 16
+bits, since a gate's own clock pin costs about as much as a flop's. Groups
+that load in eight or nine cycles of ten (the bin registers, the range coder,
+the bin counters) save too little to pay for a gate. The CSR's remaining
+load-enabled registers are 12 bits or fewer on ``cfg_clk``.
+
+.. include:: clock_gate_groups.rst
+
+Hold of the copy registers
+--------------------------
+
+Three gated groups are plain copies, with only the feedback cell on ``D`` in
+release 1.0: the skid register (from ``syn_data``), the engines' input
+registers (from the head) and the second queue entry (from the input
+register). On release 1.0's layout the least hold slack of their ``D`` pins at
+FF without that cell is -1.5 to 6.2 ps, with that layout's hold buffers still
+on the paths, and the gated copies lose the clock path that they shared. With
+the intake's, merge's and queue's gates alone, and the trees and hold repair of
+release 1.0, the layout needed 4,399 hold buffers, mostly
+between the input registers' gates and the queue entries' gates, whose
+subtrees share only the trunk, so the derates on about 200 ps of clock each
+leave those copies short by about 15 ps at FF.
+
+We gated them anyway, since they are most of the beat storage that idles 96%
+of the time, and bought the hold back with skew. After the trees are built,
+each of these gates is moved to the tree net that puts its registers a set
+lead ahead of the mean arrival at SS (``gate_leads`` in ``flow/settings.tcl``):
+25 ps for the skid, head and input registers and 55 ps and 65 ps for the two
+queue entries, so that each copy stage is clocked no later than the stage that
+feeds it. The port registers stay inside the 30 ps of the mean that the port
+budgets allow. A gate only moves within its own root's tree, so a queue
+entry's gate stays behind its engine's gate. The leads reached are 8 to 21 ps
+for the intake's gates and 31 to 58 ps for the queue entries. The input ports
+take their hold buffers on the port's own net, one set for all of its loads,
+and hold repair on the global routes pads only the ends that miss its margin.
+The layout then holds 1,572 hold buffers against release 1.0's 1,888
+(``runs/clock_gating.rst``).
+
+Where the gates stand
+---------------------
+
+The gates are placed with their enable logic and their registers. Half of the
+124 gates stand within 12 um of the centre of the registers they clock. The
+intake's and the merge's gates stand 56 to 72 um from it, because their
+registers spread along the port edges while their enables come from the
+intake's decision logic at the strip's centre. The packers' word and fill
+gates stand 50 to 60 um from theirs, as the word gates did in release 1.0.
+The tree builder balances each gated subtree into the tree above it.
+
+
 Size
 ====
 
