@@ -42,11 +42,11 @@ module aec_packer (
   } byte_state_t;
 
   // input queue
-  logic [9:0] queue_bits [QUEUE];
-  logic [3:0] queue_count [QUEUE];
-  logic       queue_carry [QUEUE];
-  logic       queue_end [QUEUE];
-  logic [7:0] queue_tag [QUEUE];
+  logic [QUEUE-1:0][9:0] queue_bits;
+  logic [QUEUE-1:0][3:0] queue_count;
+  logic [QUEUE-1:0]      queue_carry;
+  logic [QUEUE-1:0]      queue_end;
+  logic [QUEUE-1:0][7:0] queue_tag;
   logic [2:0] queue_write;
   logic [2:0] queue_read;
   logic [3:0] queue_level;

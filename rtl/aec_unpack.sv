@@ -35,17 +35,17 @@ module aec_unpack (
 );
 
   // queue entries, entry 0 is the head
-  logic [1:0]   count;
-  logic [255:0] data [2];
-  logic [7:0]   remain [2];
-  logic         started [2];
-  logic         last [2];
-  logic [7:0]   tag [2];
-  logic [11:0]  width [2];
-  logic [10:0]  height [2];
-  logic         ctu [2];
-  logic [7:0]   stamp [2];
-  logic         measure [2];
+  logic [1:0]        count;
+  logic [1:0][255:0] data;
+  logic [7:0]        remain [2];
+  logic              started [2];
+  logic [1:0]        last;
+  logic [1:0][7:0]   tag;
+  logic [1:0][11:0]  width;
+  logic [1:0][10:0]  height;
+  logic [1:0]        ctu;
+  logic [1:0][7:0]   stamp;
+  logic              measure [2];
 
   // non-empty slots of the arriving beat
   logic [7:0] arrive_remain;
