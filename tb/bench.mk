@@ -119,3 +119,27 @@ check-ctx-store-assertion: $(UNIT_DIR)/ctx_store/obj/bench
 	@grep -m1 "Assertion failed.*patch end flag does not match" $(UNIT_DIR)/ctx_store/bad.log
 
 ci:: check-unpack-assertion check-ctx-store-assertion
+
+# Port runs beyond the top-level testbench, each passing on the RTL
+PORT_TESTS := outside queued_measure tag_reuse context_reuse
+PORT_BIN := $(UNIT_DIR)/ports/obj/bench
+
+.PHONY: check-ports
+
+$(PORT_BIN): tb/unit/aec_ports_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+	@mkdir -p $(UNIT_DIR)/ports
+	verilator $(UNIT_OPTIONS) --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-UNOPTFLAT --top-module aec_ports_tb \
+	  --Mdir $(@D) -o bench $(BENCH_RTL) $(BENCH_MODELS) tb/unit/aec_ports_tb.sv \
+	  > $(UNIT_DIR)/ports/build.log 2>&1 || { tail -20 $(UNIT_DIR)/ports/build.log; exit 1; }
+
+# Every run starts from all ones and judges only what follows the first reset
+check-ports: $(PORT_BIN)
+	@status=0; \
+	for test in $(PORT_TESTS); do \
+	  timeout 120 $(PORT_BIN) +verilator+seed+1 +verilator+rand+reset+1 +test=$$test > $(UNIT_DIR)/ports/$$test.log 2>&1; \
+	  grep -q "^PASS $$test" $(UNIT_DIR)/ports/$$test.log || { grep -m5 "^FAIL\|Error" $(UNIT_DIR)/ports/$$test.log; status=1; }; \
+	  grep -m1 "^PASS" $(UNIT_DIR)/ports/$$test.log; \
+	done; \
+	exit $$status
+
+ci:: check-ports
