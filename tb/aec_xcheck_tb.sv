@@ -1,4 +1,5 @@
-// Four-state check: no control output of aec is unknown once both resets have acted
+// Four-state check: no control output of aec is unknown once both resets have acted, and no clock
+// gate's enable once they have ended (aec_gate_xcheck, bound into every aec_clock_gate)
 `timescale 1ns/1ps
 
 module aec_xcheck_tb;
@@ -54,6 +55,11 @@ module aec_xcheck_tb;
   int beats;
   bit checking;
   longint cycle;
+
+  // Clock gates found by the bound checker, and its unknown enables
+  int gates = 0;
+  int gate_errors = 0;
+  bit gates_checking = 1'b0;
 
   // Clocks from one time base
   initial begin
@@ -195,7 +201,11 @@ module aec_xcheck_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    repeat (8) @(negedge clk);
+
+    // Both internal resets end at the third rising edge of cfg_clk after the ports rise
+    repeat (6) @(negedge clk);
+    gates_checking = 1'b1;
+    repeat (2) @(negedge clk);
 
     axi_write(12'h008, 32'd64);
     axi_write(12'h00C, 32'd32);
@@ -221,11 +231,15 @@ module aec_xcheck_tb;
     if (words == 0)
       errors++;
     $display("aec_xcheck_tb: %0d beats in, %0d words out, %0d cycles with an unknown control output", beats, words, errors);
-    if (errors == 0) begin
+    $display("aec_xcheck_tb: %0d clock gates, %0d gate cycles with an unknown enable", gates, gate_errors);
+    if (errors == 0 && gates > 0 && gate_errors == 0) begin
       $display("PASS");
-    end else begin
+    end else if (errors != 0) begin
       $display("FAIL");
       $fatal(1, "unknown control output");
+    end else begin
+      $display("FAIL");
+      $fatal(1, "unknown clock gate enable");
     end
     $finish;
   end
