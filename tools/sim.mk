@@ -19,9 +19,9 @@ $(SIM_DIR)/bench.f: design.json
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' --timescale 1ns/1ps +incdir+. $(SIM_RTL) $(SIM_MODELS) tb/aec_tb.sv > $@
 
-$(SIM_DIR)/xcheck.f: design.json
+$(SIM_DIR)/xcheck.f: design.json tools/sim.mk
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_MODELS) tb/aec_xcheck_tb.sv > $@
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_MODELS) tb/aec_gate_xcheck.sv tb/aec_xcheck_tb.sv > $@
 
 sim-run: $(SIM_DIR)/bench.f
 	@timeout $(SIM_TIMEOUT) poppy sim -f $(SIM_DIR)/bench.f --top aec_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
@@ -42,7 +42,7 @@ sim-all: $(SIM_DIR)/bench.f
 	done; \
 	exit $$status
 
-# Exits non-zero when a control output is unknown after reset
+# Exits non-zero when a control output is unknown after reset, or a clock gate's enable after reset has ended
 sim-xcheck: $(SIM_DIR)/xcheck.f
 	@timeout $(SIM_TIMEOUT) poppy sim -f $(SIM_DIR)/xcheck.f --top aec_xcheck_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	  > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
