@@ -109,7 +109,7 @@ set config_clock_tolerance 5.0
 set setup_margin 10
 set hold_margin 5
 # The routed ECO keeps a little hold in hand for the sign-off's own extraction.
-set eco_hold_margin 2
+set eco_hold_margin 5
 
 # Hold at the input ports: a stem buffer for each port while every load of the port still needs this much (ps)
 set port_hold_ports {syn_* bs_* axi_*}
