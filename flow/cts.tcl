@@ -18,9 +18,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Clock gates against their registers
-# Each gate should stand among the registers that it clocks, so that its subtree stays short. The report gives
-# each gate's distance from the centre of its registers.
+# Clock gates beside their registers
+# Each gate stands among the registers that it clocks, so that its subtree stays short and its registers are not
+# late. The placer leaves a gate by its enable logic, up to 70 um from them where the registers spread along a
+# port edge, so a gate farther than gate_reach from the centre of its registers moves there. The enables keep
+# over 100 ps at SS for the longer wire. The report gives each gate's distance before the move.
+set gates_moved 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -40,8 +43,14 @@ foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
         set distance [expr {(abs($x - $sum_x / $count) + abs($y - $sum_y / $count)) / $dbu}]
         puts "clock tree: gate [$inst getName] [format %.1f $distance] um from the centre of its $count loads"
+        if {$distance > $gate_reach} {
+            $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+            incr gates_moved
+        }
     }
 }
+detailed_placement
+puts "clock tree: $gates_moved clock gates moved to the centre of their registers"
 
 # Macro clock pins off the nets until the trees stand
 set macro_clocks {}

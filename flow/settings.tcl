@@ -66,6 +66,8 @@ set place_seed 1
 # FF to meet hold without buffers, and their input setup slack of over 240 ps at SS allows far more. The tap
 # choice scatters by about 25 ps either way, so the aim is 70 ps at SS. The engines' clock gates sit near the
 # strip's centre, up to 140 um from their far macros, so taps may lie 160 um away.
+# Clock gates stand within this distance (um) of the centre of the registers that they clock.
+set gate_reach 15.0
 set core_clock_port clk
 set config_clock_port cfg_clk
 set clock_wire_layer M5

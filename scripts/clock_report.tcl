@@ -64,10 +64,44 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+# The registers of the gates that gate_leads taps early are led on purpose: they form a group of their own, whose
+# lead over the other registers is held to its aim, and stay out of the balanced group's skew.
+set led_aims [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {pattern lead} $gate_leads {
+        if {[string match $pattern $name]} {
+            set nets [list [[$inst findITerm GCLK] getNet]]
+            for {set index 0} {$index < [llength $nets]} {incr index} {
+                foreach iterm [[lindex $nets $index] getITerms] {
+                    set load [$iterm getInst]
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                        lappend nets [[$load findITerm Y] getNet]
+                    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                        dict set led_aims [string map {\\ {}} [$load getName]] $lead
+                    }
+                }
+            }
+            break
+        }
+    }
+}
+set most_lead [tcl::mathfunc::max 0 {*}[dict values $led_aims]]
+set clock_stage_ps 20.0
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {![string match ICG* [get_property $cell ref_name]] && ![dict exists $macros [get_full_name $cell]]} {
-        dict lappend groups registers $pin
+        if {[dict exists $led_aims [get_full_name $cell]]} {
+            dict lappend groups led $pin
+        } else {
+            dict lappend groups registers $pin
+        }
     }
 }
 
@@ -109,6 +143,19 @@ foreach corner $corners {
         }
     }
     foreach clock [lsort -unique [lmap key [dict keys [dict get $means $corner]] {lindex $key 0}]] {
+        # Led registers: no later than the balanced registers' latest and no earlier than their earliest less the
+        # largest aim and a stage
+        if {[dict exists $means $corner "$clock led"] && $limits ne ""} {
+            set led_times [lsort -real [dict get $table "$clock led"]]
+            set times [lsort -real [dict get $table "$clock registers"]]
+            set floor [expr {[lindex $times 0] - $most_lead - $clock_stage_ps}]
+            if {[lindex $led_times end] > [lindex $times end] || [lindex $led_times 0] < $floor} {
+                puts "clock report: FAIL $corner $clock led registers [format %.1f [lindex $led_times 0]] to\
+                    [format %.1f [lindex $led_times end]] ps, outside [format %.1f $floor] to\
+                    [format %.1f [lindex $times end]] ps"
+                incr failures
+            }
+        }
         if {[dict exists $means $corner "$clock macros"]} {
             puts [format "clock report: %-4s %-8s macros ahead of registers by %.1f ps on average" $corner $clock \
                 [expr {[dict get $means $corner "$clock registers"] - [dict get $means $corner "$clock macros"]}]]
