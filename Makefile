@@ -103,6 +103,44 @@ check-views-probe:
 
 ci:: check-views-probe check-unit-cells check-cell-kinds check-output-inverters check-load-rates check-group-table
 
+# Pins and size of the LEF against another release's LEF (LEF_REFERENCE). A release that the chip takes in place
+# of another must keep every pin's name, direction, layer and shape, and the outline.
+.PHONY: check-lef-pins check-lef-pins-probe
+LEF := $(VIEW_DIR)/aec.lef
+check-lef-pins: $(LEF) scripts/compare_lef_pins.py
+	@if [ -z "$(LEF_REFERENCE)" ]; then echo "check-lef-pins: no reference LEF, give one as LEF_REFERENCE"; exit 1; fi
+	python3 scripts/compare_lef_pins.py $(LEF) $(LEF_REFERENCE)
+
+# The comparison must pass a LEF against its copy and fail a copy with one pin moved by one M4 track (48 nm) and
+# a copy with a statement it cannot read.
+PROBE_LEF := $(BUILD)/probe/lef
+check-lef-pins-probe:
+	@rm -rf $(PROBE_LEF) && mkdir -p $(PROBE_LEF)
+	@printf '%s\n' 'VERSION 5.8 ;' 'MACRO aec' '  CLASS BLOCK ;' '  SIZE 10.8 BY 5.4 ;' \
+		'  PIN axi_awaddr[0]' '    DIRECTION INPUT ;' '    USE SIGNAL ;' '    PORT' '      LAYER M4 ;' \
+		'        RECT  0 1.008 0.084 1.032 ;' '    END' '  END axi_awaddr[0]' \
+		'  PIN bs_valid' '    DIRECTION OUTPUT ;' '    USE SIGNAL ;' '    PORT' '      LAYER M5 ;' \
+		'        RECT  5.4 0 5.424 0.084 ;' '    END' '  END bs_valid' \
+		'  PIN VDD' '    DIRECTION INOUT ;' '    USE POWER ;' '    PORT' '      LAYER M9 ;' \
+		'        RECT  1 0.5 3 4.9 ;' '    END' '  END VDD' \
+		'  OBS' '    LAYER M1 ;' '     RECT  0 0 10.8 5.4 ;' '  END' 'END aec' 'END LIBRARY' > $(PROBE_LEF)/reference.lef
+	@cp $(PROBE_LEF)/reference.lef $(PROBE_LEF)/same.lef
+	@python3 scripts/compare_lef_pins.py $(PROBE_LEF)/same.lef $(PROBE_LEF)/reference.lef \
+		|| { echo "check-lef-pins-probe: the comparison failed an identical copy"; exit 1; }
+	@sed 's/RECT  0 1.008 0.084 1.032/RECT  0 1.056 0.084 1.08/' $(PROBE_LEF)/reference.lef > $(PROBE_LEF)/moved.lef
+	@if python3 scripts/compare_lef_pins.py $(PROBE_LEF)/moved.lef $(PROBE_LEF)/reference.lef \
+		> $(PROBE_LEF)/moved.log; then \
+		echo "check-lef-pins-probe: the comparison passed a pin moved by one track"; exit 1; fi
+	@grep "differs pin axi_awaddr\[0\] shape" $(PROBE_LEF)/moved.log && grep "FAIL" $(PROBE_LEF)/moved.log
+	@sed 's/USE POWER ;/USE POWER/' $(PROBE_LEF)/reference.lef > $(PROBE_LEF)/unreadable.lef
+	@if python3 scripts/compare_lef_pins.py $(PROBE_LEF)/unreadable.lef $(PROBE_LEF)/reference.lef \
+		> $(PROBE_LEF)/unreadable.log; then \
+		echo "check-lef-pins-probe: the comparison passed a statement without its semicolon"; exit 1; fi
+	@grep "FAIL .*unreadable.lef:23:" $(PROBE_LEF)/unreadable.log
+	@echo "check-lef-pins-probe: an identical copy passes, a moved pin and an unreadable line fail"
+
+ci:: check-lef-pins-probe
+
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
 integration-figures: $(REPORTS)/integration_figures.txt
