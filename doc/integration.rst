@@ -8,7 +8,83 @@ the south. Syntax comes in on the north long edge and the bitstream leaves on
 the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
-(``interface.rst``). These notes say what the chip around the block must do.
+(``interface.rst``). These notes say what the chip around the block must do,
+for release 1.1.
+
+Release 1.1
+===========
+
+Release 1.1 takes the place of release 1.0 (commit 0ec9287) on the chip. It
+puts clock gates on the register groups with a load enable that idle most of
+the time, to save power (specification, section Clock gating). The ports and
+registers behave as in release 1.0, cycle for cycle, and ``ID`` reads the same
+value in both.
+
+The pins, the outline, the macros and the power grid have not moved. ``make
+check-lef-pins LEF_REFERENCE=<release 1.0's aec.lef>`` compares the name,
+direction, layers and shapes of every pin and the ``SIZE`` of the two LEF
+views, each written by ``make views``. It found all 564 pins (562 signal pins
+and ``VDD`` and ``VSS``, 620 shapes) and the size of 318.276 x 79.38 um equal,
+and the two files are in fact identical byte for byte. The final DEFs of both
+releases place the twelve macros at the same points and orientations, and
+their special nets, the whole power grid with the M9 straps that are the
+supply pins, are identical.
+
+The chip sees the changes below. The clock, hold and macro figures come from
+``make integration-figures`` on the final layout of each release (release 1.0
+rebuilt from 0ec9287, the same files as run ``release-1``), the
+Liberty figures from the first entry of each table in the views of ``make
+views``, and the hold buffers from the final stage's log.
+
+=========================================== ================= =================
+Figure                                      Release 1.0       Release 1.1
+=========================================== ================= =================
+``clk`` skew at SS, TT, FF (ps)             46.0, 34.2, 28.1  99.3, 75.7, 62.9
+Macro clock lead at SS, mean (range, ps)    58 (44 to 77)     51 (36 to 72)
+Macro clock lead at FF, mean (range, ps)    38 (31 to 46)     34 (24 to 46)
+Least hold slack at an input, SS / FF (ps)  25.9 / 6.8        2.3 / 3.4
+Least hold slack at an output, FF (ps)      32.9              39.1
+Latest ``bs_*`` clock to output, SS (ps)    601.6             643.1
+Largest ``syn_*`` hold, SS (ps)             232.8             268.8
+Largest ``syn_*`` setup, SS (ps)            251.2             274.2
+Power on the workload at TT (mW)            88.63             78.44
+of which standard cells (mW)                19.91             9.73
+Hold buffers                                1,888             1,105
+=========================================== ================= =================
+
+.. note::
+
+   Power of release 1.1: the figures in the table (78.44 mW, 68.71 mW of it in
+   the macros and 9.73 mW in the standard cells) come from the layout of
+   5701fe8, not from the release layout, whose sign-off run has not yet given
+   its own. Release 1.0's come from run ``release-1``. Both include the
+   macros, whose models are typical only, so both are estimates.
+
+The skew of ``clk`` grew mostly by intent. The clock gates of the beat copy
+registers are tapped early on their tree, so that each copy stage is clocked
+no later than the stage that feeds it (specification, section Clock gating).
+The earliest registers are now the first beat queue entry of engine 3, 59 ps
+ahead of the mean at SS, and the latest the first output FIFO word of engine
+0's packer, 40 ps after it. The port budgets still count from the mean
+arrival.
+
+The inputs keep less hold slack than in release 1.0. The least, 2.3 ps at SS
+and 3.4 ps at FF, is on the patch tag (``syn_patch[7]`` into the intake's skid
+register), and ``axi_wdata[8]`` also has 3.4 ps at FF. These figures include
+the 8 ps hold uncertainty and 5% on-chip variation, and the chip's own margin
+(section Hold at the chip) matters most at these inputs.
+
+The chip must time the block with release 1.1's Liberty files. Compared arc
+by arc with release 1.0's, the ``bs_*`` outputs leave up to 83 ps later at SS
+(43 ps at FF) on ``bs_data``, ``bs_patch`` and ``bs_last``, and the ``syn_*``
+inputs need up to 69 ps more hold at SS (28 ps at FF) and up to 79 ps more
+setup, both on ``syn_patch``. ``bs_ready`` needs 114 ps less setup at SS. The
+AXI4-Lite arcs moved by at most 27 ps, apart from ``axi_arvalid`` (76 ps more
+setup and 51 ps less hold at SS), and the scan arcs by up to 96 ps at SS
+against the 10 ns shift period.
+
+The scan chains keep their lengths, chain by chain, and the die and the pins
+on each edge are as before.
 
 Neighbors
 =========
@@ -47,26 +123,28 @@ times every path between the two clocks as a single ``clk`` cycle, so the chip
 must deliver both clocks to the block's pins with their edges aligned, and
 must not treat them as asynchronous. Inside the block the latency of
 ``cfg_clk`` is matched to that of ``clk`` at the CSR block. Timed one corner
-at a time on the final layout, the clocks reach the registers as follows:
+at a time on the final layout of release 1.1 (``make integration-figures``),
+the clocks reach the registers as follows:
 
 ============= ======= ================= ======== ==========
 Clock         Corner  Insertion (ps)    Mean     Skew (ps)
 ============= ======= ================= ======== ==========
-``clk``       SS      288.3 to 334.3    318.9    46.0
-``clk``       TT      213.5 to 247.7    236.3    34.2
-``clk``       FF      170.7 to 198.8    189.6    28.1
-``cfg_clk``   SS      315.2 to 334.5    326.0    19.3
-``cfg_clk``   TT      232.6 to 246.6    240.6    14.1
-``cfg_clk``   FF      183.6 to 195.0    190.4    11.4
+``clk``       SS      262.7 to 362.0    322.0    99.3
+``clk``       TT      192.3 to 268.1    236.3    75.7
+``clk``       FF      153.3 to 216.2    188.3    62.9
+``cfg_clk``   SS      299.2 to 317.8    311.9    18.6
+``cfg_clk``   TT      221.1 to 234.6    230.2    13.5
+``cfg_clk``   FF      175.3 to 186.2    182.2    10.9
 ============= ======= ================= ======== ==========
 
 Most of the skew is intended. The leaves that clock the registers behind the
 ``syn_*``, ``bs_*`` and ``axi_*`` inputs were moved one stage up their tree,
-so those registers capture about 30 ps (SS) ahead of the rest and the input
-hold budgets need fewer buffers. The twenty macro clock pins of ``clk``
-arrive 58 ps ahead of the registers' mean on average at SS (44 to 77 ps) and
-38 ps ahead at FF (31 to 47 ps), because the macros' inputs need that lead for
-hold.
+or their clock gate was, so that the input hold budgets need fewer buffers.
+The clock gates of the beat copy registers (the intake's skid, head and input
+registers and each engine's beat queue) are tapped earlier still, as section
+Release 1.1 describes. The twenty macro clock pins of ``clk`` arrive 51 ps
+ahead of the registers' mean on average at SS (36 to 72 ps) and 34 ps ahead
+at FF (24 to 46 ps), because the macros' inputs need that lead for hold.
 
 The chip's divider must keep that alignment at the block's pins. The block
 adds no margin for an offset between the two clocks, so any offset at the
@@ -98,7 +176,7 @@ and enables every clock gate, and ``test_mode`` takes the internal resets
 straight from their ports. In functional mode both must be held at 0, and in
 shift mode both at 1. Each chain takes the flops of one stretch of the strip,
 and once the clock trees are built its flops are stitched again in the order
-of the tree, leaf by leaf. In the signed-off netlist the fifteen ``clk``
+of the tree, leaf by leaf. In the final netlist the fifteen ``clk``
 chains hold 947 or 948 flops each, and chain 15 (``scan_in[15]`` to
 ``scan_out[15]``, on ``cfg_clk``) holds 130. Every scan flop inverts, because
 it has only an inverted output, and some chains also pass pairs of inverters.
@@ -142,20 +220,20 @@ Ports                               Mode    Budget (input and output delay)
 ``scan_*``                          shift   2.5 ns
 =================================== ======= ==================================
 
-At FF the block leaves at least 6.8 ps of hold slack at every input (the
-AXI4-Lite read address, ``axi_araddr[4]``) and 32.9 ps at every output
-(``bs_data``), with the functional constraints, the 8 ps hold uncertainty and
-5% on-chip variation:
+The block leaves at least 2.3 ps of hold slack at every input (the patch
+tag, ``syn_patch[7]``, at SS) and 39.1 ps at every output (``axi_bresp`` at
+FF), with the functional constraints, the 8 ps hold uncertainty and 5%
+on-chip variation (``make integration-figures``):
 
 ========== ========= ====== ====== ======
 Ports      Direction SS     TT     FF
 ========== ========= ====== ====== ======
-``syn_*``  input     28.4   15.5   9.4
-``syn_*``  output    101.6  67.0   46.9
-``bs_*``   input     25.9   14.0   7.6
-``bs_*``   output    72.5   47.6   32.9
-``axi_*``  input     26.5   16.3   6.8
-``axi_*``  output    82.0   54.9   39.0
+``syn_*``  input     2.3    2.9    3.4
+``syn_*``  output    97.1   65.2   46.6
+``bs_*``   input     26.3   16.6   8.7
+``bs_*``   output    93.6   63.4   44.6
+``axi_*``  input     21.8   12.1   3.4
+``axi_*``  output    81.2   54.9   39.1
 ========== ========= ====== ====== ======
 
 Memories
@@ -184,9 +262,11 @@ that involve them are estimates. Its power analysis assumes 3 mW for each
 Hold at the chip
 ================
 
-The block's own worst hold slack at FF is given in the README's targets
-table, register to register on extracted wires. It is timed with the ports'
-budgets counted from the mean clock arrival and with 5% on-chip variation.
+The block's own worst hold slack, register to register on extracted wires,
+is 4.9 ps in release 1.1 by the routed ECO's timing at both corners (``make
+final``), and was 5.7 ps at FF in release 1.0 (run ``release-1``, the
+README's targets table). It is timed with the ports' budgets counted from the
+mean clock arrival and with 5% on-chip variation.
 The chip's flat timing puts its own clock tree in front of ``clk`` and
 ``cfg_clk``, which can change the common part of the clock paths inside the
 block. We have not timed the block flat inside a chip, so the chip should
@@ -203,8 +283,10 @@ M9 mesh at least that densely (``runs/power_grid.rst``). That limit is the block
 whole of it, because the drops of the levels add. The chip's grid must
 deliver the supply to the block's M9 pins within the rest of the budget. The
 block's analysis assumes 3 mW for each ``fakeregfile_64x64`` and 1 mW for
-each ``fakeram7_256x32``. On the workload at the typical corner the block
-takes 88.6 mW and drops 1.94% on VDD and 1.77% on VSS (run ``signoff-7``).
+each ``fakeram7_256x32``. On the workload at the typical corner release
+1.0 took 88.6 mW and dropped 1.94% on VDD and 1.77% on VSS (run
+``release-1``). Release 1.1 takes less power on the same grid (section
+Release 1.1), and its IR drop comes with its sign-off run.
 
 Hand-off views
 ==============
@@ -251,7 +333,9 @@ the west edge and on M5 on the north and south edges. ``VDD`` and ``VSS`` are
 the M9 straps of the block's mesh, 29 of each. Every layer from M1 to M9, and
 the threshold-voltage implant layers, are obstructed over the whole outline,
 so the chip routes nothing across the block, and its grid joins the block only
-at the M9 straps.
+at the M9 straps. ``make check-lef-pins`` compares the pins and the size with
+another release's LEF, given as ``LEF_REFERENCE``, and fails on any
+difference.
 
 Liberty
 -------
@@ -270,15 +354,16 @@ derates those like the arcs of any cell.
 
 Each corner is written in a session of its own, because with several corners
 loaded the fast model can take the slow corner's clock-to-output, which would
-hide hold misses at the chip. Some arcs at the smallest clock slew and load:
+hide hold misses at the chip. Some arcs of release 1.1 for a rising data edge
+at the smallest clock slew and load:
 
 =============================== ======= ======= =======
 Arc (ps)                        SS      TT      FF
 =============================== ======= ======= =======
-``clk`` to ``bs_valid``, early  383.1   280.3   221.6
-``clk`` to ``bs_valid``, late   601.6   434.0   337.6
-``syn_valid`` setup to ``clk``  191.2   123.0   88.2
-``syn_valid`` hold to ``clk``   199.0   150.4   122.7
+``clk`` to ``bs_valid``, early  391.9   285.2   224.3
+``clk`` to ``bs_valid``, late   643.1   461.5   357.1
+``syn_valid`` setup to ``clk``  187.9   116.0   79.3
+``syn_valid`` hold to ``clk``   220.4   166.7   137.4
 =============================== ======= ======= =======
 
 SPEF
@@ -322,4 +407,7 @@ the final database and the views: clock insertion and skew per clock and
 corner, the macros' clock arrival against the registers, the worst hold slack
 at the ports, the scan chains, the die and the pins on each edge. Each corner
 is timed in a session of its own on its SPEF view. The report is written to
-``build/aec/reports/integration_figures.txt``.
+``build/aec/reports/integration_figures.txt``. The figures of release 1.0 in
+these notes come from the same target on a checkout of 0ec9287, and the LEF
+comparison from ``make check-lef-pins`` with that checkout's LEF as
+``LEF_REFERENCE``.
