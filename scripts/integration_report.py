@@ -7,7 +7,7 @@ import sys
 import textwrap
 
 CLOCK_ROW = re.compile(
-    r"clock report: (\S+)\s+(\S+)\s+(registers|macros)\s+(\d+) pins\s+insertion\s+([-\d.]+) to\s+([-\d.]+) ps,"
+    r"clock report: (\S+)\s+(\S+)\s+(registers|led|macros)\s+(\d+) pins\s+insertion\s+([-\d.]+) to\s+([-\d.]+) ps,"
     r" mean\s+([-\d.]+), skew\s+([-\d.]+) ps$")
 CLOCK_OTHER = re.compile(r"clock report: (\S+\s+\S+\s+\S+\s+[-\d.]+ ps at \S+|\S+\s+\S+\s+macros ahead of .*|done)$")
 HOLD = re.compile(r"figure: hold (\S+) (\S+) (input|output) (?:none|([-\d.]+) (\S+) (\S+))$")
@@ -122,6 +122,21 @@ def main():
             count, low, mean, high, skew = clocks[(clock, corner, "registers")]
             rows.append([clock, corner, count, f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}", f"{skew:.1f}"])
     out.append(table(["Clock", "Corner", "Pins", "Min", "Mean", "Max", "Skew"], rows))
+
+    rows = []
+    for clock in clock_names:
+        for corner in corners:
+            if (clock, corner, "led") not in clocks:
+                continue
+            count, low, mean, high, _ = clocks[(clock, corner, "led")]
+            registers = clocks[(clock, corner, "registers")][2]
+            rows.append([clock, corner, count, f"{low - registers:+.1f}", f"{mean - registers:+.1f}",
+                         f"{high - registers:+.1f}"])
+    if rows:
+        out.append("")
+        out.append("Registers of the early-tapped clock gates against the mean of the other registers (ps)")
+        out.append("")
+        out.append(table(["Clock", "Corner", "Pins", "Min", "Mean", "Max"], rows))
 
     out.append("")
     out.append("Macro clock pins against the mean of their clock's registers (ps, negative is earlier)")
