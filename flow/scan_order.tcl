@@ -127,8 +127,45 @@ proc clock_tree_order {ports} {
     return $order
 }
 
+# Registers of the early-tapped gates. A chain's first and last flops face the scan ports, whose budgets count
+# from the mean arrival, so they must not be led registers.
+proc led_registers {} {
+    set led [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set matched 0
+        foreach {pattern lead} $::gate_leads {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm Y] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    dict set led [$load getName] 1
+                }
+            }
+        }
+    }
+    return $led
+}
+
 set block [ord::get_db_block]
 set tree_order [clock_tree_order [list $core_clock_port $config_clock_port]]
+set led [led_registers]
 set reordered 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tail [chain_tail $chain]
@@ -143,8 +180,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict for {leaf members} $groups {
         lappend ranked [list [dict get $tree_order $leaf] $leaf]
     }
+    # The walk is turned so that it starts and ends on leaves of registers that are not led, where the chain has
+    # any.
+    set entries [lsort -integer -index 0 $ranked]
+    set count [llength $entries]
+    set is_led [lmap entry $entries {dict exists $led [[lindex [dict get $groups [lindex $entry 1]] 0] getName]}]
+    for {set start 0} {$start < $count} {incr start} {
+        if {![lindex $is_led $start] && ![lindex $is_led [expr {($start + $count - 1) % $count}]]} {
+            set entries [concat [lrange $entries $start end] [lrange $entries 0 [expr {$start - 1}]]]
+            break
+        }
+    }
     set order {}
-    foreach entry [lsort -integer -index 0 $ranked] {
+    foreach entry $entries {
         lappend order {*}[leaf_serpentine [dict get $groups [lindex $entry 1]]]
     }
     if {[llength $order] != [llength $flops]} {
