@@ -721,7 +721,9 @@ and the signal pins are placed as release 1.0 placed them
 (``flow/pin_places.tcl``, written by ``scripts/pin_places.py`` from release
 1.0's floorplan), so that a later netlist leaves the columns, macros, pins and
 power grid where they were. A netlist that needs more core than the outline
-holds at 53% stops the flow. Release 1.1's gated netlist starts at 51.3%. In an engine the line buffer stands flush with the north core edge
+holds at 53% stops the flow. Release 1.1's gated netlist starts at 49.6%.
+
+In an engine the line buffer stands flush with the north core edge
 and the two context banks stack in one column from the south edge (bank 0
 south, bank 1 north). Every pin of both macro kinds is on one edge, on M4, and
 that edge faces the engine's own logic rows: engines 0 and 1 are mirrored
@@ -809,5 +811,5 @@ gating, each group in its own ``always_ff`` on its gated clock, and
 its name, and the ports behave as before, cycle for cycle: the locked
 testbench passes all twelve runs with 4.00 bins a cycle and a largest latency
 of 7 cycles. The smaller netlist keeps the frozen outline, columns, macro
-places and pins of release 1.0, at a starting utilization of 51.3% instead of
+places and pins of release 1.0, at a starting utilization of 49.6% instead of
 52.9% (see Floorplan).

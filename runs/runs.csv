@@ -24,3 +24,16 @@ hold-4,499e519,routed ECO (hold repair on the global routes; taps within 160 um;
 signoff-6,499e519,sign-off PASS with --record (work tree of 67c31e9 with the flow of 499e519; lock not applicable there),4,55259,9839,108.0,0.0,5.7,0,0,hold_buffers.rst
 signoff-7,5ef461b,sign-off PASS (work tree with the flow of 5ef461b; 40908 decap cells; record unchanged),4,55259,9839,108.0,0.0,5.7,0,0,hold_buffers.rst
 release-1,0ec9287,make signoff then signoff run --release from a clean clone: SIGNOFF PASS (29 checks) in both,4,55259,9839,108.0,0.0,5.7,0,0,release.rst
+base-1,0ec9287,GDS (rebuild of release-1 from a clean clone; final DEF netlist and GDS checksums equal) and signoff --only power,4,55259,9838.6,108.0,0.0,5.7,0,0,clock_gating.rst
+gate-1,e8bae9a,floorplan stopped (the gated netlist asked for less than the frozen outline),4,52248,,,,,,,clock_gating.rst
+gate-2,cedb606,routed ECO (outline columns pins frozen; 4399 hold buffers),4,52248,,155.1,0.0,6.0,0,0,clock_gating.rst
+gate-3,e8bae9a,routed ECO (copy gates tapped early; 3370 hold buffers),4,52248,,172.4,0.0,7.0,0,0,clock_gating.rst
+gate-4,e8bae9a,routed ECO (hold buffers on the input ports' nets; 2799 hold buffers),4,52248,,,,,0,0,clock_gating.rst
+gate-5,1174371,routed ECO (gates of the engines' groups; 2670 hold buffers),4,48407,,115.3,0.0,5.4,0,0,clock_gating.rst
+gate-6,1174371,routed ECO (leaves of short-led gates lifted; 2407 hold buffers),4,48407,,120.3,0.0,6.5,0,0,clock_gating.rst
+gate-6b,1174371,routed ECO (hold on the global routes only where missed; 1603 hold buffers),4,48407,,100.1,0.0,0.7,0,0,clock_gating.rst
+gate-7,5701fe8,routed ECO (1572 hold buffers),4,48407,,117.8,0.0,2.3,0,0,clock_gating.rst
+signoff-8,5701fe8,sign-off FAIL (rtl slack record) in a work tree with the group table's documents,4,48407,9049.3,131.1,0.0,-0.1,0,0,clock_gating.rst
+gate-8,00fb15d,routed ECO (packed queue arrays; ECO hold margin 5 ps; 1105 hold buffers),4,48407,,83.3,0.0,4.9,0,0,clock_gating.rst
+signoff-9,00fb15d,SIGNOFF PASS with --record in a work tree (make check-clocks failed: skew 99.2 ps),4,48407,9020.8,108.9,0.0,3.1,0,0,clock_gating.rst
+gate-9,03b4680,routed ECO (gates beside their registers; 1397 hold buffers),4,48407,,42.8,0.0,5.0,0,0,clock_gating.rst
