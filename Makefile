@@ -141,6 +141,41 @@ check-lef-pins-probe:
 
 ci:: check-lef-pins-probe
 
+# Port arcs of the Liberty views against another release's (LIB_REFERENCE_DIR), corner by corner: the first entry
+# of each rising table, largest value and largest change per port group.
+.PHONY: compare-liberty compare-liberty-probe
+compare-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/aec_$(corner).lib) scripts/compare_liberty.py
+	@if [ -z "$(LIB_REFERENCE_DIR)" ]; then echo "compare-liberty: no reference views, give LIB_REFERENCE_DIR"; exit 1; fi
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/compare_liberty.txt
+	@for corner in $(VIEW_CORNERS); do \
+		python3 scripts/compare_liberty.py $(VIEW_DIR)/aec_$$corner.lib $(LIB_REFERENCE_DIR)/aec_$$corner.lib \
+			--show bs_valid --show syn_valid >> $(REPORTS)/compare_liberty.txt \
+			|| { tail -1 $(REPORTS)/compare_liberty.txt; exit 1; }; \
+		echo >> $(REPORTS)/compare_liberty.txt; \
+	done
+	cat $(REPORTS)/compare_liberty.txt
+
+# The comparison must pass a Liberty file against its copy and fail a copy cut off inside a group.
+PROBE_LIB := $(BUILD)/probe/lib
+compare-liberty-probe:
+	@rm -rf $(PROBE_LIB) && mkdir -p $(PROBE_LIB)
+	@printf '%s\n' 'library (aec_SS) {' '  time_unit : "1ps";' '  cell (aec) {' '    pin(bs_valid) {' \
+		'      direction : output;' '      timing() {' '        related_pin : "clk";' \
+		'        timing_type : rising_edge;' '        cell_rise(template_1) {' \
+		'          values("402.5,414.9", \' '                 "407.9,420.3");' '        }' '      }' '    }' \
+		'  }' '}' > $(PROBE_LIB)/reference.lib
+	@python3 scripts/compare_liberty.py $(PROBE_LIB)/reference.lib $(PROBE_LIB)/reference.lib > $(PROBE_LIB)/same.log \
+		|| { cat $(PROBE_LIB)/same.log; echo "compare-liberty-probe: the comparison failed an identical copy"; exit 1; }
+	@head -n 12 $(PROBE_LIB)/reference.lib > $(PROBE_LIB)/truncated.lib
+	@if python3 scripts/compare_liberty.py $(PROBE_LIB)/truncated.lib $(PROBE_LIB)/reference.lib \
+		> $(PROBE_LIB)/truncated.log; then \
+		echo "compare-liberty-probe: the comparison passed a truncated file"; exit 1; fi
+	@grep "FAIL .*truncated.lib" $(PROBE_LIB)/truncated.log
+	@echo "compare-liberty-probe: an identical copy passes, a truncated file fails"
+
+ci:: compare-liberty-probe
+
 # Figures for the integration notes: clock insertion and skew, hold at the ports, scan chains, die and pins. Each
 # corner is timed in a session of its own on its view's parasitics, and the layout figures come with SS.
 integration-figures: $(REPORTS)/integration_figures.txt

@@ -32,56 +32,64 @@ supply pins, are identical.
 
 The chip sees the changes below. The clock, hold and macro figures come from
 ``make integration-figures`` on the final layout of each release (release 1.0
-rebuilt from 0ec9287, the same files as run ``release-1``), the
-Liberty figures from the first entry of each table in the views of ``make
-views``, and the hold buffers from the final stage's log.
+rebuilt from 0ec9287, the same files as run ``release-1``), the Liberty
+figures from ``make compare-liberty LIB_REFERENCE_DIR=<release 1.0's views>``,
+which takes the first entry of each rising table in the views of ``make
+views``, and the hold buffers from the final stage's log. In release 1.1 both
+``make integration-figures`` and ``make check-clocks`` report the 3,734
+registers of the early-tapped clock gates as a group of their own, with its
+lead against the mean of the other 10,478, so the skew of release 1.1 below is
+that of those 10,478 registers.
 
-=========================================== ================= =================
-Figure                                      Release 1.0       Release 1.1
-=========================================== ================= =================
-``clk`` skew at SS, TT, FF (ps)             46.0, 34.2, 28.1  99.3, 75.7, 62.9
-Macro clock lead at SS, mean (range, ps)    58 (44 to 77)     51 (36 to 72)
-Macro clock lead at FF, mean (range, ps)    38 (31 to 46)     34 (24 to 46)
-Least hold slack at an input, SS / FF (ps)  25.9 / 6.8        2.3 / 3.4
-Least hold slack at an output, FF (ps)      32.9              39.1
-Latest ``bs_*`` clock to output, SS (ps)    601.6             643.1
-Largest ``syn_*`` hold, SS (ps)             232.8             268.8
-Largest ``syn_*`` setup, SS (ps)            251.2             274.2
-Power on the workload at TT (mW)            88.63             78.44
-of which standard cells (mW)                19.91             9.73
-Hold buffers                                1,888             1,105
-=========================================== ================= =================
+=============================================== ================= =================
+Figure                                          Release 1.0       Release 1.1
+=============================================== ================= =================
+``clk`` skew at SS, TT, FF (ps)                 46.0, 34.2, 28.1  47.0, 32.3, 24.9
+Largest early-tapped lead, SS, TT, FF (ps)      none              77.0, 56.9, 45.7
+Macro clock lead at SS, mean (range, ps)        58 (44 to 77)     55 (46 to 67)
+Macro clock lead at FF, mean (range, ps)        38 (31 to 46)     37 (31 to 44)
+Least hold slack at an input, SS / FF (ps)      25.9 / 6.8        15.2 / 1.1
+Least hold slack at an output, FF (ps)          32.9              38.9
+Latest ``bs_*`` clock to output, SS (ps)        601.6             682.3
+Largest ``syn_*`` hold, SS (ps)                 232.8             248.7
+Largest ``syn_*`` setup, SS (ps)                251.2             322.7
+Power on the workload at TT (mW)                88.63             POWER_TOTAL
+of which standard cells (mW)                    19.91             POWER_CELLS
+Hold buffers                                    1,888             1,387
+=============================================== ================= =================
 
 .. note::
 
-   Power of release 1.1: the figures in the table (78.44 mW, 68.71 mW of it in
-   the macros and 9.73 mW in the standard cells) come from the layout of
-   5701fe8, not from the release layout, whose sign-off run has not yet given
-   its own. Release 1.0's come from run ``release-1``. Both include the
-   macros, whose models are typical only, so both are estimates.
+   Power of release 1.1: the figures in the table come from run
+   ``signoff-11`` on this layout. Release 1.0's come from run ``release-1``.
+   Both include the macros, whose models are typical only, so both are
+   estimates.
 
-The skew of ``clk`` grew mostly by intent. The clock gates of the beat copy
-registers are tapped early on their tree, so that each copy stage is clocked
-no later than the stage that feeds it (specification, section Clock gating).
-The earliest registers are now the first beat queue entry of engine 3, 59 ps
-ahead of the mean at SS, and the latest the first output FIFO word of engine
-0's packer, 40 ps after it. The port budgets still count from the mean
-arrival.
+The balanced registers' skew is close to release 1.0's, 47.0 ps at SS and
+24.9 ps at FF. The clock gates of the beat copy registers are tapped early on
+their tree, so that each copy stage is clocked no later than the stage that
+feeds it (specification, section Clock gating). Their registers lead the
+mean of the others by up to 77 ps at SS and 46 ps at FF, by design. The
+earliest are the beat queue registers of engine 0's unpacker, 77.0 ps ahead of
+the mean at SS, and the latest ``beat_taken`` in engine 1's unpacker, 23.4 ps
+after it. The port budgets still count from the mean arrival, and the macro
+lead from that of the balanced registers.
 
-The inputs keep less hold slack than in release 1.0. The least, 2.3 ps at SS
-and 3.4 ps at FF, is on the patch tag (``syn_patch[7]`` into the intake's skid
-register), and ``axi_wdata[8]`` also has 3.4 ps at FF. These figures include
-the 8 ps hold uncertainty and 5% on-chip variation, and the chip's own margin
+The inputs keep less hold slack than in release 1.0. The least, 15.2 ps at SS
+and 1.1 ps at FF, is on the patch tag (``syn_patch[7]`` into the intake's skid
+register), and ``axi_awaddr[3]`` has 3.3 ps at FF. These figures include the
+8 ps hold uncertainty and 5% on-chip variation, and the chip's own margin
 (section Hold at the chip) matters most at these inputs.
 
 The chip must time the block with release 1.1's Liberty files. Compared arc
-by arc with release 1.0's, the ``bs_*`` outputs leave up to 83 ps later at SS
-(43 ps at FF) on ``bs_data``, ``bs_patch`` and ``bs_last``, and the ``syn_*``
-inputs need up to 69 ps more hold at SS (28 ps at FF) and up to 79 ps more
-setup, both on ``syn_patch``. ``bs_ready`` needs 114 ps less setup at SS. The
-AXI4-Lite arcs moved by at most 27 ps, apart from ``axi_arvalid`` (76 ps more
-setup and 51 ps less hold at SS), and the scan arcs by up to 96 ps at SS
-against the 10 ns shift period.
+by arc with release 1.0's (``make compare-liberty``), ``bs_valid`` leaves up
+to 81 ps later at SS (40 ps at FF), and ``bs_data``, ``bs_bytes``,
+``bs_patch`` and ``bs_last`` up to 63 ps later (31 ps at FF). The ``syn_*``
+inputs need up to 49 ps more hold at SS (27 ps at FF) on ``syn_patch[7]`` and
+up to 127 ps more setup at SS (74 ps at FF) on ``syn_patch[3]``. ``bs_ready``
+needs 91 ps less setup at SS. The AXI4-Lite arcs moved by at most 30 ps,
+``rst_n`` needs 52 ps more setup at SS, and the scan arcs moved by up to 93 ps
+at SS against the 10 ns shift period.
 
 The scan chains keep their lengths, chain by chain, and the die and the pins
 on each edge are as before.
@@ -129,22 +137,35 @@ the clocks reach the registers as follows:
 ============= ======= ================= ======== ==========
 Clock         Corner  Insertion (ps)    Mean     Skew (ps)
 ============= ======= ================= ======== ==========
-``clk``       SS      262.7 to 362.0    322.0    99.3
-``clk``       TT      192.3 to 268.1    236.3    75.7
-``clk``       FF      153.3 to 216.2    188.3    62.9
-``cfg_clk``   SS      299.2 to 317.8    311.9    18.6
-``cfg_clk``   TT      221.1 to 234.6    230.2    13.5
-``cfg_clk``   FF      175.3 to 186.2    182.2    10.9
+``clk``       SS      302.7 to 349.7    326.3    47.0
+``clk``       TT      224.4 to 256.7    240.2    32.3
+``clk``       FF      180.3 to 205.2    191.7    24.9
+``cfg_clk``   SS      323.6 to 342.2    336.2    18.6
+``cfg_clk``   TT      239.1 to 252.5    248.1    13.4
+``cfg_clk``   FF      189.4 to 200.2    196.4    10.8
 ============= ======= ================= ======== ==========
+
+The ``clk`` rows are the 10,478 balanced registers. The 3,734 registers of the
+early-tapped clock gates arrive against their mean as follows (ps, negative
+is earlier):
+
+======= ========= ======== ========
+Corner  Earliest  Mean     Latest
+======= ========= ======== ========
+SS      -77.0     -41.7    +2.7
+TT      -56.9     -29.9    +2.6
+FF      -45.7     -23.1    +2.2
+======= ========= ======== ========
 
 Most of the skew is intended. The leaves that clock the registers behind the
 ``syn_*``, ``bs_*`` and ``axi_*`` inputs were moved one stage up their tree,
 or their clock gate was, so that the input hold budgets need fewer buffers.
 The clock gates of the beat copy registers (the intake's skid, head and input
 registers and each engine's beat queue) are tapped earlier still, as section
-Release 1.1 describes. The twenty macro clock pins of ``clk`` arrive 51 ps
-ahead of the registers' mean on average at SS (36 to 72 ps) and 34 ps ahead
-at FF (24 to 46 ps), because the macros' inputs need that lead for hold.
+Release 1.1 describes. The twenty macro clock pins of ``clk`` arrive 55 ps
+ahead of the balanced registers' mean on average at SS (46 to 67 ps) and
+37 ps ahead at FF (31 to 44 ps), because the macros' inputs need that lead
+for hold.
 
 The chip's divider must keep that alignment at the block's pins. The block
 adds no margin for an offset between the two clocks, so any offset at the
@@ -220,20 +241,20 @@ Ports                               Mode    Budget (input and output delay)
 ``scan_*``                          shift   2.5 ns
 =================================== ======= ==================================
 
-The block leaves at least 2.3 ps of hold slack at every input (the patch
-tag, ``syn_patch[7]``, at SS) and 39.1 ps at every output (``axi_bresp`` at
+The block leaves at least 1.1 ps of hold slack at every input (the patch
+tag, ``syn_patch[7]``, at FF) and 38.9 ps at every output (``axi_bresp`` at
 FF), with the functional constraints, the 8 ps hold uncertainty and 5%
 on-chip variation (``make integration-figures``):
 
 ========== ========= ====== ====== ======
 Ports      Direction SS     TT     FF
 ========== ========= ====== ====== ======
-``syn_*``  input     2.3    2.9    3.4
-``syn_*``  output    97.1   65.2   46.6
-``bs_*``   input     26.3   16.6   8.7
-``bs_*``   output    93.6   63.4   44.6
-``axi_*``  input     21.8   12.1   3.4
-``axi_*``  output    81.2   54.9   39.1
+``syn_*``  input     15.2   8.2    1.1
+``syn_*``  output    106.5  70.5   53.5
+``bs_*``   input     28.7   16.1   6.6
+``bs_*``   output    91.8   59.3   43.6
+``axi_*``  input     22.6   12.4   3.3
+``axi_*``  output    80.7   54.6   38.9
 ========== ========= ====== ====== ======
 
 Memories
@@ -285,8 +306,8 @@ deliver the supply to the block's M9 pins within the rest of the budget. The
 block's analysis assumes 3 mW for each ``fakeregfile_64x64`` and 1 mW for
 each ``fakeram7_256x32``. On the workload at the typical corner release
 1.0 took 88.6 mW and dropped 1.94% on VDD and 1.77% on VSS (run
-``release-1``). Release 1.1 takes less power on the same grid (section
-Release 1.1), and its IR drop comes with its sign-off run.
+``release-1``). Release 1.1's power and IR drop on the same grid come from its
+sign-off run, ``signoff-11``.
 
 Hand-off views
 ==============
@@ -360,10 +381,10 @@ at the smallest clock slew and load:
 =============================== ======= ======= =======
 Arc (ps)                        SS      TT      FF
 =============================== ======= ======= =======
-``clk`` to ``bs_valid``, early  391.9   285.2   224.3
-``clk`` to ``bs_valid``, late   643.1   461.5   357.1
-``syn_valid`` setup to ``clk``  187.9   116.0   79.3
-``syn_valid`` hold to ``clk``   220.4   166.7   137.4
+``clk`` to ``bs_valid``, early  402.5   295.0   233.2
+``clk`` to ``bs_valid``, late   682.3   488.7   377.8
+``syn_valid`` setup to ``clk``  188.4   114.5   75.9
+``syn_valid`` hold to ``clk``   229.2   173.8   143.2
 =============================== ======= ======= =======
 
 SPEF
@@ -393,7 +414,7 @@ each mode, as the timer holds them on the routed block: the clocks and their
 uncertainty, the on-chip variation, case analysis on ``scan_en`` and
 ``test_mode``, the port drivers and loads, and the port budgets. Each budget
 names as its reference pin the register clock pin nearest the mean clock
-arrival at SS (for example ``csr.width_q[8]$_DFF_P_/CLK`` for the AXI4-Lite
+arrival at SS (for example ``csr.rdata_q[18]$_DFF_P_/CLK`` for the AXI4-Lite
 ports), so the files need no helper script and every pin that they name is
 in ``aec.v``. Times are in ps and loads in fF. They serve to time the block
 alone against its budgets, and the chip's own constraints replace them at the
@@ -408,6 +429,9 @@ corner, the macros' clock arrival against the registers, the worst hold slack
 at the ports, the scan chains, the die and the pins on each edge. Each corner
 is timed in a session of its own on its SPEF view. The report is written to
 ``build/aec/reports/integration_figures.txt``. The figures of release 1.0 in
-these notes come from the same target on a checkout of 0ec9287, and the LEF
+these notes come from the same target on a checkout of 0ec9287, the LEF
 comparison from ``make check-lef-pins`` with that checkout's LEF as
-``LEF_REFERENCE``.
+``LEF_REFERENCE``, and the Liberty comparison from ``make compare-liberty``
+with that checkout's views folder as ``LIB_REFERENCE_DIR``. The comparison
+writes ``build/aec/reports/compare_liberty.txt`` and fails on a Liberty file
+that it cannot read.
