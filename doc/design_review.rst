@@ -247,8 +247,9 @@ to save power. Every register bit is a DFFHQN flop with an inverter on its
 output, and with a load enable a feedback cell in front of D recirculates the
 old value, so a gate takes that feedback cell away. The plan for the gates was
 reviewed in the same way, and rows G1 to G5 are its result. The cells under
-Covered by name the checks and make targets that cover each row, since no run
-of release 1.1 exists yet.
+Covered by name the checks, make targets and runs of release 1.1 that cover
+each row (``runs/clock_gating.rst``, ``runs/gated_rtl_verification.rst`` and
+the release record ``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -272,12 +273,17 @@ of release 1.1 exists yet.
        the port class of hold buffers would grow back.
      - Hold at FF without the feedback cell is a criterion in the
        specification's table of gated groups. A group left ungated, or gated
-       with a hold budget, has its reason in the table. The port clock step
-       moves input-port leaves up under a clock gate too. The area goal is
+       with a hold budget, has its reason in the table. The copy registers
+       were gated with a hold budget: their gates are tapped early on their
+       own tree and the input ports take their hold buffers on their own
+       nets. Where a port register's leaf hangs straight on a gate, the port
+       clock step moves the gate one stage up. The area goal is
        ``cell_area_um2``, which counts hold buffers.
-     - The table of gated groups in the specification, ``make
-       hold-report`` on the final layout (hold buffers by class, against
-       those of 1.0), and the ``goals`` check on ``cell_area_um2``.
+     - The table of gated groups in the specification (``make gate-hold``
+       on release 1.0's layout, run ``base-1``), ``make hold-report`` on the
+       final layout (1,387 hold buffers against 1.0's 1,888, runs ``base-1``
+       to ``gate-10``), and the ``goals`` check on ``cell_area_um2`` in the
+       release run.
    * - G2
      - serious
      - A goal of 48,000 synthesized cells needs 7,259 of the 10,822 feedback
@@ -290,7 +296,8 @@ of release 1.1 exists yet.
        Cell counts are reported, and the section Size of the specification
        takes the table of gated groups as its plan.
      - The goals in ``signoff/aec.toml``, held by the ``goals`` check of the
-       release run.
+       release run, and the cell counts of ``make cell-kinds`` in
+       ``runs/clock_gating.rst``.
    * - G3
      - moderate
      - At a release only the runs of the locked testbench count for mutants,
@@ -300,8 +307,13 @@ of release 1.1 exists yet.
        the layout. A survivor that a port can show is listed with the run
        that would catch it, and that run is added as a unit bench. A survivor
        that no port can show is listed with the reasoning.
-     - The ``mutants`` check with the release bars on the gated RTL, and
-       the ``mutants`` check of the release run.
+     - The ``mutants`` check on the gated RTL before the layout (the
+       sign-off refuses ``--release`` with ``--only``, and the configuration
+       names no extra bench, so the same twelve runs count as at a release):
+       two draws on 1174371 and run ``mut-2`` on 00fb15d, with ``make
+       check-ports`` for the survivors that a port shows
+       (``runs/gated_rtl_verification.rst``), and the ``mutants`` check of
+       the release run.
    * - G4
      - minor
      - The sign-off record holds the figures of 1.0, and its check fails at
@@ -309,7 +321,8 @@ of release 1.1 exists yet.
      - The record is renewed from the layout of 1.1, with the reason, before
        the release run. The figures of 1.0 stay in the record of its
        release run.
-     - The ``record`` check of the release run.
+     - The record renewed by run ``signoff-11`` with ``--record``, and the
+       ``record`` check of the release run.
    * - G5
      - no fault
      - Checked and found sound: synchronous resets behind a closed gate, a reset of one
@@ -317,5 +330,8 @@ of release 1.1 exists yet.
      - None needed. Each enable has the reset term in it and each gate takes
        ``scan_en`` on its test pin. A missing reset term shows in the
        gate-level runs from all ones.
-     - The ``gatesim`` check (gate-level runs from all ones), and ``make
-       sim-xcheck`` (no control output unknown after reset).
+     - The ``gatesim`` check (gate-level runs from all ones), which failed
+       all twelve runs once on a netlist whose busy-table gate lacked its
+       reset term, and ``make sim-xcheck`` (no control output and no clock
+       gate enable unknown after reset), which failed once on a gate enable
+       that took an unreset register (``runs/gated_rtl_verification.rst``).

@@ -53,8 +53,8 @@ Least hold slack at an output, FF (ps)          32.9              38.9
 Latest ``bs_*`` clock to output, SS (ps)        601.6             682.3
 Largest ``syn_*`` hold, SS (ps)                 232.8             248.7
 Largest ``syn_*`` setup, SS (ps)                251.2             322.7
-Power on the workload at TT (mW)                88.63             POWER_TOTAL
-of which standard cells (mW)                    19.91             POWER_CELLS
+Power on the workload at TT (mW)                88.63             78.39
+of which standard cells (mW)                    19.91             9.68
 Hold buffers                                    1,888             1,387
 =============================================== ================= =================
 

@@ -178,3 +178,17 @@ Not run
 The gate-level runs on the final netlist were not made, and no sign-off run
 included ``--release``. The bind of the four-state check was tried only in
 the simulator that ``make sim-xcheck`` uses.
+
+After the packed queue arrays
+=============================
+
+e3cf396 declared the queue entries as packed arrays, so the design holds no
+memory cell any more and the prover runs. ``signoff run signoff/aec.toml
+--only mutants`` on 00fb15d (run ``mut-2``), with the default draw, caught
+29 of 30 (97%) and 19 of 20 control mutants (95%), one proved equivalent.
+The two survivors are ``aec_intake.sv:485``, which ``make check-ports``
+catches in its ``outside`` run, and ``aec_csr.sv:331``, seen only in test
+mode as above. The release run draws the same mutants from the same text.
+The survivor of release 1.0 at ``aec_ctx_update.sv`` line 69 (the estimate
+registers loading on every bin) was not drawn on the gated RTL, whose
+estimate registers load behind their own gate.
