@@ -466,23 +466,50 @@ lead ahead of the mean arrival at SS (``gate_leads`` in ``flow/settings.tcl``):
 queue entries, so that each copy stage is clocked no later than the stage that
 feeds it. The port registers stay inside the 30 ps of the mean that the port
 budgets allow. A gate only moves within its own root's tree, so a queue
-entry's gate stays behind its engine's gate. The leads reached are 8 to 21 ps
-for the intake's gates and 31 to 58 ps for the queue entries. The input ports
+entry's gate stays behind its engine's gate. On the released layout the leads
+reached are 1 to 31 ps for the intake's gates and 27 to 71 ps for the queue
+entries, at SS. The input ports
 take their hold buffers on the port's own net, one set for all of its loads,
 and hold repair on the global routes pads only the ends that miss its margin.
-The layout then holds 1,572 hold buffers against release 1.0's 1,888
-(``runs/clock_gating.rst``).
+A scan chain starts and ends on registers that are not led, because its first
+and last flops face the scan ports. The released layout holds 1,387 hold
+buffers against release 1.0's 1,888 (``runs/clock_gating.rst``):
+
+============= =========== ===========
+Hold class    Release 1.0 Release 1.1
+============= =========== ===========
+port          752         927
+scan (SI)     114         136
+macro inputs  52          0
+between       847         324
+within        123         0
+**total**     1,888       1,387
+============= =========== ===========
+
+The port class grew because the skid register lost the cell in front of its
+``D`` pin. The between class shrank, because the early taps put each copy
+stage ahead of the one that feeds it, and the macro class went, since the
+gates beside their registers left the engines' trees shallower and the
+macros' lead is 28 to 39 ps at FF.
 
 Where the gates stand
 ---------------------
 
-The gates are placed with their enable logic and their registers. Half of the
-124 gates stand within 12 um of the centre of the registers they clock. The
-intake's and the merge's gates stand 56 to 72 um from it, because their
-registers spread along the port edges while their enables come from the
-intake's decision logic at the strip's centre. The packers' word and fill
-gates stand 50 to 60 um from theirs, as the word gates did in release 1.0.
-The tree builder balances each gated subtree into the tree above it.
+The placer puts each gate by its enable logic and its registers. In run
+``gate-7`` it left half of the 124 gates within 12 um of the centre of the
+registers they clock, but the intake's and the merge's gates 56 to 72 um away,
+because their registers spread along the port edges while their enables come
+from the intake's decision logic at the strip's centre, and the packers' word
+and fill gates 50 to 60 um away.
+
+Every gate more than 15 um from the centre of its registers is moved there
+before the trees are built (65 of the 124 on the released layout). The tree
+builder then balances each gated subtree into the tree above it. On the
+released layout the registers outside the early-tapped groups arrive within
+47.0 ps of each other at SS and 24.9 ps at FF (release 1.0: 46.7 and 28.8 ps
+over all registers), and the early-tapped registers lead their mean by up to
+77 ps at SS and 46 ps at FF (``make check-clocks``,
+``make integration-figures``).
 
 
 Size
