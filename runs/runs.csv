@@ -38,3 +38,4 @@ gate-8,00fb15d,routed ECO (packed queue arrays; ECO hold margin 5 ps; 1105 hold 
 signoff-9,00fb15d,SIGNOFF PASS with --record in a work tree (make check-clocks failed: skew 99.2 ps),4,48407,9020.8,108.9,0.0,3.1,0,0,clock_gating.rst
 gate-9,03b4680,routed ECO (gates beside their registers; 1397 hold buffers),4,48407,,42.8,0.0,5.0,0,0,clock_gating.rst
 signoff-11,(this),SIGNOFF PASS with --record in a work tree (28 checks; record renewed),4,48407,9048.0,63.9,0.0,1.6,0,0,clock_gating.rst
+release-2,7bd13a2,make signoff then signoff run --release from a clean clone: SIGNOFF PASS (29 checks) in both,4,48407,9048.0,63.9,0.0,1.6,0,0,release.rst
