@@ -106,7 +106,8 @@ marked by ``syn_first`` and the last by ``syn_last``. A beat is accepted in a
 cycle in which ``syn_valid`` and ``syn_ready`` are both 1, and the link takes at
 most one beat per cycle. A patch is open from the acceptance of its first beat
 to the acceptance of its last beat. At most ``NUM_ENGINES`` patches may be
-open at once, and the neighbor interleaves their beats as it likes.
+open at once (the open-patch rule), and the neighbor interleaves their beats
+as it likes.
 
 Binding
 -------
@@ -119,19 +120,21 @@ beats at the port. Once the last beat is accepted, the engine is free and a
 new patch can queue behind the old one with no gap. ``syn_next`` gives the
 engine that the next first beat is bound to. Two first beats never compete for
 one engine, because the link takes one beat per cycle. They bind in the order
-in which they are accepted. A first beat that arrives when no engine is free
-waits until one is.
+in which they are accepted. A first beat that finds every engine bound is
+dropped and flagged as ``NO_ENGINE`` (section Patches with no engine).
 
 When a first beat is bound, the intake samples the enable (``CTRL``) and the
 active geometry (``ACTIVE``), and both travel with the patch. A later change of
 either has no effect on a patch already bound. If the enable is 0, the patch
 is dropped: this beat and every later beat with its tag up to its last beat
 are taken and discarded, the error bit ``DISABLED`` is set and each beat is
-counted in ``DROPPED``. The dropped patch binds no engine.
+counted in ``DROPPED``. The dropped patch binds no engine. Its tag is held in
+a discard slot, if one is free, until its last beat (section Discard slots).
 
 Beats after the first are steered to the engine bound to their tag. A beat
-that is not a first beat and whose tag is bound to no engine is dropped,
-counted in ``DROPPED`` and flagged as ``UNBOUND``. It never blocks the link.
+that is not a first beat, whose tag is bound to no engine and held in no
+discard slot, is dropped, counted in ``DROPPED`` and flagged as ``UNBOUND``.
+It never blocks the link.
 The remaining beats of a patch opened before a core reset are dropped this
 way.
 
@@ -140,16 +143,65 @@ Busy tags
 
 A tag is busy from the acceptance of its first beat until its ``bs_last``
 word has been transferred on the bitstream link. The tag of a patch dropped
-for ``DISABLED`` has no ``bs_last`` word and is busy only until its last beat
-is accepted. ``rst_n`` frees every tag. The neighbor must not reuse a busy
-tag. A first beat with a busy tag is dropped, counted in ``DROPPED`` and
-flagged as ``TAG_REUSE``, without waiting for a free engine. The dropped beat
+for ``DISABLED`` or ``NO_ENGINE`` has no ``bs_last`` word. It is busy while it
+holds a discard slot, that is until its last beat is accepted, and not at all
+if it found no free slot. ``rst_n`` frees every tag. The neighbor must not
+reuse a busy tag. A first beat with a busy tag is dropped, counted in
+``DROPPED`` and flagged as ``TAG_REUSE``, whether an engine is free or not,
+and whatever the enable. The dropped beat
 has no other effect (its ``syn_last`` does not end the patch that holds the
 tag). Later beats with that tag are then handled by the rules above, so the
 patch that holds the tag keeps them while it is open.
 
 A dropped beat is not unpacked, so its slots set neither ``BAD_KIND`` nor
 ``OUTSIDE``.
+
+Patches with no engine
+----------------------
+
+A first beat that is not a busy tag, arrives with the enable at 1 and finds
+every engine bound is decided in its first cycle in the head like any other
+drop. It is accepted (it does not hold ``syn_ready`` low), dropped, counted in
+``DROPPED`` and flagged as ``NO_ENGINE``. The rest of its patch is handled as
+for a patch dropped for ``DISABLED``: if the first beat is not also the last,
+its tag takes a discard slot, and the later beats are dropped and counted
+with no flag.
+
+Beats are decided one per cycle in the order in which they are accepted, and
+a last beat frees its engine when it is decided. So a last beat of another
+patch accepted before the first beat frees its engine in time, and the first
+beat binds to it. A last beat accepted after the first beat comes too late,
+and the first beat is dropped.
+
+A neighbor that keeps the open-patch rule never sees this drop. When it
+offers a first beat, at most ``NUM_ENGINES`` - 1 other patches are open, and
+every beat accepted before it, last beats included, has been decided by the
+time it is. At most ``NUM_ENGINES`` - 1 engines are then bound. A first beat
+finds no free engine only when more than ``NUM_ENGINES`` patches are open.
+
+Discard slots
+-------------
+
+The intake holds ``NUM_ENGINES`` discard slots, shared by the patches dropped
+for ``DISABLED`` and for ``NO_ENGINE``. A dropped first beat that is not also
+a last beat writes its tag into a free slot. A later beat whose tag is in a
+slot is dropped and counted in ``DROPPED`` with no flag, and the patch's last
+beat frees the slot. A single-beat patch takes no slot.
+
+When every slot is taken, the first beat is still dropped and flagged as
+``DISABLED`` or ``NO_ENGINE``, but its tag is held nowhere. Its later beats
+then find neither a bound engine nor a slot and are dropped as ``UNBOUND``.
+For example, with four engines bound by patches 1 to 4 and slots taken by
+patches 10 to 13, a first beat of patch 14 sets ``NO_ENGINE`` and each later
+beat of patch 14 sets ``UNBOUND``.
+
+Two ways were weighed for the rest of a patch with no engine: (a) hold its
+tag in a discard slot, as for a disabled patch, or (b) hold nothing, so that
+its later beats fall through to ``UNBOUND``. Choice (a) adds no flop and a
+few gates, because the slot write condition takes
+``drop_disabled | drop_no_engine`` where it took ``drop_disabled``. Choice (b)
+adds neither. We took (a) so that ``UNBOUND`` keeps its own cause, a beat of a
+patch that the block never saw open, such as one opened before a core reset.
 
 Flow control
 ------------
@@ -166,29 +218,47 @@ link block, and every engine can be fed at full rate. A neighbor may ignore
 beat may be withdrawn or changed while ``syn_ready`` is 0. ``syn_room`` and
 ``syn_next`` are registered and account for every beat accepted before the
 current cycle. While no engine is free, ``syn_next`` still names an engine,
-and a first beat offered then waits in the skid register and blocks the link
-until a last beat that is already accepted frees an engine. A neighbor that
-opens more than ``NUM_ENGINES`` patches can therefore block the link for
-good.
+the one after the engine bound last in round-robin order, although it is
+bound.
+
+A first beat that will find no free engine is looked ahead as a beat that
+waits. In the cycle after it enters the head register, which is the cycle in
+which it is dropped, ``syn_room`` is 0 for every engine and ``syn_next``
+names the engine after the one bound last, as above. From the next cycle on
+both show the binding table as it is, which the drop has not changed. A beat
+offered in the cycle of the drop is still accepted when ``syn_ready`` is 1.
+
+In releases 1.0 and 1.1 such a first beat was not dropped. It waited in the
+head register until a last beat freed an engine, but every last beat behind
+it waited too, so the link stayed blocked until a core reset and ``ERROR``
+did not show why.
 
 What happens to a beat
 ----------------------
 
+A beat is decided in its first cycle in the head register, by the first
+row of the table that matches it.
+
 =========== ============================== ================================= ===========
 Beat        Condition                      Result                            Flag
 =========== ============================== ================================= ===========
-first       tag not busy, engine free,     bound to engine ``syn_next``      none
-            enable 1
-first       tag not busy, enable 0         this and every later beat of the  DISABLED
-                                           tag up to its last are dropped
 first       tag busy                       dropped                           TAG_REUSE
-first       no engine free                 waits until an engine is free     none
+first       enable 0                       dropped, and the tag takes a      DISABLED
+                                           discard slot unless the beat is
+                                           also the last
+first       enable 1, engine free          bound to engine ``syn_next``      none
+first       enable 1, no engine free       dropped, and the tag takes a      NO_ENGINE
+                                           discard slot unless the beat is
+                                           also the last
 not first   tag bound to an engine         steered to that engine            none
-not first   tag bound to no engine         dropped                           UNBOUND
+not first   tag in a discard slot          dropped, and a last beat frees    none
+                                           the slot
+not first   otherwise                      dropped                           UNBOUND
 =========== ============================== ================================= ===========
 
 Every dropped beat is accepted (it does not hold ``syn_ready`` low) and adds 1
-to ``DROPPED``.
+to ``DROPPED``. A beat is never held in the head register for want of an
+engine. It waits only for a queue credit of the engine that it is steered to.
 
 Example
 -------
@@ -209,6 +279,23 @@ engine 1.
    syn_last     0    0    0    1    1    -
    syn_next     0    1    2    2    2    3
    bound to     0    1    0    1    2    -
+
+A second example shows a patch with no engine, with four engines and the
+beats listed in the order of acceptance. After ``rst_n``, patches 1 to 4 bind
+every engine. Patch 5 is then dropped whole, and the last beat of patch 2
+frees engine 1 for patch 6. At the end ``ERROR`` reads 0x20 and ``DROPPED``
+reads 3.
+
+=========== ====== ====== ============================================
+Beat        Tag    Engine Result
+=========== ====== ====== ============================================
+first       1 to 4 0 to 3 bound, one engine each
+first       5      \-     dropped, ``NO_ENGINE``, tag 5 takes a slot
+not first   5      \-     dropped, no flag
+last        5      \-     dropped, no flag, the slot is freed
+last        2      1      steered to engine 1, which is then free
+first       6      1      bound
+=========== ====== ====== ============================================
 
 Bitstream link
 ==============
@@ -271,7 +358,7 @@ WO write only, W1C write 1 to clear.
 ====== ============== ==== =========== =============================================
 Offset Name           Type Reset       Fields
 ====== ============== ==== =========== =============================================
-0x000  ID             RO   0xAEC301nn  [31:16] 0xAEC3, [15:8] version 1, [7:0]
+0x000  ID             RO   0xAEC302nn  [31:16] 0xAEC3, [15:8] version 2, [7:0]
                                        ``NUM_ENGINES`` (nn)
 0x004  CTRL           RW   0x00000000  [0] enable
 0x008  WIDTH          RW   0x00000800  [11:0] staged patch width in 4-pixel
@@ -297,10 +384,11 @@ Offset Name           Type Reset       Fields
                                        [9] idle
 ====== ============== ==== =========== =============================================
 
-The four engine registers repeat at ``0x100 + 0x10*e`` for ``e`` = 0 to
-``NUM_ENGINES`` - 1. ``WINDOW_CYCLES`` and ``WINDOW_BINS`` are defined in the
-specification, section Throughput, and ``LATENCY`` in its section Latency. The
-reset value of ``ACTIVE`` is the reset geometry (width 2048, height 1024, CTU
+With four engines ``ID`` reads 0xAEC30204. Releases 1.0 and 1.1 have version
+1 and read 0xAEC30104. The four engine registers repeat at ``0x100 + 0x10*e``
+for ``e`` = 0 to ``NUM_ENGINES`` - 1. ``WINDOW_CYCLES`` and ``WINDOW_BINS``
+are defined in the specification, section Throughput, and ``LATENCY`` in its
+section Latency. The reset value of ``ACTIVE`` is the reset geometry (width 2048, height 1024, CTU
 128 pixels).
 
 The geometry is staged. ``WIDTH``, ``HEIGHT`` and ``CTU`` have no effect until
@@ -323,18 +411,29 @@ Errors
 ======
 
 Error bits are sticky. Each is set in the ``clk`` domain in the cycle of its
-event and cleared by writing 1 to it in ``ERROR``. An event in the same cycle
-as the clear sets the bit.
+event and cleared by writing 1 to it in ``ERROR`` (W1C), bits 0 to 5 alike.
+An event in the same cycle as the clear sets the bit, because the next state
+is ``(error & ~clear) | event``.
 
 ========== === ================================================================
 Bit        #   Event
 ========== === ================================================================
-UNBOUND    0   A beat that is not a first beat, with no bound tag, was dropped
+UNBOUND    0   A beat that is not a first beat, with no bound tag and no discard
+               slot, was dropped
 BAD_KIND   1   An element slot held kind 9 to 15
 OUTSIDE    2   An element lay outside the patch geometry
 TAG_REUSE  3   A first beat used a busy tag and was dropped
 DISABLED   4   A patch was dropped because the enable was 0 at its first beat
+NO_ENGINE  5   A first beat found every engine bound and its patch was dropped
 ========== === ================================================================
+
+``NO_ENGINE`` is new in release 1.2. The first beat that sets it is counted in
+``DROPPED`` like every dropped beat. Its later beats are counted too, and set
+no flag while its tag holds a discard slot, or ``UNBOUND`` when every slot was
+taken (section Discard slots). The bit is cleared by a write of 0x20 to
+``ERROR``. A drop in the same cycle as that clear reaches ``clk`` leaves the
+bit set, and a drop in the same cycle as ``MON_CLEAR`` restarts ``DROPPED`` at
+1, as for every drop.
 
 Resets
 ======
@@ -375,13 +474,19 @@ and so is an AXI address or data offered then after ``cfg_rst_n``.
 Core reset alone
 ----------------
 
-``rst_n`` alone clears the intake's binding table, every engine, the merge,
-the error status, ``DROPPED`` and the monitors. Beats and bins in flight are
-lost. The stream DMA sees the words of patches in flight stop without
+``rst_n`` alone clears the intake's binding table and discard slots, every
+engine, the merge, the error status (``NO_ENGINE`` included), ``DROPPED`` and
+the monitors. Beats and bins in flight are lost. ``syn_ready`` is 0 from the
+warning cycle until the internal reset ends, so no beat is accepted meanwhile.
+A beat still in the head or skid register when the internal reset acts is
+lost, and whatever it counted or flagged before is cleared with the rest. The stream DMA sees the words of patches in flight stop without
 ``bs_last``, and it must discard those patches. The syntax neighbor sees
 ``syn_ready`` low. After the reset, the remaining beats of a patch opened
-before it are not first beats and have no bound tag, so they are dropped and
-flagged as ``UNBOUND`` and never block the link. While the core is in reset
+before it are not first beats and have no bound tag and no discard slot, so
+they are dropped and flagged as ``UNBOUND`` and never block the link. A beat
+accepted in the first cycle after the reset ends is decided against an empty
+table, so a first beat binds to engine 0, and ``NO_ENGINE`` cannot occur
+before ``NUM_ENGINES`` patches are open again. While the core is in reset
 the CSR answers reads of the core-domain status registers (``ERROR``,
 ``DROPPED``, ``WINDOW_CYCLES`` and the engine registers) with their reset
 values, and configuration writes complete.
@@ -394,9 +499,15 @@ geometry and ``ACTIVE``). Patches already bound keep the enable and geometry
 that they took at binding and finish normally, and other open patches go on.
 Because the enable resets to 0, every patch whose first beat is bound after
 the reset is dropped whole and flagged as ``DISABLED``, until software
-enables the block again. Status and monitors are kept in the core domain and
-are not affected. While the configuration domain is in reset, the AXI4-Lite
-handshake outputs are 0, so no access is taken.
+enables the block again. This holds in the first cycle after the reset ends
+as well: a first beat accepted then is dropped for ``DISABLED``, before any
+test for a free engine, so it cannot set ``NO_ENGINE``. Status and monitors
+are kept in the core domain and are not affected. The error bits, bit 5
+included, and ``DROPPED`` keep their values, and the CSR's clear strobes reset
+to 0. While the configuration domain is in reset, the AXI4-Lite handshake
+outputs are 0, so no access is taken. An access in the first cycle after the
+reset ends is taken, and a read of ``ID`` returns 0xAEC30204, which is a
+constant.
 
 Requests that meet
 ==================
@@ -415,7 +526,14 @@ port                                            earlier elements of its patch. T
                                                 the port's accesses is not visible.
 Two first beats for one free engine             Cannot occur in one cycle. They bind in port
                                                 order. A first beat with no free engine
-                                                waits.
+                                                is dropped as ``NO_ENGINE``.
+First beat with no free engine and a last beat  Decided in port order. A last beat accepted
+of another patch                                before the first beat frees its engine, and
+                                                the first beat binds to it. A last beat
+                                                accepted after it is too late, and the
+                                                first beat is dropped.
+First beat with no free engine and every        Dropped, flagged as ``NO_ENGINE``. Its later
+discard slot taken                              beats are dropped as ``UNBOUND``.
 Words of several engines ready for the merge    Round robin over the engines with a word
                                                 ready. Between patches the order is free,
                                                 within a patch it is fixed.
@@ -426,10 +544,18 @@ CSR access while ``cfg_rst_n`` holds the        Not taken (handshakes 0).
 configuration domain in reset
 ``COMMIT`` in the same cycle as a binding       The patch takes the old or the new geometry,
                                                 whole. Which one is free.
-W1C clear of an error bit in the same cycle as  The event wins: the bit stays set.
-its event
+W1C clear of an error bit in the same cycle as  The event wins: the bit stays set. This
+its event                                       holds for ``NO_ENGINE`` as for bits 0 to 4.
 ``MON_CLEAR`` in the same cycle as a coded bin  The bin is counted after the clear.
-Beat or AXI access in the first cycle after a   Accepted.
-reset ends
+``MON_CLEAR`` in the same cycle as a dropped    The drop is counted after the clear, so
+beat                                            ``DROPPED`` restarts at 1.
+Beat in the head or skid register when          Lost. Its count and flag, if any, are
+``rst_n`` resets the core                       cleared with ``DROPPED`` and ``ERROR``.
+``cfg_rst_n`` alone while error bits are set    Kept, ``NO_ENGINE`` included.
+Beat or AXI access in the first cycle after a   Accepted. After ``rst_n`` the table and the
+reset ends                                      slots are empty and a first beat binds to
+                                                engine 0. After ``cfg_rst_n`` the enable is
+                                                0 and a first beat is dropped as
+                                                ``DISABLED``.
 First beat with a busy tag                      Dropped, flagged as ``TAG_REUSE``.
 =============================================== ==============================================

@@ -29,7 +29,12 @@ first marked by ``syn_first`` and the last by ``syn_last``, all with the same
 once, and the neighbor interleaves their beats.
 
 The intake binds each new patch to a free engine in round-robin order and
-steers the rest of its beats to that engine. Each engine unpacks the syntax
+steers the rest of its beats to that engine. A beat is decided in its first
+cycle in the intake's head register, one beat a cycle in port order, so a
+last beat frees its engine before the next beat is decided. A new patch that
+finds every engine bound is dropped and flagged as ``NO_ENGINE`` (release
+1.2), and the rest of its beats are discarded as those of a patch dropped
+while the block is disabled. Each engine unpacks the syntax
 elements of a beat, binarizes them into bins, selects a context for each
 regular bin, codes one bin per cycle, and packs the bits into 128-bit words
 in a four-word output FIFO. The merge unit takes words from the engines'
@@ -840,3 +845,92 @@ testbench passes all twelve runs with 4.00 bins a cycle and a largest latency
 of 7 cycles. The smaller netlist keeps the frozen outline, columns, macro
 places and pins of release 1.0, at a starting utilization of 49.6% instead of
 52.9% (see Floorplan).
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's routed database. It changes
+one decision of the intake. In releases 1.0 and 1.1 a first beat that found
+every engine bound waited in the head register for a last beat to free one,
+but every last beat stood behind it, so a neighbor that opened more than
+``NUM_ENGINES`` patches blocked the syntax link until a core reset, and
+``ERROR`` did not say why. In release 1.2 the first beat of a patch is decided
+in this order:
+
+1. busy tag: dropped, ``TAG_REUSE``;
+2. enable 0: dropped, ``DISABLED``;
+3. a free engine: bound and sent;
+4. otherwise: dropped, ``NO_ENGINE``.
+
+The drop is made in the beat's first cycle in the head, like any other drop.
+The beat is accepted, counted in ``DROPPED`` and sets the new sticky bit
+``NO_ENGINE`` (``ERROR`` bit 5, write 1 to clear). The rest of the patch takes
+one of the ``NUM_ENGINES`` discard slots that patches dropped for
+``DISABLED`` already use, and the patch's last beat frees it. ``ID`` reads
+version 2. The rules at the ports are in the interface document, sections
+Patches with no engine, Discard slots, Errors and Requests that meet. A
+neighbor that keeps the open-patch rule sees no change, because a first beat
+finds no free engine only when more than ``NUM_ENGINES`` patches are open.
+
+In the intake the decision gains a last arm, which raises ``drop_no_engine``
+and the new ``no_engine_event``, and the discard slot write takes
+``drop_disabled | drop_no_engine`` where it took ``drop_disabled``. The
+monitor's error register and the CSR's clear strobes widen from five bits to
+six. The lookahead behind ``syn_room`` and ``syn_next`` is unchanged, so the
+new logic stays off the path from ``syn_patch`` to ``syn_next``. It treats
+such a first beat as one that waits, and ``syn_room`` reads 0 for one cycle.
+
+The frozen RTL and scripts stay as they are, so that make still rebuilds
+release 1.1's database. The RTL change, with the matching change of the
+reference model and of its tests, is a patch in ``eco/`` that make applies to
+a copy of the sources under ``build/``. The reference model of this document
+is the patched one. The model at the root stays at release 1.1 to test the
+frozen design.
+
+The edit adds three flops, all scan flops, and removes none:
+
+============================= ======== ====================================
+Flop                          Clock    Use
+============================= ======== ====================================
+``monitor.error_q[5]``        clk      ``NO_ENGINE``
+``csr.error_clear_cfg_q[5]``  cfg_clk  clear strobe of bit 5
+``csr.error_clear_q[5]``      clk      the strobe's first ``clk`` cycle
+============================= ======== ====================================
+
+Its logic comes to about 14 gates:
+
+========================================================== =======
+Logic                                                      Gates
+========================================================== =======
+no free engine (a NOR4 of the four binding bits) and an    2
+OR2 on the head enable's output
+split of the disabled drop into ``DISABLED`` and           3
+``NO_ENGINE``
+next state of ``ERROR`` bit 5                              2
+``clk`` stage of the clear strobe and the strobe-seen term 3
+``cfg_clk`` clear strobe                                   1
+``ERROR`` bit 5 into the status capture                    1
+``ID`` version bits 8 and 9                                about 3
+========================================================== =======
+
+A synthesis of the patched RTL should therefore grow by the 3 flops and
+about 14 logic cells, from 48,407 to about 48,424 standard cells, with
+14,348 registers. Synthesis may rebuild the logic around the edit in another
+way, so this count is an estimate and is not the target of the ECO.
+
+On the routed database the edit places the same cells in the free space
+near the logic that they join. Up to 8 buffers may be needed for hold and
+timing at the changed endpoints. No cell of the start layout is moved or
+removed, except the decap and filler cells on the new cells' sites, about one
+per new cell. Our estimate for the ECO is:
+
+=============================== ==============
+Cells                           ECO estimate
+=============================== ==============
+flops added                     3
+logic added                     about 14
+buffers added                   at most 8
+**added**                       **at most 25**
+logic removed                   0
+decap and filler removed        about 30
+=============================== ==============
