@@ -143,3 +143,64 @@ check-ports: $(PORT_BIN)
 	exit $$status
 
 ci:: check-ports
+
+# Merge and CSR unit benches. Each ends on a PASS or FAIL line with its error count and exits non-zero on a
+# failure or at its cycle limit. The probes build each bench against a copy of its unit with one bit inverted.
+UNIT_BUILD := build/unit
+MERGE_SOURCES := rtl/aec_merge.sv rtl/aec_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv
+CSR_SOURCES := rtl/aec_csr.sv rtl/aec_monitor.sv rtl/aec_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv
+
+# $(call unit_bench,TOP,FOLDER,SOURCES)
+unit_bench = mkdir -p $2 && verilator $(UNIT_OPTIONS) --top-module $1 --Mdir $2/obj -o bench $3 \
+	> $2/build.log 2>&1 || { tail -20 $2/build.log; exit 1; }
+
+.PHONY: check-merge-unit check-merge-unit-probe check-csr-unit check-csr-unit-probe
+
+$(UNIT_BUILD)/merge/obj/bench: tb/unit/merge_tb.sv $(MERGE_SOURCES)
+	@$(call unit_bench,merge_tb,$(UNIT_BUILD)/merge,$^)
+
+$(UNIT_BUILD)/csr/obj/bench: tb/unit/csr_tb.sv $(CSR_SOURCES)
+	@$(call unit_bench,csr_tb,$(UNIT_BUILD)/csr,$^)
+
+check-merge-unit: $(UNIT_BUILD)/merge/obj/bench
+	@timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/merge/run.log 2>&1; status=$$?; \
+	  grep -m5 "^ERROR" $(UNIT_BUILD)/merge/run.log; \
+	  grep -m1 "PASS merge\|FAIL merge" $(UNIT_BUILD)/merge/run.log || tail -5 $(UNIT_BUILD)/merge/run.log; \
+	  test $$status -eq 0 && grep -q "^PASS merge: 0 errors" $(UNIT_BUILD)/merge/run.log
+
+check-csr-unit: $(UNIT_BUILD)/csr/obj/bench
+	@timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/csr/run.log 2>&1; status=$$?; \
+	  grep -m5 "^ERROR" $(UNIT_BUILD)/csr/run.log; \
+	  grep -m1 "PASS csr\|FAIL csr" $(UNIT_BUILD)/csr/run.log || tail -5 $(UNIT_BUILD)/csr/run.log; \
+	  test $$status -eq 0 && grep -q "^PASS csr: 0 errors" $(UNIT_BUILD)/csr/run.log
+
+# Planted faults: bs_last leaves the merge inverted, and the CSR stores the inverse of a written CTU bit
+$(UNIT_BUILD)/merge_probe/aec_merge.sv: rtl/aec_merge.sv
+	@mkdir -p $(@D)
+	sed 's/^  assign bs_last = output_last;/  assign bs_last = ~output_last;/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: the line to invert was not found"; rm $@; exit 1; }
+
+$(UNIT_BUILD)/csr_probe/aec_csr.sv: rtl/aec_csr.sv
+	@mkdir -p $(@D)
+	sed 's/^  assign ctu_merged = write_strobe_q\[0\] ? write_data_q\[0\] : ctu_q;/  assign ctu_merged = write_strobe_q[0] ? ~write_data_q[0] : ctu_q;/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: the line to invert was not found"; rm $@; exit 1; }
+
+$(UNIT_BUILD)/merge_probe/obj/bench: tb/unit/merge_tb.sv $(UNIT_BUILD)/merge_probe/aec_merge.sv $(filter-out rtl/aec_merge.sv,$(MERGE_SOURCES))
+	@$(call unit_bench,merge_tb,$(UNIT_BUILD)/merge_probe,$^)
+
+$(UNIT_BUILD)/csr_probe/obj/bench: tb/unit/csr_tb.sv $(UNIT_BUILD)/csr_probe/aec_csr.sv $(filter-out rtl/aec_csr.sv,$(CSR_SOURCES))
+	@$(call unit_bench,csr_tb,$(UNIT_BUILD)/csr_probe,$^)
+
+check-merge-unit-probe: $(UNIT_BUILD)/merge_probe/obj/bench
+	@if timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/merge_probe/run.log 2>&1; then \
+		echo "check-merge-unit-probe: the bench passed a merge with bs_last inverted"; exit 1; fi
+	@grep -m1 "FAIL merge: [1-9][0-9]* errors" $(UNIT_BUILD)/merge_probe/run.log \
+		|| { tail -5 $(UNIT_BUILD)/merge_probe/run.log; echo "check-merge-unit-probe: no FAIL line with an error count"; exit 1; }
+
+check-csr-unit-probe: $(UNIT_BUILD)/csr_probe/obj/bench
+	@if timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/csr_probe/run.log 2>&1; then \
+		echo "check-csr-unit-probe: the bench passed a CSR that inverts a written CTU bit"; exit 1; fi
+	@grep -m1 "FAIL csr: [1-9][0-9]* errors" $(UNIT_BUILD)/csr_probe/run.log \
+		|| { tail -5 $(UNIT_BUILD)/csr_probe/run.log; echo "check-csr-unit-probe: no FAIL line with an error count"; exit 1; }
+
+ci:: check-merge-unit check-merge-unit-probe check-csr-unit check-csr-unit-probe

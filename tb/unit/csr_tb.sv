@@ -3,6 +3,7 @@
 module csr_tb;
 
   localparam int N = 4;
+  localparam int LIMIT_CYCLES = 5000;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -369,12 +370,17 @@ module csr_tb;
     read(12'h004, 32'h1, 2'b00);
     core_reset_n = 1'b1;
 
-    if (errors == 0) begin
-      $display("1 passed, 0 failed");
-    end else begin
-      $display("0 passed, 1 failed: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL csr: %0d errors", errors);
     end
+    $display("PASS csr: 0 errors");
     $finish;
+  end
+
+  // Cycle limit
+  initial begin
+    repeat (LIMIT_CYCLES) @(posedge clk);
+    $fatal(1, "FAIL csr: no verdict after %0d clk cycles, %0d errors so far", LIMIT_CYCLES, errors);
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module merge_tb;
 
   localparam int N = 4;
+  localparam int LIMIT_CYCLES = 10000;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -77,7 +78,8 @@ module merge_tb;
       if (bs_valid && bs_ready) begin
         automatic int e = int'(bs_data[31:16]);
         if (e >= N || int'(bs_data[15:0]) != sent[e] || bs_patch != 8'(e) || bs_last != (sent[e] % 8 == 7)) begin
-          $display("ERROR: word %h out of order, expected engine word %0d", bs_data[31:0], e < N ? sent[e] : -1);
+          $display("ERROR: word %h with patch %0d and last %b, expected engine word %0d", bs_data[31:0], bs_patch,
+                   bs_last, e < N ? sent[e] : -1);
           errors++;
         end
         if (e < N) sent[e]++;
@@ -134,12 +136,17 @@ module merge_tb;
       errors++;
     end
     $display("merge: words %0d %0d %0d %0d", sent[0], sent[1], sent[2], sent[3]);
-    if (errors == 0) begin
-      $display("1 passed, 0 failed");
-    end else begin
-      $display("0 passed, 1 failed: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL merge: %0d errors", errors);
     end
+    $display("PASS merge: 0 errors");
     $finish;
+  end
+
+  // Cycle limit
+  initial begin
+    repeat (LIMIT_CYCLES) @(posedge clk);
+    $fatal(1, "FAIL merge: no verdict after %0d cycles, %0d errors so far", LIMIT_CYCLES, errors);
   end
 
 endmodule
