@@ -5,7 +5,8 @@ eqcheck_job.py rtl|layout LIBERTY...   (run from the job's folder, inputs in in/
 
 rtl: the synthesized netlist against gatesyn's reference of the RTL, guided by
 the stages of the same synthesis. layout: the placed netlist against the
-synthesized one, register by register, with scan_en held at 0.
+synthesized one, register by register, with scan_en held at 0. final: the
+same for a final netlist, whose decap and filler cells are left out too.
 """
 
 import sys
@@ -30,11 +31,16 @@ golden_x: free
 coarse_cells: true
 hints: ['in/stages']
 """ + common, end="")
-    elif kind == "layout":
-        print("""input_paths: ['in/synth.v', 'in/placed.v']
+    elif kind in ("layout", "final"):
+        ignored = ["TAPCELL_ASAP7_75t_L"]
+        if kind == "final":
+            ignored += [f"DECAPx{size}_ASAP7_75t_L" for size in (1, 2, 4, 6, 10)]
+            ignored += [f"{name}_ASAP7_75t_{vt}" for name in ("FILLER", "FILLERxp5") for vt in ("L", "SL")]
+        cells = ", ".join(f"'{name}'" for name in ignored)
+        print(f"""input_paths: ['in/synth.v', 'in/placed.v']
 registers: paired
-constants: {scan_en: 0}
-ignored_cells: ['TAPCELL_ASAP7_75t_L']
+constants: {{scan_en: 0}}
+ignored_cells: [{cells}]
 """ + common, end="")
     else:
         sys.exit(__doc__)
