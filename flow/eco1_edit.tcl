@@ -83,10 +83,11 @@ proc move_load {inst pin net} {
 }
 
 # A new scan flop beside a register of the same clock and reset group: the same clock leaf and scan enable, and
-# the next place in that register's scan chain
-proc add_register {name beside} {
+# the next place in that register's scan chain. Its name is synthesis's, with the brackets escaped as the
+# database keeps every other register's.
+proc add_register {name output beside} {
     set flop [add_cell $name [master_of $beside]]
-    set out [add_net "${name}_qn"]
+    set out [add_net $output]
     connect $flop [list CLK [pin_net $beside CLK] SE [pin_net $beside SE] QN $out]
     set chain_net [pin_net $beside QN]
     foreach iterm [$chain_net getITerms] {
@@ -155,9 +156,9 @@ connect $no_engine_nor [list A [pin_net $either_inverter Y] B $enable_n Y $no_en
 
 # ERROR bit 5 and its clear strobe
 # The new registers follow their bit 4 neighbours: the same next-state form, clock leaf, scan enable and chain.
-set clear_cfg_5 [add_register {csr.error_clear_cfg_q[5]$_DFF_P_} $clear_cfg_4]
-set clear_5 [add_register {csr.error_clear_q[5]$_DFF_P_} $clear_4]
-set sticky_5 [add_register {monitor.error_q[5]$_DFF_P_} $sticky_4]
+set clear_cfg_5 [add_register {csr.error_clear_cfg_q\[5\]$_DFF_P_} eco_error_clear_cfg_5_n $clear_cfg_4]
+set clear_5 [add_register {csr.error_clear_q\[5\]$_DFF_P_} eco_error_clear_5_n $clear_4]
+set sticky_5 [add_register {monitor.error_q\[5\]$_DFF_P_} eco_error_5_n $sticky_4]
 
 # cfg_clk strobe: write data bit 5 and the decode of a write to ERROR that bit 4 takes
 set clear_cfg_4_gate [driver [pin_net $clear_cfg_4 D]]
