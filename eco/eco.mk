@@ -94,9 +94,10 @@ $(ECO_DIR)/final/aec_final.gds: $(ECO_DIR)/final/aec_final.def scripts/merge_gds
 		--allow-empty 'fake.*' --out $@
 
 # The project's own checks on the ECO's final layout: SLVT share, withdrawn macros, scan shift through all
-# sixteen chains and clock skew. The outline is release 1.1's, which the sign-off's frozen check holds.
-.PHONY: eco1-checks eco1-check-vt eco1-check-macros eco1-check-clocks
-eco1-checks: eco1-check-vt eco1-check-macros eco1-check-scan eco1-check-clocks
+# sixteen chains, clock skew, and the floorplan and scan targets (chains by clock, the cfg_clk flops on their own
+# chain). The outline is release 1.1's, which the sign-off's frozen check holds.
+.PHONY: eco1-checks eco1-check-vt eco1-check-macros eco1-check-clocks eco1-check-floorplan
+eco1-checks: eco1-check-vt eco1-check-macros eco1-check-scan eco1-check-clocks eco1-check-floorplan
 
 eco1-check-vt: $(ECO_DIR)/final/aec_final.v
 	python3 scripts/check_vt.py $<
@@ -108,6 +109,11 @@ eco1-check-clocks: $(ECO_DIR)/final/aec_final.def
 	@mkdir -p $(ECO_DIR)/logs
 	DEF=$< LIMITS="$(CLOCK_LIMITS)" openroad -no_init -exit scripts/clock_report.tcl > $(ECO_DIR)/logs/clock_report.log 2>&1; \
 		status=$$?; grep "^clock report" $(ECO_DIR)/logs/clock_report.log | grep -v " at "; exit $$status
+
+eco1-check-floorplan: $(ECO_DIR)/final/aec_final.def
+	@mkdir -p $(ECO_DIR)/logs
+	DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl > $(ECO_DIR)/logs/check_floorplan.log 2>&1; \
+		status=$$?; grep "check floorplan" $(ECO_DIR)/logs/check_floorplan.log; exit $$status
 
 # Hand-off views of the ECO, and the comparisons that the chip needs against release 1.1's: the LEF's pins and
 # outline, and the Liberty port arcs, corner by corner
@@ -145,3 +151,20 @@ eco1-signoff: $(ECO_DIR)/final/aec_final.gds $(ECO_DIR)/synth/aec_synth.v
 		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(ECO_DIR)/logs/signoff.log; \
 		$(MAKE) --no-print-directory eco1-checks eco1-equivalence eco1-xcheck eco1-views eco1-check-lef-pins \
 			eco1-compare-liberty || status=1; exit $$status
+
+# Figures for the integration notes of release 1.2, as make integration-figures gives them for release 1.1
+.PHONY: eco1-integration-figures
+eco1-integration-figures: $(ECO_DIR)/reports/integration_figures.txt
+$(ECO_DIR)/logs/integration_%.log: $(ECO_DIR)/final/aec_final.def $(ECO_DIR)/views/aec_%.spef \
+		scripts/integration_figures.tcl scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	DEF=$< SPEF=$(ECO_DIR)/views/aec_$*.spef CORNER=$* $(if $(filter SS,$*),LAYOUT=1) \
+		openroad -no_init -threads $(VIEW_THREADS) -exit scripts/integration_figures.tcl > $@.part 2>&1 \
+		|| { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+$(ECO_DIR)/reports/integration_figures.txt: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/logs/integration_$(corner).log) \
+		scripts/integration_report.py
+	@mkdir -p $(@D)
+	python3 scripts/integration_report.py --def $(ECO_DIR)/final/aec_final.def --corners "$(VIEW_CORNERS)" \
+		$(filter %.log,$^) > $@.part && mv $@.part $@
+	cat $@
