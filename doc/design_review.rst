@@ -335,3 +335,88 @@ the release record ``runs/release.rst``).
        reset term, and ``make sim-xcheck`` (no control output and no clock
        gate enable unknown after reset), which failed once on a gate enable
        that took an unreset register (``runs/gated_rtl_verification.rst``).
+
+Release 1.2
+===========
+
+Release 1.2 drops and flags a first beat that finds every engine bound,
+instead of letting it block the syntax link, and ships the change as a
+functional ECO on release 1.1's routed database (specification, section
+Release 1.2). The job was reviewed in the same way before work started, and
+rows H1 to H5 are its result. The cells under Covered by name the checks, make
+targets and runs of release 1.2 (``runs/eco.rst`` and the release record
+``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - serious
+     - Release 1.1's repair stage (``flow/eco.tcl``) starts a hold round
+       whenever hold lies under its 5 ps margin, and 1.1's own extraction
+       reads +4.9 ps. Rerun on the edited database, it would repair endpoints
+       all over the block, legalize with no cell locked and move start cells,
+       and a hold buffer on a ``syn_patch`` net would change a port's arcs.
+       The start database also has no free site, since decap and filler cells
+       fill every gap.
+     - The ECO has its own stages (``flow/eco1.tcl``). Each new cell takes the
+       sites of the decap and filler cells that it replaces, and every start
+       cell stays locked until the final database is written. Timing is
+       repaired only at endpoints whose fan-in the edit changed, and only on
+       paths through the edit. Release 1.1's repair stage is not rerun.
+     - The ``frozen`` check of ``signoff/aec_eco1.toml`` (placement and clock
+       tree kept, ``cells_moved`` 0) and its goals. The ECO log shows the one
+       changed endpoint under the margin (``intake.head_data[53]``, +4.9 ps,
+       on a path from ``syn_data`` that the edit does not touch) left alone.
+       ``make eco1-compare-liberty`` compares every port arc with release
+       1.1's.
+   * - H2
+     - serious
+     - The sign-off resolves every path from the project root, and
+       ``design.json`` and the testbench's include lines name root files. A
+       patched copy under ``build/`` would still be simulated, proved and
+       mutated as release 1.1's RTL with the locked runs, which expect ``ID``
+       version 1.
+     - The copy's ``design.json`` names the copy's files (``eco/design.patch``),
+       and the copy's testbench includes the copy's run files
+       (``eco/tb.patch``). The bench prints the ``ID`` that it reads back.
+     - The ``design``, ``bench``, ``rtl``, ``coverage`` and ``mutants``
+       checks of ``signoff/aec_eco1.toml``, with ``ID`` read back as version
+       2 in the bench log of the ``csr`` run.
+   * - H3
+     - moderate
+     - The new flops (the sticky bit in ``clk``, the clear strobe in
+       ``cfg_clk`` and its ``clk`` stage) change the length of their scan
+       chains, and so the inversion of a chain with an odd count. Stitched by
+       distance alone, the ``cfg_clk`` flop could join a ``clk`` chain.
+     - Each new flop joins the chain of its bit 4 neighbour, right after it:
+       the ``cfg_clk`` flop goes on chain 15. The integration notes give
+       every changed chain's length and inversion.
+     - ``make eco1-check-scan`` (the scan shift simulation through all
+       sixteen chains) and ``make eco1-check-floorplan`` (chains by clock,
+       ``cfg_clk`` on chain 15 alone).
+   * - H4
+     - moderate
+     - The sign-off takes twelve bench runs at most, and ``design.json``
+       already names twelve, so a testbench patch that adds a run fails the
+       ``bench`` check of the ECO configuration.
+     - The new cases ride inside existing runs of the patched testbench.
+     - The ``bench`` check of ``signoff/aec_eco1.toml`` with ``--release``.
+   * - H5
+     - no fault
+     - Checked and found sound: a neighbor that keeps the open-patch rule sees
+       no change, because beats are decided in order and a last beat unbinds
+       its engine when it is decided, so a first beat finds no engine free
+       only when more than ``NUM_ENGINES`` patches are open. ``syn_next`` and
+       ``syn_room`` can stay, and a full table of discard slots falls back to
+       ``UNBOUND``.
+     - None needed. The reasoning stands in the interface document, section
+       Patches with no engine.
+     - A testbench assertion that the new drop fires only in the new cases
+       and never in the existing traffic of the twelve runs.

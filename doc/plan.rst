@@ -897,40 +897,65 @@ Flop                          Clock    Use
 ``csr.error_clear_q[5]``      clk      the strobe's first ``clk`` cycle
 ============================= ======== ====================================
 
-Its logic comes to about 14 gates:
+The ECO adds its logic by name on release 1.1's netlist. The decision logic
+of 1.1 already drops a first beat whose head enable is clear and gives its
+patch a discard slot, so the edit presents "no engine free" to that logic as
+a clear enable: every functional load of ``intake.head_enable`` takes
+``~head_enable | all_bound`` instead. The disabled event of 1.1 then fires
+for both causes, and two gates split it again by the register's own enable.
+The rest follows the bit 4 neighbours of each new register. The edit comes
+to 15 gates, each with a label in the ECO script:
 
 ========================================================== =======
 Logic                                                      Gates
 ========================================================== =======
-no free engine (a NOR4 of the four binding bits) and an    2
-OR2 on the head enable's output
-split of the disabled drop into ``DISABLED`` and           3
-``NO_ENGINE``
-next state of ``ERROR`` bit 5                              2
-``clk`` stage of the clear strobe and the strobe-seen term 3
-``cfg_clk`` clear strobe                                   1
-``ERROR`` bit 5 into the status capture                    1
-``ID`` version bits 8 and 9                                about 3
+no free engine (an AND4 of the four binding bits) and an   2
+OR2 on the head enable's functional loads
+split of the disabled event into ``DISABLED`` and          2
+``NO_ENGINE`` (an AND2, and a NOR2 on the event's own
+inverter)
+next state of ``ERROR`` bit 5 (an AO32 as for bit 4 and an 2
+inverter on the flop's output)
+``clk`` stage of the clear strobe (a NOR2 as for bit 4)    1
+strobe-seen term (an AND2 into the gate of bit 0)          1
+``cfg_clk`` clear strobe (an AND2 as for bit 4)            1
+``ERROR`` bit 5 into the status capture (an AO21)          1
+``ID`` version bits 8 and 9 (two AND5 of the read word     5
+bits, a NAND2, an AND2 and an AO21)
 ========================================================== =======
 
-A synthesis of the patched RTL should therefore grow by the 3 flops and
-about 14 logic cells, from 48,407 to about 48,424 standard cells, with
-14,348 registers. Synthesis may rebuild the logic around the edit in another
-way, so this count is an estimate and is not the target of the ECO.
+A synthesis of the patched RTL grows by the 3 flops to 14,348 registers.
+Synthesis rebuilds the logic of the intake, the monitor and the CSR in its own
+way, so its cell count moves by more than the edit (48,419 to 48,501 cells in
+the synthesis log), and the ECO takes none of its cells. It serves as the
+reference of the equivalence proofs and shows which registers change.
 
-On the routed database the edit places the same cells in the free space
-near the logic that they join. Up to 8 buffers may be needed for hold and
-timing at the changed endpoints. No cell of the start layout is moved or
-removed, except the decap and filler cells on the new cells' sites, about one
-per new cell. Our estimate for the ECO is:
+On the routed database each new cell goes into the nearest run of decap and
+filler cells that is wide enough, seen from the cells on its nets, with every
+start cell locked. The edit moves 11 pins of start cells onto new nets:
+three inputs of the decision logic, the event input of bit 4's next-state
+gate, the strobe-seen gate's input for bit 0, the D inputs of status bit 5
+and read data bits 8 and 9, and the three scan inputs after the new flops.
+Timing is repaired only on paths through the edit, so at most a few buffers
+are expected. Our estimate for the ECO, which the sign-off's goals take at
+1.5 times:
 
-=============================== ==============
-Cells                           ECO estimate
-=============================== ==============
-flops added                     3
-logic added                     about 14
-buffers added                   at most 8
-**added**                       **at most 25**
-logic removed                   0
-decap and filler removed        about 30
-=============================== ==============
+=================================== ============== ============
+Figure                              ECO estimate   Goal
+=================================== ============== ============
+flops added                         3
+logic added                         15
+buffers added                       at most 4
+**cells added**                     **at most 22** at most 33
+cells removed (logic)               0              0
+start cells moved                   0              0
+nets rerouted                       about 70       at most 105
+decap and filler cells removed      about 25       not a goal
+=================================== ============== ============
+
+The nets rerouted are the 18 new output nets, the nets that gain a load (the
+inputs of the new cells, about 35 nets with the three clock leaves and the
+scan enables) and the 11 nets that lose one, about 65 in all, and a few
+neighbours that the router moves. The decap and filler cells are not start
+cells of the logic. Each new cell takes one or two, and the sites that they
+leave are filled again.
