@@ -9,7 +9,89 @@ the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
 (``interface.rst``). These notes say what the chip around the block must do,
-for release 1.1.
+for release 1.2.
+
+Release 1.2
+===========
+
+Release 1.2 takes the place of release 1.1 (commit 7bd13a2) on the chip. It
+is a functional ECO on release 1.1's routed database: 15 gates and 3 scan
+flops are added, no start cell is moved or removed other than 21 decap and
+filler cells on the new cells' sites, and 56 nets are routed again
+(specification, section Release 1.2). The chip needs to verify again only
+what the register change below touches.
+
+The ports and registers behave as in release 1.1, cycle for cycle, except in
+one case: a first beat that finds every engine bound. In release 1.1 it
+waited, and with it the link, until a core reset. In release 1.2 it is
+accepted, dropped, counted in ``DROPPED`` and flagged in the new sticky bit
+``NO_ENGINE`` (``ERROR`` bit 5, write 1 to clear), and the rest of its patch
+is discarded. ``ID`` reads version 2 (0xAEC30204 with four engines), so
+software can tell 1.2 from 1.0 and 1.1, which read 0xAEC30104. A neighbor
+that keeps at most ``NUM_ENGINES`` patches open never sees the difference.
+
+The pins and the outline have not moved. ``make eco1-check-lef-pins``
+compares the LEF views of both releases and finds all 564 pins (620 shapes)
+and the size of 318.276 x 79.38 um equal. The macros, the power grid and the
+clock tree keep their cells and places, which the sign-off's ``frozen`` check
+holds against release 1.1's final layout.
+
+Scan chains
+-----------
+
+The new flops join the chains of their neighbours. Two chains change, and the
+chip's scan patterns must take the new lengths and, for chain 15, the new
+inversion:
+
+===== ======== ========================= ========================= ==========================
+Chain Clock    Release 1.1               Release 1.2               Data at ``scan_out``
+===== ======== ========================= ========================= ==========================
+2     clk      947 flops, 947 inverting  949 flops, 949 inverting  inverted in both
+15    cfg_clk  130 flops, 132 inverting  131 flops, 133 inverting  was as shifted in, now
+                                                                   inverted
+===== ======== ========================= ========================= ==========================
+
+In chain 2, ``monitor.error_q[5]`` follows ``monitor.error_q[4]`` and
+``csr.error_clear_q[5]`` follows ``csr.error_clear_q[4]``. In chain 15,
+``csr.error_clear_cfg_q[5]`` follows ``csr.error_clear_cfg_q[4]``. The other
+fourteen chains are unchanged.
+
+Timing at the ports
+-------------------
+
+The Liberty views of both releases, compared arc by arc (``make
+eco1-compare-liberty``, the first entry of each rising table), hold the same
+1,014 arcs at each corner. The largest differences at SS are:
+
+============================== ================ ============================================
+Arcs                           Change at SS     Cause
+============================== ================ ============================================
+``axi_wdata``, ``axi_wstrb``   setup up to      their registers hang on the ``cfg_clk`` leaf
+setup and hold                 3.5 ps less,     that took the new strobe flop, whose clock
+                               hold up to 3.0   now arrives up to 3.5 ps later
+                               ps more
+``axi_rdata[17]`` clock to     0.4 ps later     most likely the coupling of its wire to the
+output                                          read word nets that the ID decode now loads
+                                                and that were routed again nearby (not
+                                                traced further)
+``scan_out[11]``,              0.8 ps later,    both chains end in engine 3, far from the
+``scan_out[13]``               0.8 ps earlier   edit, whose cells and wires are unchanged.
+                                                The register at the mean ``clk`` arrival,
+                                                which the constraints take as the ports'
+                                                reference, moved from engine 3's
+                                                ``word_valid[22]`` to the merge's
+                                                ``output_data[77]``, and these arcs are the
+                                                likely ones to follow it (not traced
+                                                further)
+``syn_*``, ``bs_*``            0.1 ps or less   the same move of the mean ``clk`` arrival
+============================== ================ ============================================
+
+At FF the same arcs move by at most 1.6 ps. Hold at the inputs is unchanged
+at the corners that bind: the least is 1.8 ps at FF on ``syn_patch[7]`` into
+the intake's skid register (``make eco1-integration-figures``, release 1.1's
+figure 1.1 ps). Clock skew, insertion delay and the macro clock lead are
+release 1.1's to within 0.3 ps, power on the workload at TT is 78.39 mW as
+before, and the hold buffers are the same 1,387 cells.
 
 Release 1.1
 ===========
@@ -101,7 +183,9 @@ The syntax neighbor must:
 
 * keep at most ``NUM_ENGINES`` patches open on the link at once (read
   ``NUM_ENGINES`` from ``ID[7:0]``), and interleave the beats of the open
-  patches so that every engine is fed;
+  patches so that every engine is fed. From release 1.2 a patch opened beyond
+  that is dropped whole and flagged as ``NO_ENGINE`` instead of blocking the
+  link, but its data is lost;
 * offer a beat only when ``syn_room`` is 1 for its engine, using the bit of
   ``syn_next`` for a first beat. A neighbor that ignores this rule still works,
   but one busy engine then blocks the link for all the others and the block
@@ -191,7 +275,7 @@ Scan
 ====
 
 The block is full scan with sixteen chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``. Fifteen chains are clocked by ``clk`` and one by
+``scan_out[15:0]`` (release 1.2's chain lengths are in section Release 1.2). Fifteen chains are clocked by ``clk`` and one by
 ``cfg_clk``, and no chain crosses between the two. ``scan_en`` selects shift
 and enables every clock gate, and ``test_mode`` takes the internal resets
 straight from their ports. In functional mode both must be held at 0, and in

@@ -1,0 +1,145 @@
+=====================================
+Release 1.2 ECO
+=====================================
+
+Release 1.2 turns a first beat that finds every engine bound into a dropped,
+counted and flagged beat (specification, section Release 1.2), as a
+functional ECO on release 1.1's routed database. These runs took the edit from
+its first script to a layout that passes every layout check of
+``signoff/aec_eco1.toml``. Each ECO run is ``make eco1`` on 8 threads, from
+release 1.1's final database as ``make`` builds it (its DEF, netlist and GDS
+have the checksums of ``release-2``, ``release.rst``), in a work tree of the
+commit named in ``runs.csv``.
+
+The edit
+========
+
+The patched RTL's synthesis (``make eco1-synth``) showed the change: the same
+registers as release 1.1 with three more (``monitor.error_q[5]``,
+``csr.error_clear_q[5]``, ``csr.error_clear_cfg_q[5]``), and 48,501 cells
+against 48,419, because synthesis rebuilt the logic of the intake, the
+monitor and the CSR. The ECO takes none of its cells. Its logic was read from
+release 1.1's netlist instead: the decision logic drops a first beat whose
+head enable is clear and gives its patch a discard slot, and ``head_enable``
+feeds nothing else, so the edit gives that logic ``~head_enable |
+all_bound`` and splits the disabled event again behind it. The other new
+logic follows the next-state gates of each new register's bit 4 neighbour.
+``flow/eco1_edit.tcl`` finds every net from the registers that the RTL names
+and checks the structure it expects, so a different start database stops the
+edit instead of changing it.
+
+Runs
+====
+
+``eco-1`` and ``eco-2`` stopped in the timing step after routing, on a
+bracket in the script and on ``all_fanout``, which the router names
+``get_fanout``. The edit, the placement and the incremental routing ran
+through in both, in under 20 seconds.
+
+``eco-3`` ran through. It found one changed endpoint under the hold margin of
+5 ps, ``intake.head_data[53]/D`` at +4.9 ps, and put a buffer in front of it.
+The sign-off's ``frozen`` check (run ``signoff-12``, ``--only frozen``) then
+failed::
+
+    fail placement: 3 changes: engine[0].core.u_front.u_unpack.data[109]$_DFF_P_
+      (was 99.414 25.92 R0, is 99.468 25.92 R0), engine[1].core.u_ctx_store.g_bank[1].u_ctx_ram._004_
+      (was 102.654 25.92 R0, is 102.708 25.92 R0), rebuffer338 (was 102.978 25.92 R0, is 103.032 25.92 R0)
+    fail listed: 1 frozen.except names that match no change: eco_*
+    figures: cells_added=19 cells_removed=0 cells_resized=0 cells_moved=3 nets_rerouted=67
+
+The start cells were locked only around our own legalization, and the
+router's placement of the changed cells in the repair round moved three
+neighbours by one site. The buffer was not needed either: the endpoint's
+worst hold path runs from ``syn_data[53]`` and does not pass the edit, and its
+slack was +4.9 ps before the edit too, which is H1's case. The fix locked every
+start cell from the first step to the final database, repaired hold only
+where the worst path through the edit (``report_checks -through``) misses the
+margin, and listed only the three new registers under ``except``, since the
+check counts new logic cells as added and decap and filler cells not at all.
+
+``eco-4`` stopped at the end when it gave their status back to decap cells
+that the placement had removed. ``eco-5`` ran through with 18 cells and no
+repair, and ``make eco1-equivalence`` proved both steps (the patched
+synthesis against the patched RTL, and the ECO netlist against the patched
+synthesis register by register). The layout checks of ``signoff-13`` then
+failed on the new registers' names::
+
+    FAIL  parasitics   0 of 3 items passed
+        fail SS: 14 of 55113 loaded nets have no or partial parasitics (unrouted or open?): _1223_, _1292_,
+        clknet_leaf_10_cfg_clk, clknet_leaf_18_clk_trunk_net_4, clknet_leaf_24_clk_trunk_net_4 and 9 more
+    ERROR power        error run: the parasitics do not fit the layout
+        (instance monitor.error_q\[5\]$_DFF_P_:SI not found)
+
+The database keeps a register's brackets escaped (``monitor.error_q\[4\]``),
+and the new flops had plain ones, which the DEF reads as bus bits. ``eco-6``
+names them as the database names the others, and its layout passed every
+check that ran in ``signoff-14``. The bench, coverage, mutants and gate-level
+checks waited for the testbench patch, and the goals on the bench's figures
+could not be judged without them.
+
+Results
+=======
+
+``eco-6``, from its log and the sign-off run ``signoff-14``:
+
+======================================= ==================== ====================
+Figure                                  Release 1.1          ``eco-6``
+======================================= ==================== ====================
+cells added (frozen check)                                   18 (goal at most 33)
+cells removed, resized, moved                                0, 0, 0
+nets rerouted                                                56 (goal at most 105)
+decap and filler cells removed (log)                         21
+setup slack, func SS / TT / FF (ps)     +63.9 / +247.1 /     +64.1 / +247.2 /
+                                        +341.9               +342.0
+hold slack, func FF / SS / TT (ps)      +1.6 / +7.9 / +5.9   +1.6 / +7.7 / +5.9
+setup slack, shift SS (ns)              +7.13                +7.13
+power at TT, workload (mW)              78.39                78.39
+standard cells' power (mW)              9.68                 9.68
+cell area (um2)                         9,048.0              9,050.5
+placed cells                            53,791               53,809
+hold buffers (``make hold-report``)     1,387                1,387
+static IR drop (VDD)                    1.89%                1.89%
+wire length (um)                        361,841              362,122
+======================================= ==================== ====================
+
+Release 1.1's figures are those of its release run ``release-2``. Setup is
+0.1 to 0.2 ps better at each corner, on the same path from ``syn_patch[3]``
+into ``intake.next_q[1]``. Hold at SS is 0.2 ps worse, on the same path from
+``scan_in[8]`` to the first flop of chain 8 in engine 0's packer, which the
+edit does not touch. A port's budget counts from the mean clock arrival at
+the registers, and the three new sinks and the rerouted clock leaves move
+that mean by a fraction of a picosecond. Hold at FF and TT is unchanged.
+
+The ECO's own timing on its extraction read +44.2 ps of setup and +4.9 ps of
+hold before the edit, and +44.3 and +4.7 ps after it. Of the 687 endpoints in
+the fan-out of the edit, the worst setup is +44.3 ps and the worst hold
++4.9 ps, on the ``syn_data`` path above. The hold buffer count by class is
+that of release 1.1 (port 927, scan 136, between 324), since the ECO added
+none.
+
+The other checks of release 1.2 on ``eco-6``:
+
+* ``make eco1-check-scan``: the scan shift simulation passes all sixteen
+  chains, 14,342 flops. Chain 2 grows from 947 to 949 flops (the sticky bit
+  and the clear stage), and chain 15 from 130 to 131 (the ``cfg_clk``
+  strobe).
+* ``make eco1-check-floorplan``: chains by clock, ``cfg_clk`` on chain 15
+  alone, every scan flop on a chain; ``make eco1-check-clocks``: balanced
+  ``clk`` skew 45.3 ps at SS, ``cfg_clk`` 18.5 ps.
+* ``make eco1-check-lef-pins``: 564 pins with 620 shapes and the size equal
+  to release 1.1's LEF.
+* ``make eco1-compare-liberty``: 1,014 arcs at each corner, none new or lost.
+  Every difference is within 3.6 ps (integration notes, Release 1.2).
+* ``make eco1-xcheck``: no control output, AXI read data or clock gate enable
+  unknown after reset; ``ERROR`` reads 0x00000001 (the bench's unbound beat).
+  On a copy whose ``monitor.error_q`` reset leaves bit 5 out, the check
+  failed as it should::
+
+      cycle 118: rdata 000000X1
+      aec_xcheck_tb: ERROR reads 000000X1
+      FAIL
+      FATAL: build/eco1/src/tb/aec_xcheck_tb.sv:245: unknown control output
+
+What was not run here: the testbench on the patched copy, coverage, mutants
+and the gate-level runs, which come with the whole sign-off run once the
+testbench patch is in.
