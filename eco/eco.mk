@@ -168,3 +168,11 @@ $(ECO_DIR)/reports/integration_figures.txt: $(foreach corner,$(VIEW_CORNERS),$(E
 	python3 scripts/integration_report.py --def $(ECO_DIR)/final/aec_final.def --corners "$(VIEW_CORNERS)" \
 		$(filter %.log,$^) > $@.part && mv $@.part $@
 	cat $@
+
+# Layout picture of release 1.2 for the README, drawn as release 1.1's was
+.PHONY: eco1-picture
+eco1-picture: $(ECO_DIR)/final/aec_final.def flow/picture.tcl scripts/shrink_png.py
+	@mkdir -p $(ECO_DIR)/logs
+	DEF=$< IMAGE=$(ECO_DIR)/layout_large.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1
+	python3 scripts/shrink_png.py $(ECO_DIR)/layout_large.png doc/layout.png 3
