@@ -387,8 +387,9 @@ targets and runs of release 1.2 (``runs/eco.rst`` and the release record
        and the copy's testbench includes the copy's run files
        (``eco/tb.patch``). The bench prints the ``ID`` that it reads back.
      - The ``design``, ``bench``, ``rtl``, ``coverage`` and ``mutants``
-       checks of ``signoff/aec_eco1.toml``, with ``ID`` read back as version
-       2 in the bench log of the ``csr`` run.
+       checks of ``signoff/aec_eco1.toml``, with ``NOTE id 0xaec30204 version
+       2`` in the bench logs of the ``csr``, ``reset_cfg`` and ``reset_core``
+       runs. The same runs fail on release 1.1's RTL.
    * - H3
      - moderate
      - The new flops (the sticky bit in ``clk``, the clear strobe in
@@ -418,5 +419,8 @@ targets and runs of release 1.2 (``runs/eco.rst`` and the release record
        ``UNBOUND``.
      - None needed. The reasoning stands in the interface document, section
        Patches with no engine.
-     - A testbench assertion that the new drop fires only in the new cases
-       and never in the existing traffic of the twelve runs.
+     - The testbench's assertion that a first beat is accepted with every
+       engine bound only inside the new cases, with ``ERROR`` bit 5 read as
+       0 after the existing traffic of every run. It holds in all twelve runs
+       of the ``bench`` check and fired on two planted bench variants that
+       open a fifth patch in normal traffic (``runs/eco.rst``).

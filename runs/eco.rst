@@ -140,6 +140,60 @@ The other checks of release 1.2 on ``eco-6``:
       FAIL
       FATAL: build/eco1/src/tb/aec_xcheck_tb.sv:245: unknown control output
 
-What was not run here: the testbench on the patched copy, coverage, mutants
-and the gate-level runs, which come with the whole sign-off run once the
-testbench patch is in.
+Verification of the patched RTL
+================================
+
+The testbench patch (``eco/tb.patch``) adds the cases of release 1.2 inside
+the existing runs, since the sign-off takes twelve runs at most. ``make
+eco1-bench`` passes all twelve on the patched copy, in 0.74 s of simulation
+together (0.75 s on release 1.1), and the ``csr``, ``reset_cfg`` and
+``reset_core`` runs print ``NOTE id 0xaec30204 version 2`` at every ``ID``
+read, which shows that the patched build ran. The ``errors`` run drops 35
+first beats with every engine bound.
+
+The new cases fail on release 1.1's RTL, as they should: ``errors`` with 105
+errors (the fifth patch blocks the link: ``source stalled: 3 items unsent
+after 2000 cycles``), ``reset_core`` with 6, ``reset_cfg`` with 21 and
+``csr`` with 2 (``ID (0x000): expected 0xaec30204, read 0xaec30104``). The
+other eight runs pass there. The assertion that a first beat finds every
+engine bound only inside the new cases was seen to fire on two planted bench
+variants, one that opens a fifth patch in the ``words`` run's normal traffic
+and one that hides it from the bench's model::
+
+    %Error: aec_tb.sv:338: Assertion failed in aec_tb.model_accept: first beat of tag 221 accepted with
+      every engine bound in traffic that keeps the open-patch rule
+    %Error: aec_tb_tasks.svh:286: Assertion failed in aec_tb.check_no_engine_quiet: ERROR.NO_ENGINE set
+      after case queue
+
+Three hand-made faults in a scratch copy of the patched RTL were each caught
+by the ``errors`` run: the clear of bit 5 winning over its event, the
+``syn_room`` lookahead of the dropped beat lost, and engine 2's height bit 3
+stuck at 1.
+
+``signoff run signoff/aec_eco1.toml --only mutants`` ran three times on the
+patched RTL before the layout was signed off:
+
+====== ========================= ========== ========== ================
+Run    Bench                     all        control    Survivors
+====== ========================= ========== ========== ================
+mut-3  first patch               29 of 30   19 of 20   #6, #108
+mut-4  height-limit case added   30 of 30   19 of 20   #108
+mut-5  final patch               30 of 30   19 of 20   #108
+====== ========================= ========== ========== ================
+
+Both survivors are release 1.1's (``gated_rtl_verification.rst``). #6,
+``aec_intake.sv`` line 499, engine 2's height bit 3 stuck at 1, shows at the
+ports through ``OUTSIDE``; release 1.1 caught it only in ``make check-ports``,
+and the height-limit case now added to the ``errors`` run catches it inside
+the twelve runs. #108, ``aec_csr.sv`` line 331, the monitor clear strobe
+without its reset, still survives: the strobe is written 0 at every edge
+without a write, and the handshakes stop before the reset acts, so no port
+shows it in functional operation.
+
+What the new cases leave out: the same-cycle clear of bit 5 is judged only
+against bit 0 cleared by the same write, because no port shows in which
+``clk`` cycle a clear arrives, so a fault that delayed every clear alike would
+pass. A drop in the same cycle as ``MON_CLEAR`` is not judged for the same
+reason. ``syn_room`` and ``syn_next`` around a drop are checked only in the
+clear sweep (21 drops). No second mutant draw was made, and of the drawn
+mutants only ``monitor.dropped_q`` lies on the new logic.
