@@ -100,3 +100,10 @@ eco1-hold-report: $(ECO_FINAL)/aec_final.def
 	DB=$(ECO_FINAL)/aec_final.odb $(LAYPNR) flow/hold_report.tcl > $(ECO_LOGS)/hold_report.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/hold_report.log; exit 1; }
 	grep "^hold" $(ECO_LOGS)/hold_report.log | tee $(ECO_REPORTS)/hold_classes.txt
+
+# Each macro's clock lead beside the slack of its paths, on the ECO's final database
+.PHONY: eco1-macro-paths
+eco1-macro-paths: $(ECO_FINAL)/aec_final.def
+	DB=$(ECO_FINAL)/aec_final.odb $(LAYPNR) flow/macro_paths.tcl > $(ECO_LOGS)/macro_paths.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/macro_paths.log; exit 1; }
+	grep "^macro paths" $(ECO_LOGS)/macro_paths.log | tee $(ECO_REPORTS)/macro_paths.txt
