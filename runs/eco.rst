@@ -8,8 +8,9 @@ functional ECO on release 1.1's routed database. These runs took the edit from
 its first script to a layout that passes every layout check of
 ``signoff/aec_eco1.toml``. Each ECO run is ``make eco1`` on 8 threads, from
 release 1.1's final database as ``make`` builds it (its DEF, netlist and GDS
-have the checksums of ``release-2``, ``release.rst``), in a work tree of the
-commit named in ``runs.csv``.
+have the checksums of ``release-2``, ``release.rst``), in a work tree whose
+patched RTL is that of the commit named in ``runs.csv``; the script changed
+from run to run as told below.
 
 The edit
 ========

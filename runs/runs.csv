@@ -39,3 +39,15 @@ signoff-9,00fb15d,SIGNOFF PASS with --record in a work tree (make check-clocks f
 gate-9,03b4680,routed ECO (gates beside their registers; 1397 hold buffers),4,48407,,42.8,0.0,5.0,0,0,clock_gating.rst
 signoff-11,(this),SIGNOFF PASS with --record in a work tree (28 checks; record renewed),4,48407,9048.0,63.9,0.0,1.6,0,0,clock_gating.rst
 release-2,7bd13a2,make signoff then signoff run --release from a clean clone: SIGNOFF PASS (29 checks) in both,4,48407,9048.0,63.9,0.0,1.6,0,0,release.rst
+eco-1,ea09df0,ECO on release 1.1's final database: stopped in the timing step after routing (script bracket),4,48489,,,,,0,0,eco.rst
+eco-2,ea09df0,ECO: stopped in the timing step (all_fanout is get_fanout in the router),4,48489,,,,,0,0,eco.rst
+eco-3,ea09df0,ECO through to the final database; one hold buffer; frozen placement failed (3 cells moved by one site),4,48489,,44.3,0.0,4.7,0,0,eco.rst
+signoff-12,ea09df0,signoff --only frozen on eco-3: FAIL placement (3 changes) and an except entry matching nothing,4,48501,,,,,,,eco.rst
+eco-4,ea09df0,ECO with start cells locked throughout: stopped when restoring removed decap cells,4,48489,,,,,0,0,eco.rst
+eco-5,ea09df0,ECO: 18 cells; equivalence of both steps passes,4,48489,,44.3,0.0,4.7,0,0,eco.rst
+signoff-13,ea09df0,layout checks on eco-5: FAIL parasitics (14 nets) and ERROR power and ir on unescaped register names,4,48501,,64.1,0.0,1.6,0,0,eco.rst
+eco-6,ea09df0,ECO with escaped register names: 18 cells added; 21 decap and filler cells removed; no repair,4,48489,9050.5,44.3,0.0,4.7,0,0,eco.rst
+signoff-14,ea09df0,layout checks on eco-6: 24 passed; goals waited for the bench figures,4,48489,9050.5,64.1,0.0,1.6,0,0,eco.rst
+mut-3,ea09df0,signoff --only mutants on the patched copy (first testbench patch): 29 of 30 and 19 of 20,4,,,,,,,,eco.rst
+mut-4,ea09df0,mutants with the height-limit case: 30 of 30 and 19 of 20,4,,,,,,,,eco.rst
+mut-5,ea09df0,mutants on the final testbench patch: 30 of 30 and 19 of 20,4,,,,,,,,eco.rst
