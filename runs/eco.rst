@@ -198,3 +198,23 @@ pass. A drop in the same cycle as ``MON_CLEAR`` is not judged for the same
 reason. ``syn_room`` and ``syn_next`` around a drop are checked only in the
 clear sweep (21 drops). No second mutant draw was made, and of the drawn
 mutants only ``monitor.dropped_q`` lies on the new logic.
+
+Whole sign-off of the ECO
+=========================
+
+Run ``signoff-15`` was the whole ``signoff run signoff/aec_eco1.toml
+--record`` on ``eco-6`` with the final testbench patch. It printed
+``SIGNOFF PASS aec_eco1: 29 passed`` and wrote the configuration's record
+rows (``signoff.csv``, name ``aec_eco1``). Its bench, coverage, mutants and
+gate-level checks judged the patched copy: twelve runs with 4.00 bins a cycle
+and a largest latency of 7 cycles, gate-level runs from three random starts
+and from all ones on the patched synthesis and the ECO netlist, and the same
+mutant survivor as ``mut-5``. Its goals::
+
+    cell_power_mw 9.6605 (at most 15.9)      cell_area_um2 9050.5 (at most 9838.6)
+    cells_added 18 (at most 33)              cells_removed 0 (at most 0)
+    cells_moved 0 (at most 0)                nets_rerouted 56 (at most 105)
+
+Power on the workload comes to 78.28 mW, against 78.39 mW in ``signoff-14``,
+because the workload run of the patched testbench is not the same run of
+cycles. The excerpt is in ``excerpts/signoff_15.txt``.

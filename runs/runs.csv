@@ -51,3 +51,4 @@ signoff-14,ea09df0,layout checks on eco-6: 24 passed; goals waited for the bench
 mut-3,ea09df0,signoff --only mutants on the patched copy (first testbench patch): 29 of 30 and 19 of 20,4,,,,,,,,eco.rst
 mut-4,ea09df0,mutants with the height-limit case: 30 of 30 and 19 of 20,4,,,,,,,,eco.rst
 mut-5,ea09df0,mutants on the final testbench patch: 30 of 30 and 19 of 20,4,,,,,,,,eco.rst
+signoff-15,ea09df0,SIGNOFF PASS aec_eco1 with --record in a work tree (29 checks; record rows aec_eco1 written),4,48489,9050.5,64.1,0.0,1.6,0,0,eco.rst

@@ -15,3 +15,19 @@ aec,setup_slack_ns,0.063912
 aec,synth_cells,48407
 aec,timed_endpoints,59617
 aec,wire_length_um,361841
+aec_eco1,bench_bins_per_cycle,4
+aec_eco1,bench_latency_max_cycles,7
+aec_eco1,cell_area_um2,9050.48
+aec_eco1,cell_power_mw,9.66051
+aec_eco1,core_area_um2,23565.5
+aec_eco1,die_area_um2,25264.7
+aec_eco1,excepted_endpoints,5826
+aec_eco1,exceptions,12
+aec_eco1,hold_slack_ns,0.001598
+aec_eco1,max_delays_ns,13.75
+aec_eco1,period_ns,1.25
+aec_eco1,power_mw,78.2839
+aec_eco1,setup_slack_ns,0.064137
+aec_eco1,synth_cells,48489
+aec_eco1,timed_endpoints,59629
+aec_eco1,wire_length_um,362122
