@@ -61,30 +61,33 @@ Timing at the ports
 
 The Liberty views of both releases, compared arc by arc (``make
 eco1-compare-liberty``, the first entry of each rising table), hold the same
-1,014 arcs at each corner. The largest differences at SS are:
+1,014 arcs at each corner. The largest differences at SS are below. No cell on
+these paths moved or changed and their own wires are release 1.1's; the causes
+were traced net by net on the two releases' SPEF views (run ``trace-1``, in
+the run records of the ECO).
 
-============================== ================ ============================================
-Arcs                           Change at SS     Cause
-============================== ================ ============================================
-``axi_wdata``, ``axi_wstrb``   setup up to      their registers hang on the ``cfg_clk`` leaf
-setup and hold                 3.5 ps less,     that took the new strobe flop, whose clock
-                               hold up to 3.0   now arrives up to 3.5 ps later
-                               ps more
-``axi_rdata[17]`` clock to     0.4 ps later     most likely the coupling of its wire to the
-output                                          read word nets that the ID decode now loads
-                                                and that were routed again nearby (not
-                                                traced further)
-``scan_out[11]``,              0.8 ps later,    both chains end in engine 3, far from the
-``scan_out[13]``               0.8 ps earlier   edit, whose cells and wires are unchanged.
-                                                The register at the mean ``clk`` arrival,
-                                                which the constraints take as the ports'
-                                                reference, moved from engine 3's
-                                                ``word_valid[22]`` to the merge's
-                                                ``output_data[77]``, and these arcs are the
-                                                likely ones to follow it (not traced
-                                                further)
-``syn_*``, ``bs_*``            0.1 ps or less   the same move of the mean ``clk`` arrival
-============================== ================ ============================================
+============================= =============== =============================================
+Arcs                          Change at SS    Cause
+============================= =============== =============================================
+``axi_wdata``, ``axi_wstrb``  setup up to     their registers hang on the ``cfg_clk`` leaf
+setup and hold                3.5 ps less,    that took the new strobe flop, whose clock
+                              hold up to 3.0  now arrives up to 3.5 ps later
+                              ps more
+``axi_rdata[17]`` clock to    0.4 ps later    the read data clock leaf and the output
+output                                        buffer's input net each carry 0.03 fF more,
+                                              from the ID decode's new wires routed beside
+                                              them; the launch clock and the output path
+                                              are both slower
+``scan_out[11]``              0.8 ps later    the output path's buffer net couples 0.61 fF
+                                              to the new clear stage's input wire
+``scan_out[13]``              0.8 ps earlier  the output path's buffer net lost 1.15 fF of
+                                              coupling to a net that the edit rewired to
+                                              the new status gate and that was routed
+                                              again elsewhere
+``syn_*``, ``bs_*``           0.1 ps or less  ``bs_valid``: its launch clock branch couples
+                                              0.14 fF to the ``cfg_clk`` leaf above; the
+                                              ``syn_*`` arcs were not traced
+============================= =============== =============================================
 
 At FF the same arcs move by at most 1.6 ps. Hold at the inputs is unchanged
 at the corners that bind: the least is 1.8 ps at FF on ``syn_patch[7]`` into

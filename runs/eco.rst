@@ -107,9 +107,15 @@ Release 1.1's figures are those of its release run ``release-2``. Setup is
 0.1 to 0.2 ps better at each corner, on the same path from ``syn_patch[3]``
 into ``intake.next_q[1]``. Hold at SS is 0.2 ps worse, on the same path from
 ``scan_in[8]`` to the first flop of chain 8 in engine 0's packer, which the
-edit does not touch. A port's budget counts from the mean clock arrival at
-the registers, and the three new sinks and the rerouted clock leaves move
-that mean by a fraction of a picosecond. Hold at FF and TT is unchanged.
+edit does not touch. Hold at FF and TT is unchanged. Run ``trace-1`` (below,
+Changes on untouched paths) traced the hold figure to its cause: the wire of
+``net2496``, the input buffer's output on that path, is the same in both
+DEFs, but it lost 0.30 fF of coupling to ``csr._0492_``, a net that the edit
+reconnected to the new status gate and that was routed again away from it.
+The data then arrives earlier against the same clock. An earlier version of
+this note named a move of the mean clock arrival as the likely cause; the
+mean ``clk`` arrival moved by 0.007 ps at SS, far too little, and that
+reading is withdrawn.
 
 The ECO's own timing on its extraction read +44.2 ps of setup and +4.9 ps of
 hold before the edit, and +44.3 and +4.7 ps after it. Of the 687 endpoints in
@@ -140,6 +146,49 @@ The other checks of release 1.2 on ``eco-6``:
       aec_xcheck_tb: ERROR reads 000000X1
       FAIL
       FATAL: build/eco1/src/tb/aec_xcheck_tb.sv:245: unknown control output
+
+Changes on untouched paths
+==========================
+
+Run ``trace-1`` compared the paths whose figures moved between release 1.1
+and release 1.2 net by net. ``scripts/path_nets.tcl`` printed each worst path
+in OpenROAD from the final DEF and the SS SPEF view of each release of the
+release run ``release-3``, and ``scripts/coupling_diff.py`` compared the two
+SPEF views for the nets on the paths that moved. No cell on these paths was
+moved, resized or rewired, and the wires of their nets are the same in both
+DEFs; each change comes from a coupling capacitance to a wire that the ECO
+laid or routed again nearby:
+
+=========================== ============= =====================================================
+Path (figure)               Change at SS  Net on the path and its coupling, release 1.1 to 1.2
+=========================== ============= =====================================================
+``scan_in[8]`` to chain 8   hold 0.2 ps   ``net2496`` (input buffer): coupling to
+(``hold/func/SS``)          worse         ``csr._0492_`` 0.30 fF to 0, total 0.20 fF less
+``core_reset_sync`` to      0.3 ps worse  ``clknet_4_0_0_clk_trunk_net_4`` (launch clock
+``bs_valid``                              branch): new coupling of 0.14 fF to the ``cfg_clk``
+(``output_setup/func/SS``)                leaf 10 that took the new strobe flop, total
+                                          0.07 fF more; the launch clock arrives later
+``scan_out[11]`` clock to   0.8 ps later  ``net3478`` (output path buffer): new coupling of
+output                                    0.61 fF to ``eco_error_clear_cfg_5_d``, the new
+                                          clear stage's input
+``scan_out[13]`` clock to   0.9 ps        ``net3482`` (output path buffer): coupling to
+output                      earlier       ``csr._0492_`` 1.15 fF to 0
+``axi_rdata[17]`` clock     0.4 ps later  ``clknet_leaf_4_csr__0101_`` (read data clock leaf)
+to output                                 and ``net2754`` (output buffer input): 0.03 fF
+                                          more each, with no single coupling above 0.002 fF
+                                          in the view's extraction; the sign-off's own
+                                          extraction of ``release-3`` lists couplings of
+                                          0.003 to 0.013 fF to the ID decode's new nets
+                                          ``eco_id_high``, ``eco_id_low``,
+                                          ``eco_id_low_and`` and ``eco_id_n``
+=========================== ============= =====================================================
+
+The changes in ps are those of the trace's timing on the SPEF views (the
+view's hold figure moved by 0.5 ps, the sign-off's by 0.2 ps); the Liberty
+views show the same arcs move (integration notes, Release 1.2). The excerpt
+is in ``excerpts/trace_1.txt``. Both scripts were seen to stop on a bad
+input: the path report with no port or pin named, and the coupling comparison
+on a net that is in neither file.
 
 Verification of the patched RTL
 ================================

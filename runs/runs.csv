@@ -52,3 +52,5 @@ mut-3,ea09df0,signoff --only mutants on the patched copy (first testbench patch)
 mut-4,ea09df0,mutants with the height-limit case: 30 of 30 and 19 of 20,4,,,,,,,,eco.rst
 mut-5,ea09df0,mutants on the final testbench patch: 30 of 30 and 19 of 20,4,,,,,,,,eco.rst
 signoff-15,ea09df0,SIGNOFF PASS aec_eco1 with --record in a work tree (29 checks; record rows aec_eco1 written),4,48489,9050.5,64.1,0.0,1.6,0,0,eco.rst
+release-3,c4cddc4,make signoff then signoff run --release of aec and aec_eco1 from a clean clone: SIGNOFF PASS (29 and 30 checks); release 1.1 checksums reproduced; figures of release 1.2,4,48489,9050.5,64.1,0.0,1.6,0,0,release.rst
+trace-1,c4cddc4,worst paths and coupling capacitance of both releases' final DEF and SS SPEF views of release-3 (scripts/path_nets.tcl and scripts/coupling_diff.py),4,,,,,,,,eco.rst
