@@ -2,6 +2,170 @@
 Releases
 ===========
 
+Release 1.2
+===========
+
+Release 1.2 is commit c4cddc4. Its release run ``release-3`` started from a
+clean clone of that commit beside the locked files, with ``build/`` a link to
+an empty folder, and ran at the pinned 8 threads of ``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec.toml --release --out build/signoff/release
+
+``make signoff`` built release 1.1 from synthesis to GDS and ran its whole
+sign-off, its own checks and views; it then applied the patches of ``eco/``
+to a copy under ``build/eco1/src``, ran the ECO on release 1.1's final
+database (``make eco1``), synthesized the patched RTL, ran the whole sign-off
+of ``signoff/aec_eco1.toml`` and the ECO's own checks, and exited 0 after 57
+minutes. Both release runs then judged the same two layouts again with the
+release bars and nothing in ``signoff/pending``, in 22 minutes each; each
+printed the verdict of its configuration in the step before. Their last
+lines::
+
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO configuration's frozen check passed all seven items (ports, pins,
+pin order, outline, placement and clock tree unchanged, and no ``except``
+name that matches nothing), and its goals::
+
+    cell_power_mw 9.6605 (at most 15.9)      cell_area_um2 9050.5 (at most 9838.6)
+    cells_added 18 (at most 33)              cells_removed 0 (at most 0)
+    cells_moved 0 (at most 0)                nets_rerouted 56 (at most 105)
+
+The full lists are in ``excerpts/release_3_make_signoff.txt``,
+``excerpts/release_3_eco1.txt`` and ``excerpts/release_3.txt``; the tools'
+own lines of the same run (synthesis figures and equivalence verdicts) are in
+the tools folder's log excerpts. The records are those that runs
+``signoff-11`` (release 1.1) and ``signoff-15`` (release 1.2) wrote from the
+same layouts. The project's own checks of release 1.2 passed in
+``make signoff``: the equivalence of the ECO netlist with the patched RTL in
+two proofs, both exit 0; the four-state check of the patched RTL (no control
+output, AXI read data or clock gate enable unknown after reset); the scan
+shift simulation through all sixteen chains (14,342 flops; chain 2 949 and
+chain 15 131 flops); SLVT 232 of 53,809 instances; neither withdrawn macro in
+the netlists or the GDS; chains by clock; clock skew 45.3 ps (``clk``) and
+18.5 ps (``cfg_clk``) at SS; the eleven views standing alone; the LEF equal
+to release 1.1's (564 pins, 620 shapes, the same size); and 1,014 Liberty
+arcs at each corner, none new or lost. ``make hold-report`` and ``make
+eco1-hold-report`` on the same build count 1,387 hold buffers in both
+releases (port 927, scan 136, between 324).
+
+What the sign-off left out, by its own notes, is as for release 1.1 (below):
+the memories are black boxes, LVS traced metal and vias to the cells' pins
+without extracting devices, equivalence held ``scan_en`` and ``test_mode`` at
+0 without the scan outputs. The control mutant at ``aec_csr.sv`` line 331
+still survives (``eco.rst``).
+
+Before and after
+----------------
+
+Both columns come from the two release runs of ``release-3`` (release 1.1's
+from ``signoff/aec.toml --release``, release 1.2's from
+``signoff/aec_eco1.toml --release``); release 1.1's equal those of its own
+release run ``release-2`` to the last digit, since the layout is the same
+file.
+
+===================================== ========================== ==========================
+Figure                                release 1.1 (release-3)    release 1.2 (release-3)
+===================================== ========================== ==========================
+setup slack, func SS / TT / FF        +63.9 / +247.1 / +341.9 ps +64.1 / +247.2 / +342.0 ps
+hold slack, func FF / SS / TT         +1.6 / +7.9 / +5.9 ps      +1.6 / +7.7 / +5.9 ps
+setup slack, shift SS                 +7.13 ns                   +7.13 ns
+throughput                            4.00 bins per cycle        4.00 bins per cycle
+largest latency                       7 cycles (bound 10)        7 cycles (bound 10)
+die area                              25,264.7 um2               25,264.7 um2
+static IR drop VDD / VSS              1.89% / 1.73%              1.89% / 1.73%
+power, workload at TT                 78.39 mW                   78.28 mW
+macros                                68.71 mW                   68.62 mW
+standard cells (goal at most 15.9 mW) 9.68 mW                    9.66 mW
+cell area (goal at most 9,838.6 um2)  9,048.0 um2                9,050.5 um2
+synthesized cells (without macros)    48,407                     48,489
+registers                             14,345                     14,348
+placed cells (no fill, decap or tap)  53,791                     53,809
+cells added, removed, resized, moved                             18, 0, 0, 0
+nets rerouted (goal at most 105)                                 56
+decap and filler cells removed                                   21
+hold buffers                          1,387                      1,387
+wire length                           361,841 um                 362,122 um
+timed endpoints                       59,617                     59,629
+line and branch coverage              99.8% and 98.8%            99.8% and 99.0%
+mutants caught                        97% and 95%                100% and 95%
+===================================== ========================== ==========================
+
+Power on the workload is lower in release 1.2 because its testbench's
+workload run is not the same run of cycles (4,331 ns against 4,321 ns, with
+the new cases inside the existing runs); leakage is 1.628 mW in both. Every slack item of the two runs, from
+``python3 scripts/slack_table.py`` on the two reports:
+
+===================== ======== ======== =========== =======================================================================
+Item                  1.1 (ps) 1.2 (ps) change (ps) path (1.2)
+===================== ======== ======== =========== =======================================================================
+setup/func/SS         +63.9    +64.1    +0.2        syn_patch[3] to intake.next_q[1]$_DFF_P_/D
+output_setup/func/SS  +245.6   +245.3   -0.3        core_reset_sync.stage[2]$_DFF_P_/QN to bs_valid
+hold/func/SS          +7.9     +7.7     -0.2        scan_in[8] to engine[0].core.u_packer.g_word[3].tag[2]$_DFF_P_/SI
+output_hold/func/SS   +79.4    +79.4    -0.0        csr.bresp_q[0]$_DFFE_PP_/QN to axi_bresp[0]
+pulse_width/func/SS   +563.7   +563.7   +0.0        engine[2].core.u_ctx_update.s6_ctx[0]$_DFF_P_/CLK
+min_period/func/SS    +1093.0  +1093.0  +0.0        engine[0].core.u_ctx_store.g_bank[0].u_ctx_ram.u_ram/rclk
+setup/func/TT         +247.1   +247.2   +0.1        syn_patch[3] to intake.next_q[1]$_DFF_P_/D
+output_setup/func/TT  +368.1   +368.0   -0.1        core_reset_sync.stage[2]$_DFF_P_/QN to bs_valid
+hold/func/TT          +5.9     +5.9     +0.0        syn_patch[7] to intake.skid_tag[7]$_DFF_P_/D
+output_hold/func/TT   +53.8    +53.8    -0.0        csr.bresp_q[0]$_DFFE_PP_/QN to axi_bresp[0]
+pulse_width/func/TT   +582.9   +582.9   +0.0        engine[2].core.u_ctx_update.s6_ctx[0]$_DFF_P_/CLK
+min_period/func/TT    +1093.0  +1093.0  +0.0        engine[0].core.u_ctx_store.g_bank[0].u_ctx_ram.u_ram/rclk
+setup/func/FF         +341.9   +342.0   +0.1        syn_patch[3] to intake.next_q[1]$_DFF_P_/D
+output_setup/func/FF  +438.8   +438.7   -0.1        core_reset_sync.stage[2]$_DFF_P_/QN to bs_valid
+hold/func/FF          +1.6     +1.6     +0.0        syn_patch[7] to intake.skid_tag[7]$_DFF_P_/D
+output_hold/func/FF   +38.3    +38.3    -0.0        csr.bresp_q[0]$_DFFE_PP_/QN to axi_bresp[0]
+pulse_width/func/FF   +593.0   +593.0   +0.0        engine[2].core.u_ctx_update.s6_ctx[0]$_DFF_P_/CLK
+min_period/func/FF    +1093.0  +1093.0  +0.0        engine[0].core.u_ctx_store.g_bank[0].u_ctx_ram.u_ram/rclk
+output_setup/shift/SS +7134.4  +7134.4  +0.0        engine[3].core.u_front.u_binarizer.tag[2]$_DFF_P_/QN to scan_out[8]
+setup/shift/SS        +7169.3  +7169.3  +0.0        scan_in[12] to engine[0].core.u_packer.g_word[3].data[93]$_DFF_P_/SI
+hold/shift/SS         +7.9     +7.7     -0.2        scan_in[8] to engine[0].core.u_packer.g_word[3].tag[2]$_DFF_P_/SI
+output_hold/shift/SS  +79.4    +79.4    -0.0        csr.bresp_q[0]$_DFFE_PP_/QN to axi_bresp[0]
+pulse_width/shift/SS  +4906.0  +4906.0  +0.0        csr.error_clear_cfg_q[0]$_DFF_P_/CLK
+min_period/shift/SS   +9843.0  +9843.0  +0.0        engine[0].core.u_ctx_store.g_bank[0].u_ctx_ram.u_ram/rclk
+output_setup/shift/TT +7235.8  +7236.7  +0.9        engine[3].core.u_ctx_store.recent_pnum[2][1]$_DFF_P_/QN to scan_out[13]
+setup/shift/TT        +7251.8  +7251.8  +0.0        scan_in[12] to engine[0].core.u_packer.g_word[3].data[93]$_DFF_P_/SI
+hold/shift/TT         +5.9     +5.9     +0.0        syn_patch[7] to intake.skid_tag[7]$_DFF_P_/D
+output_hold/shift/TT  +53.8    +53.8    -0.0        csr.bresp_q[0]$_DFFE_PP_/QN to axi_bresp[0]
+pulse_width/shift/TT  +4953.8  +4953.8  +0.0        csr.error_clear_cfg_q[0]$_DFF_P_/CLK
+min_period/shift/TT   +9843.0  +9843.0  +0.0        engine[0].core.u_ctx_store.g_bank[0].u_ctx_ram.u_ram/rclk
+output_setup/shift/FF +7282.7  +7283.6  +0.9        engine[3].core.u_ctx_store.recent_pnum[2][1]$_DFF_P_/QN to scan_out[13]
+setup/shift/FF        +7299.7  +7299.7  +0.0        scan_in[12] to engine[0].core.u_packer.g_word[3].data[93]$_DFF_P_/SI
+hold/shift/FF         +1.6     +1.6     +0.0        syn_patch[7] to intake.skid_tag[7]$_DFF_P_/D
+output_hold/shift/FF  +38.3    +38.3    -0.0        csr.bresp_q[0]$_DFFE_PP_/QN to axi_bresp[0]
+pulse_width/shift/FF  +4968.0  +4968.0  +0.0        engine[2].core.u_ctx_update.s6_ctx[0]$_DFF_P_/CLK
+min_period/shift/FF   +9843.0  +9843.0  +0.0        engine[0].core.u_ctx_store.g_bank[0].u_ctx_ram.u_ram/rclk
+===================== ======== ======== =========== =======================================================================
+
+The items that are worse in release 1.2 move by 0.3 ps or less, on paths
+that the edit does not touch. Run ``trace-1`` (``eco.rst``, Changes on
+untouched paths) traced the two largest, ``hold`` at SS and
+``output_setup`` at SS, to coupling with wires that the ECO laid or routed
+again next to an unchanged net.
+
+Checksums
+---------
+
+The final files of ``release-3`` (SHA-256) at the pinned thread count of 8.
+Release 1.1's three equal those of ``release-2`` (below), so ``make``
+rebuilt release 1.1 exactly. Release 1.2's three are the reference for a
+rebuild of this release; no earlier run recorded checksums of the ECO's
+files.
+
+======================================== ==================================================================
+File                                     SHA-256
+======================================== ==================================================================
+``build/aec/final/aec_final.def``        ``d60acc68b46b5f0b299060ce622be58af39dbdb30924a47fb57cf5b70b5f8b3a``
+``build/aec/final/aec_final.v``          ``7383ef94b55a7163f0f9ca46a356afd3db7c5de88ffc3a5e943067b93e90dfb7``
+``build/aec/final/aec_final.gds``        ``44aac06ff0c0cedbdd80707f8077d5aabcca5c1771a1a511349305abae0d4d3b``
+``build/eco1/final/aec_final.def``       ``c8b8f21d35d9b9d505c20e10819ff3f7aa98cf31af3e7377dd4a7539b602e921``
+``build/eco1/final/aec_final.v``         ``d3d25bebd00bd05df7f0904f97c53f990ce049b22fd1f97fdbf4cdf9d7096a16``
+``build/eco1/final/aec_final.gds``       ``b3e726dd4d1f8c2b908fd7658de41697e38338fe96851df59b5adf5ab1aecbdb``
+======================================== ==================================================================
+
 Release 1.1
 ===========
 
