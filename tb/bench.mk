@@ -204,3 +204,63 @@ check-csr-unit-probe: $(UNIT_BUILD)/csr_probe/obj/bench
 		|| { tail -5 $(UNIT_BUILD)/csr_probe/run.log; echo "check-csr-unit-probe: no FAIL line with an error count"; exit 1; }
 
 ci:: check-merge-unit check-merge-unit-probe check-csr-unit check-csr-unit-probe
+
+# Intake and top-level reset unit benches, in the same form: a PASS or FAIL line with the error count, a non-zero
+# exit on a failure or at the cycle limit, and a probe that requires the failure on a copy with one bit changed.
+INTAKE_SOURCES := rtl/aec_intake.sv rtl/aec_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv
+RESET_OPTIONS := --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-UNOPTFLAT
+
+.PHONY: check-intake-unit check-intake-unit-probe check-reset-unit check-reset-unit-probe
+
+$(UNIT_BUILD)/intake/obj/bench: tb/unit/intake_tb.sv $(INTAKE_SOURCES)
+	@$(call unit_bench,intake_tb,$(UNIT_BUILD)/intake,$^)
+
+$(UNIT_BUILD)/reset/obj/bench: tb/unit/reset_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+	@$(call unit_bench,reset_tb $(RESET_OPTIONS),$(UNIT_BUILD)/reset,$(BENCH_RTL) $(BENCH_MODELS) tb/unit/reset_tb.sv)
+
+check-intake-unit: $(UNIT_BUILD)/intake/obj/bench
+	@timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/intake/run.log 2>&1; status=$$?; \
+	  grep -m5 "^ERROR" $(UNIT_BUILD)/intake/run.log; \
+	  grep -m1 "PASS intake\|FAIL intake" $(UNIT_BUILD)/intake/run.log || tail -5 $(UNIT_BUILD)/intake/run.log; \
+	  test $$status -eq 0 && grep -q "^PASS intake: 0 errors" $(UNIT_BUILD)/intake/run.log
+
+check-reset-unit: $(UNIT_BUILD)/reset/obj/bench
+	@timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/reset/run.log 2>&1; status=$$?; \
+	  grep -m5 "^ERROR" $(UNIT_BUILD)/reset/run.log; \
+	  grep -m1 "PASS reset\|FAIL reset" $(UNIT_BUILD)/reset/run.log || tail -5 $(UNIT_BUILD)/reset/run.log; \
+	  test $$status -eq 0 && grep -q "^PASS reset: 0 errors" $(UNIT_BUILD)/reset/run.log
+
+# Planted faults: the intake offers syn_next inverted, and the reset synchronizer gives the handshake warning one
+# stage late
+$(UNIT_BUILD)/intake_probe/aec_intake.sv: rtl/aec_intake.sv
+	@mkdir -p $(@D)
+	sed 's/^  assign syn_next = next_q;/  assign syn_next = ~next_q;/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: the line to change was not found"; rm $@; exit 1; }
+
+$(UNIT_BUILD)/reset_probe/aec_reset_sync.sv: rtl/aec_reset_sync.sv
+	@mkdir -p $(@D)
+	sed 's/^  assign warning_n = test_mode ? port_reset_n : stage\[1\];/  assign warning_n = test_mode ? port_reset_n : stage[2];/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: the line to change was not found"; rm $@; exit 1; }
+
+$(UNIT_BUILD)/intake_probe/obj/bench: tb/unit/intake_tb.sv $(UNIT_BUILD)/intake_probe/aec_intake.sv \
+		$(filter-out rtl/aec_intake.sv,$(INTAKE_SOURCES))
+	@$(call unit_bench,intake_tb,$(UNIT_BUILD)/intake_probe,$^)
+
+$(UNIT_BUILD)/reset_probe/obj/bench: tb/unit/reset_tb.sv $(UNIT_BUILD)/reset_probe/aec_reset_sync.sv \
+		$(filter-out rtl/aec_reset_sync.sv,$(BENCH_RTL)) $(BENCH_MODELS)
+	@$(call unit_bench,reset_tb $(RESET_OPTIONS),$(UNIT_BUILD)/reset_probe,$(UNIT_BUILD)/reset_probe/aec_reset_sync.sv \
+		$(filter-out rtl/aec_reset_sync.sv,$(BENCH_RTL)) $(BENCH_MODELS) tb/unit/reset_tb.sv)
+
+check-intake-unit-probe: $(UNIT_BUILD)/intake_probe/obj/bench
+	@if timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/intake_probe/run.log 2>&1; then \
+		echo "check-intake-unit-probe: the bench passed an intake with syn_next inverted"; exit 1; fi
+	@grep -m1 "FAIL intake: [1-9][0-9]* errors" $(UNIT_BUILD)/intake_probe/run.log \
+		|| { tail -5 $(UNIT_BUILD)/intake_probe/run.log; echo "check-intake-unit-probe: no FAIL line with an error count"; exit 1; }
+
+check-reset-unit-probe: $(UNIT_BUILD)/reset_probe/obj/bench
+	@if timeout 60 $< +verilator+seed+1 > $(UNIT_BUILD)/reset_probe/run.log 2>&1; then \
+		echo "check-reset-unit-probe: the bench passed a reset warning one stage late"; exit 1; fi
+	@grep -m1 "FAIL reset: [1-9][0-9]* errors" $(UNIT_BUILD)/reset_probe/run.log \
+		|| { tail -5 $(UNIT_BUILD)/reset_probe/run.log; echo "check-reset-unit-probe: no FAIL line with an error count"; exit 1; }
+
+ci:: check-intake-unit check-intake-unit-probe check-reset-unit check-reset-unit-probe

@@ -2,6 +2,8 @@
 
 module intake_tb;
 
+  localparam int LIMIT_CYCLES = 200000;
+
   localparam int N = 4;
 
   logic clk = 1'b0;
@@ -486,12 +488,17 @@ module intake_tb;
     end
     $display("intake: %0d beats delivered, %0d dropped (unbound %0d, reuse %0d, disabled %0d)",
              delivered, seen_dropped, seen_unbound, seen_reuse, seen_disabled);
-    if (errors == 0) begin
-      $display("1 passed, 0 failed");
-    end else begin
-      $display("0 passed, 1 failed: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL intake: %0d errors", errors);
     end
+    $display("PASS intake: 0 errors");
     $finish;
+  end
+
+  // Cycle limit
+  initial begin
+    repeat (LIMIT_CYCLES) @(posedge clk);
+    $fatal(1, "FAIL intake: no verdict after %0d cycles, %0d errors so far", LIMIT_CYCLES, errors);
   end
 
 endmodule

@@ -2,6 +2,8 @@
 
 module reset_tb;
 
+  localparam int LIMIT_CYCLES = 10000;
+
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -110,12 +112,17 @@ module reset_tb;
     expect_cfg(1'b1, "cfg after j+2");
     expect_core(1'b1, "core during cfg reset");
 
-    if (errors == 0) begin
-      $display("1 passed, 0 failed");
-    end else begin
-      $display("0 passed, 1 failed: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL reset: %0d errors", errors);
     end
+    $display("PASS reset: 0 errors");
     $finish;
+  end
+
+  // Cycle limit
+  initial begin
+    repeat (LIMIT_CYCLES) @(posedge clk);
+    $fatal(1, "FAIL reset: no verdict after %0d cycles, %0d errors so far", LIMIT_CYCLES, errors);
   end
 
 endmodule
