@@ -8,12 +8,12 @@ ECO_TIMEOUT ?= 60
 
 # Patches apply in this order. The testbench patch may be missing, but a patch that has no place in the order stops
 # the build rather than being skipped.
-ECO_PATCH_ORDER := rtl tb xcheck design
+ECO_PATCH_ORDER := rtl tb unit xcheck design
 ECO_PATCHES := $(wildcard $(foreach name,$(ECO_PATCH_ORDER),eco/$(name).patch))
 ECO_UNLISTED := $(filter-out $(ECO_PATCHES),$(wildcard eco/*.patch))
 
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py tests/*.py eco/*.patch) \
-	$(shell find tests/cases -type f) design.json eco/eco.mk)
+	$(shell find tests/cases -type f) tb/unit/csr_tb.sv design.json eco/eco.mk)
 
 .PHONY: eco1-src eco1-bench eco1-model-test eco1-front
 
@@ -28,9 +28,10 @@ $(ECO_DIR)/src.sha: FORCE
 $(ECO_SRC)/.stamp: $(ECO_DIR)/src.sha
 	@if [ -n "$(ECO_UNLISTED)" ]; then echo "eco1-src: not in the patch order: $(ECO_UNLISTED)"; exit 1; fi
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tb/unit $(ECO_SRC)/model $(ECO_SRC)/tests
 	cp -r rtl $(ECO_SRC)/
 	cp tb/*.sv tb/*.svh $(ECO_SRC)/tb/
+	cp tb/unit/csr_tb.sv $(ECO_SRC)/tb/unit/
 	cp model/*.py $(ECO_SRC)/model/
 	cp tests/*.py $(ECO_SRC)/tests/
 	cp -r tests/cases $(ECO_SRC)/tests/
@@ -83,6 +84,41 @@ eco1-front: $(ECO_SRC)/.stamp
 	signoff run signoff/aec_eco1.toml --only lock,design,bench --out build/signoff/eco1_front
 
 ci:: eco1-model-test eco1-front
+
+# CSR and monitor unit bench of release 1.2, built from the copy with the options of tb/bench.mk's unit benches
+ECO_UNIT := $(ECO_DIR)/unit
+ECO_CSR_SOURCES := $(addprefix $(ECO_SRC)/,tb/unit/csr_tb.sv rtl/aec_csr.sv rtl/aec_monitor.sv rtl/aec_clock_gate.sv) \
+	sim/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: eco1-check-csr-unit eco1-check-csr-unit-probe
+
+$(ECO_UNIT)/csr/obj/bench: $(ECO_SRC)/.stamp sim/ICGx1_ASAP7_75t_L.sv
+	@$(call unit_bench,csr_tb,$(ECO_UNIT)/csr,$(ECO_CSR_SOURCES))
+
+eco1-check-csr-unit: $(ECO_UNIT)/csr/obj/bench
+	@timeout 60 $< +verilator+seed+1 > $(ECO_UNIT)/csr/run.log 2>&1; status=$$?; \
+	  grep -m5 "^ERROR" $(ECO_UNIT)/csr/run.log; \
+	  grep -m1 "PASS csr\|FAIL csr" $(ECO_UNIT)/csr/run.log || tail -5 $(ECO_UNIT)/csr/run.log; \
+	  test $$status -eq 0 && grep -q "^PASS csr: 0 errors" $(ECO_UNIT)/csr/run.log
+
+# Planted fault: the CSR drops bit 5 from the W1C clear, so NO_ENGINE can never be cleared
+$(ECO_UNIT)/csr_probe/aec_csr.sv: $(ECO_SRC)/.stamp
+	@mkdir -p $(@D)
+	sed "s/^\(  *\)error_clear_cfg_q <= write_data_q\[5:0\];/\1error_clear_cfg_q <= {1'b0, write_data_q[4:0]};/" \
+	  $(ECO_SRC)/rtl/aec_csr.sv > $@
+	@! cmp -s $(ECO_SRC)/rtl/aec_csr.sv $@ || { echo "$@: the line to change was not found"; rm $@; exit 1; }
+
+$(ECO_UNIT)/csr_probe/obj/bench: $(ECO_UNIT)/csr_probe/aec_csr.sv sim/ICGx1_ASAP7_75t_L.sv
+	@$(call unit_bench,csr_tb,$(ECO_UNIT)/csr_probe,$(ECO_UNIT)/csr_probe/aec_csr.sv \
+	  $(filter-out $(ECO_SRC)/rtl/aec_csr.sv,$(ECO_CSR_SOURCES)))
+
+eco1-check-csr-unit-probe: $(ECO_UNIT)/csr_probe/obj/bench
+	@if timeout 60 $< +verilator+seed+1 > $(ECO_UNIT)/csr_probe/run.log 2>&1; then \
+		echo "eco1-check-csr-unit-probe: the bench passed a CSR that never clears NO_ENGINE"; exit 1; fi
+	@grep -m1 "FAIL csr: [1-9][0-9]* errors" $(ECO_UNIT)/csr_probe/run.log \
+		|| { tail -5 $(ECO_UNIT)/csr_probe/run.log; echo "eco1-check-csr-unit-probe: no FAIL line with an error count"; exit 1; }
+
+ci:: eco1-check-csr-unit eco1-check-csr-unit-probe
 
 # GDS of the ECO's final DEF, streamed as release 1.1's is
 .PHONY: eco1-gds
