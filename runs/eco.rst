@@ -248,6 +248,14 @@ reason. ``syn_room`` and ``syn_next`` around a drop are checked only in the
 clear sweep (21 drops). No second mutant draw was made, and of the drawn
 mutants only ``monitor.dropped_q`` lies on the new logic.
 
+After the release, the CSR unit bench of 1.2 (``eco/unit.patch``, ``make
+eco1-check-csr-unit``) judges both same-cycle cases at the CSR and monitor
+ports, where the cycle is visible: a ``NO_ENGINE`` event in the cycle of its
+clear leaves the bit set, and a drop beside ``MON_CLEAR`` leaves ``DROPPED``
+at 1. It passes on the patched RTL, and 18 hand-made faults of the patched
+CSR and monitor in a scratch copy each failed it with 1 to 14 errors. Its
+probe, a CSR that leaves bit 5 out of the clear, fails it with 6 errors.
+
 Whole sign-off of the ECO
 =========================
 
