@@ -1,8 +1,15 @@
 # Functional mode of aec (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1250 [get_ports clk]
-create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
+# The 800 MHz grade by default. The 900 MHz grade's flow and sign-off give its periods in the environment.
+set core_period 1250
+set config_period 2500
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+    set config_period $::env(CONFIG_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_clock_uncertainty -setup 80 [get_clocks cfg_clk]
@@ -58,28 +65,30 @@ set_output_delay {*}$config_clock -min 0 $config_out
 # Scan data (west)
 # The chains still reach scan_out and the SI pins in this mode. We give them a quarter of their clock's period, as in
 # shift. Chain 15 runs in cfg_clk and the others in clk.
+set core_scan_budget [expr {$core_period / 4}]
+set config_scan_budget [expr {$config_period / 4}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_clock -max 312 $core_scan_in
+set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max 312 $core_scan_out
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
-set_input_delay {*}$config_clock -max 625 [get_ports {scan_in[15]}]
+set_input_delay {*}$config_clock -max $config_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$config_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$config_clock -max 625 [get_ports {scan_out[15]}]
+set_output_delay {*}$config_clock -max $config_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets (west)
 # rst_n has no timing relation to clk and is sampled only by its three-stage synchronizer. The input delay of 0
 # only makes the path timed. The bound is one period for the whole wire to the first stage, with no hold check.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n likewise reaches only its own synchronizer in cfg_clk.
 set_input_delay {*}$config_clock 0 [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency 2500 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $config_period -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
