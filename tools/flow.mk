@@ -112,19 +112,24 @@ link-withdrawn:
 # One proof straight from the RTL to the placed netlist found no relation in 25 minutes. scan_en is held at 0
 # and scan_out comes off every side. The checker refuses inputs in its working folder and paths through links,
 # so each job runs in the real folder with its inputs one level down.
-EQ_DIR = $(realpath $(BUILD))/equivalence
+# EQ_NETLIST and EQ_JOB give another netlist, such as a final one (job final, which leaves out decap and filler).
+EQ_NETLIST ?= $(BUILD)/global_place.v
+EQ_JOB ?= layout
+EQ_NAME ?= equivalence
+EQ_DIR = $(realpath $(BUILD))/$(EQ_NAME)
 EQ_LIBS = $(shell tclsh tools/libs.tcl)
-equivalence: $(BUILD)/global_place.v $(BUILD)/synth/aec_synth.v
+equivalence: $(EQ_NETLIST) $(BUILD)/synth/aec_synth.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in
 	gatesyn ref --top aec $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(EQ_DIR)/rtl/in/ref.v $(RTL) > $(LOGS)/equivalence_ref.log 2>&1 || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
 	python3 tools/drop_port.py scan_out $(BUILD)/synth/aec_synth.v $(EQ_DIR)/rtl/in/synth.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/rtl/in/stages
 	cp $(EQ_DIR)/rtl/in/synth.v $(EQ_DIR)/layout/in/synth.v
-	python3 tools/drop_port.py scan_out $(BUILD)/global_place.v $(EQ_DIR)/layout/in/placed.v
+	python3 tools/drop_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/layout/in/placed.v
+	python3 tools/eqcheck_job.py rtl $(EQ_LIBS) > $(EQ_DIR)/rtl/job.yaml
+	python3 tools/eqcheck_job.py $(EQ_JOB) $(EQ_LIBS) > $(EQ_DIR)/layout/job.yaml
 	for proof in rtl layout; do \
-		python3 tools/eqcheck_job.py $$proof $(EQ_LIBS) > $(EQ_DIR)/$$proof/job.yaml || exit 1; \
-		(cd $(EQ_DIR)/$$proof && eqcheck --config job.yaml) > $(LOGS)/equivalence_$$proof.log 2>&1; \
-		status=$$?; grep "Verdict" $(LOGS)/equivalence_$$proof.log; \
-		if [ $$status -ne 0 ]; then tail -5 $(LOGS)/equivalence_$$proof.log; exit $$status; fi; \
+		(cd $(EQ_DIR)/$$proof && eqcheck --config job.yaml) > $(LOGS)/$(EQ_NAME)_$$proof.log 2>&1; \
+		status=$$?; grep "Verdict" $(LOGS)/$(EQ_NAME)_$$proof.log; \
+		if [ $$status -ne 0 ]; then tail -5 $(LOGS)/$(EQ_NAME)_$$proof.log; exit $$status; fi; \
 	done

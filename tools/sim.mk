@@ -6,7 +6,9 @@ SIM_THREADS ?= 4
 SIM_TIMEOUT ?= 900
 PERIOD_NS ?= 1.25
 
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_DESIGN ?= design.json
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+XCHECK_TB ?= tb
 SIM_MODELS := $(wildcard sim/*.sv)
 SIM_TESTS := workload latency random boundary words errors single stalls reset_core reset_cfg csr uneven
 
@@ -19,9 +21,9 @@ $(SIM_DIR)/bench.f: design.json
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' --timescale 1ns/1ps +incdir+. $(SIM_RTL) $(SIM_MODELS) tb/aec_tb.sv > $@
 
-$(SIM_DIR)/xcheck.f: design.json tools/sim.mk
+$(SIM_DIR)/xcheck.f: $(SIM_DESIGN) tools/sim.mk
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_MODELS) tb/aec_gate_xcheck.sv tb/aec_xcheck_tb.sv > $@
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_MODELS) $(XCHECK_TB)/aec_gate_xcheck.sv $(XCHECK_TB)/aec_xcheck_tb.sv > $@
 
 sim-run: $(SIM_DIR)/bench.f
 	@timeout $(SIM_TIMEOUT) poppy sim -f $(SIM_DIR)/bench.f --top aec_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
