@@ -12,14 +12,16 @@ BUILD := build/aec
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 NUM_ENGINES ?= 4
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The 900 MHz grade runs these rules again with its own build folder, design file and settings (grade900/grade.mk).
+DESIGN ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 all: place
 
 # Input stamps
-SETUP := flow/setup.tcl flow/settings.tcl
+SETUP := flow/setup.tcl flow/settings.tcl $(GRADE_INPUTS)
 LAYOUT_COMMON := $(SETUP) flow/read_views.tcl constraints/func.sdc
-INPUTS_synth := $(RTL) design.json tools/synth.tcl $(SETUP) constraints/func.sdc
+INPUTS_synth := $(RTL) $(DESIGN) tools/synth.tcl $(SETUP) constraints/func.sdc
 INPUTS_synth3 := $(INPUTS_synth)
 INPUTS_floorplan := $(BUILD)/synth.sha $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
@@ -342,8 +344,9 @@ signoff: $(BUILD)/final/aec_final.gds
 signoff-se: $(BUILD)/final/aec_final.gds
 	signoff run signoff/aec.toml --only slack,electrical --out build/signoff/se
 
+SIGNOFF_CONFIG ?= signoff/aec.toml
 early: $(BUILD)/detail_place.def
-	signoff run signoff/aec.toml --early $(BUILD)/detail_place.def --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def --out $(BUILD)/early
 
 picture: doc/layout.png
 
@@ -362,3 +365,4 @@ ci:: flow-ci equivalence early check-floorplan check-macros check-withdrawn
 -include tests/tests.mk
 -include eco/eco.mk
 -include tools/eco.mk
+-include grade900/grade.mk

@@ -134,3 +134,9 @@ set engine_pattern {^engine\[(\d+)\]\.}
 set front_pattern {\.u_front\.}
 set config_pattern {^(csr|cfg_reset_sync)\.}
 set scan_exclude_pattern {*_reset_sync.*}
+
+# Speed grade
+# The 900 MHz grade's flow names its own settings, read after these.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,101 @@
+# Release 1.3: the 900 MHz grade of release 1.2's function, a full implementation in the 800 MHz outline
+
+GRADE_DIR := build/aec_900
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_SRC)/design.json
+GRADE_CONFIG := signoff/aec_900.toml
+GRADE_THREADS ?= 4
+
+# The grade's copy is release 1.2's (rtl/ and tb/ with eco/'s patches in their order), then the grade's own patches
+# in this order. A patch here that has no place in the order stops the build.
+GRADE_PATCH_ORDER := rtl design tb
+GRADE_PATCHES := $(wildcard $(foreach name,$(GRADE_PATCH_ORDER),grade900/$(name).patch))
+GRADE_UNLISTED := $(filter-out $(GRADE_PATCHES),$(wildcard grade900/*.patch))
+GRADE_INPUTS_SRC := $(sort $(ECO_INPUTS) $(wildcard grade900/*.patch) grade900/grade.mk)
+
+# The stages of release 1.1 run again on the copy, with the grade's periods and settings. Both files join every
+# stage's input stamp.
+GRADE_ENV := CORE_PERIOD_PS=1111 CONFIG_PERIOD_PS=2222 GRADE_SETTINGS=flow/grade900.tcl
+GRADE_MAKE = $(GRADE_ENV) $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
+	GRADE_INPUTS="flow/grade900.tcl grade900/grade.mk" SIGNOFF_CONFIG=$(GRADE_CONFIG) CLOCK_LIMITS="55 500"
+
+.PHONY: grade900-src grade900-model-test grade900-front grade900-synth grade900-place grade900-cts grade900-route \
+	grade900 grade900-ci grade900-checks grade900-views grade900-signoff grade900-equivalence grade900-xcheck \
+	grade900-hold-report grade900-macro-paths grade900-integration-figures grade900-picture
+
+grade900-src: $(GRADE_SRC)/.stamp
+
+$(GRADE_DIR)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha256sum $(GRADE_INPUTS_SRC) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(GRADE_SRC)/.stamp: $(GRADE_DIR)/src.sha
+	@if [ -n "$(ECO_UNLISTED)" ]; then echo "grade900-src: not in release 1.2's patch order: $(ECO_UNLISTED)"; exit 1; fi
+	@if [ -n "$(GRADE_UNLISTED)" ]; then echo "grade900-src: not in the grade's patch order: $(GRADE_UNLISTED)"; exit 1; fi
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)/tb/unit $(GRADE_SRC)/model $(GRADE_SRC)/tests
+	cp -r rtl $(GRADE_SRC)/
+	cp tb/*.sv tb/*.svh $(GRADE_SRC)/tb/
+	cp tb/unit/csr_tb.sv $(GRADE_SRC)/tb/unit/
+	cp model/*.py $(GRADE_SRC)/model/
+	cp tests/*.py $(GRADE_SRC)/tests/
+	cp -r tests/cases $(GRADE_SRC)/tests/
+	cp design.json $(GRADE_SRC)/
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cp $< $@
+
+# Front checks: the model's tests on the copy, and the sign-off's lock, design and bench groups
+grade900-model-test: $(GRADE_SRC)/.stamp
+	cd $(GRADE_SRC) && /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+grade900-front: $(GRADE_SRC)/.stamp
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade900_front
+
+# Layout: synthesis to GDS with release 1.1's stages
+grade900-synth grade900-place grade900-cts grade900-route: grade900-%: $(GRADE_SRC)/.stamp
+	+$(GRADE_MAKE) $*
+
+grade900: $(GRADE_SRC)/.stamp
+	+$(GRADE_MAKE) gds
+
+# Continuous integration: the flow through global placement with its checks, the equivalence proof of that
+# netlist and the early sign-off run on the placed design
+grade900-ci: $(GRADE_SRC)/.stamp
+	+$(GRADE_MAKE) flow-ci equivalence early check-floorplan
+
+ci:: grade900-front grade900-ci
+
+# The project's own checks on the grade's layout: outline, SLVT share, withdrawn macros, scan shift through all
+# sixteen chains, clock skew (a twentieth of the 1,111 ps period) and insertion delay, the floorplan and scan
+# targets, the four-state check of the grade's RTL, hold buffers by class
+grade900-checks: grade900
+	+$(GRADE_MAKE) checks check-floorplan hold-report
+	+$(GRADE_MAKE) sim-xcheck SIM_DESIGN=$(GRADE_DESIGN) XCHECK_TB=$(GRADE_SRC)/tb SIM_DIR=$(GRADE_DIR)/poppy
+
+# Equivalence with release 1.2's patched RTL: the grade's synthesis against the RTL, then its placed and its final
+# netlist against that synthesis, register by register
+grade900-equivalence: grade900
+	+$(GRADE_MAKE) equivalence
+	+$(GRADE_MAKE) equivalence EQ_NETLIST=$(GRADE_DIR)/final/aec_final.v EQ_JOB=final EQ_NAME=equivalence_final
+
+# Hand-off views, the LEF's pins and outline against release 1.1's and the Liberty port arcs against release 1.2's
+grade900-views: grade900 $(VIEW_DIR)/aec.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/aec_$(corner).lib)
+	+$(GRADE_MAKE) views
+	+$(GRADE_MAKE) check-lef-pins LEF_REFERENCE=$(VIEW_DIR)/aec.lef
+	+$(GRADE_MAKE) compare-liberty LIB_REFERENCE_DIR=$(ECO_VIEWS)
+
+grade900-hold-report grade900-macro-paths grade900-integration-figures: grade900-%: grade900
+	+$(GRADE_MAKE) $*
+
+grade900-picture: grade900
+	+$(GRADE_MAKE) $(GRADE_DIR)/layout_large.png
+
+# Sign-off of the grade: its own configuration in both modes at every corner, then the project's own checks
+grade900-signoff: grade900
+	@mkdir -p $(GRADE_DIR)/logs
+	signoff run $(GRADE_CONFIG) --out build/signoff/grade900 > $(GRADE_DIR)/logs/signoff.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(GRADE_DIR)/logs/signoff.log; \
+		$(MAKE) --no-print-directory grade900-checks grade900-equivalence grade900-views || status=1; exit $$status
