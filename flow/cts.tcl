@@ -4,6 +4,7 @@
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/clock_procs.tcl
+source tools/layout_steps.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set_thread_count $thread_count
@@ -115,9 +116,8 @@ puts "clock tree: trunk of $stages $trunk_buffer from ([format %.1f $pin_x], [fo
 # One tree below the trunk, through the clock gates, so the gated subtrees are balanced into it, and one for
 # cfg_clk. The trunk's cells and nets are kept as built.
 set_dont_touch [concat [lmap cell $trunk_cells {$cell getName}] [lmap cell $trunk_cells {[[$cell findITerm A] getNet] getName}]]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+build_clock_trees $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1

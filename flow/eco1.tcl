@@ -4,6 +4,7 @@
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/clock_procs.tcl
+source tools/layout_steps.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set start_db $::env(START_DB)
@@ -41,7 +42,7 @@ puts "eco1 start: worst setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
     worst hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # The router follows the edits from here
-puts "eco1 start: [follow_edits]"
+puts "eco1 start: [open_edit_session]"
 
 # Logic edit
 source flow/eco1_edit.tcl
@@ -200,7 +201,7 @@ write_db $result_dir/eco1_place.odb
 # Routing of the touched nets, then extraction at both corners
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 proc route_and_time {label} {
-    set result [follow_edits -detailed -route_args [list -output_drc $::report_dir/eco1_${label}_drc.rpt]]
+    set result [route_edits $::report_dir/eco1_${label}_drc.rpt]
     puts "eco1 $label: $result"
     extract_both_corners $label
 }

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source tools/layout_steps.tcl
 set_thread_count $thread_count
 set result_dir $::env(RESULT_DIR)
 
@@ -95,9 +96,9 @@ set rows $frozen_rows
 set sites $frozen_sites
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
+build_rows $rows $sites $core_margin $site
 source $kit_dir/openRoad/make_tracks.tcl
-align_tracks
+match_tracks_to_rows
 
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source tools/layout_steps.tcl
 set_thread_count $thread_count
 
 read_db $::env(DB)
@@ -32,7 +33,7 @@ set paths [find_timing_paths -path_delay min -to $pins -scenes fast -group_path_
     -endpoint_path_count 1]
 foreach path_end $paths {
     set slack [expr {[get_property $path_end slack]}]
-    set points [$path_end points]
+    set points [path_points $path_end]
     set last [lindex $points end]
     set end_arrival [$last arrival]
     # The input pin of the cell that drives D is the point before that cell's output.

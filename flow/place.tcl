@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source tools/layout_steps.tcl
 set_thread_count $thread_count
 set result_dir $::env(RESULT_DIR)
 
@@ -10,7 +11,7 @@ source flow/read_views.tcl
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+place_globally $place_seed -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 global_connect
@@ -20,8 +21,8 @@ buffer_ports -inputs -outputs
 
 # scan_en is held by case analysis in this mode, so repair only buffers it when asked to.
 estimate_parasitics -placement
-repair_design -case_ports
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+repair_electrical_with_case_ports
+place_globally $place_seed -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 report_design_area

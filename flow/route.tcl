@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source tools/layout_steps.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set_thread_count $thread_count
@@ -31,7 +32,7 @@ repair_timing -setup -setup_margin $setup_margin
 source flow/port_hold.tcl
 # Hold is padded only where it misses the margin, since the placement estimate asks for more than the routed
 # wires need. What the routed wires still miss is repaired in the ECO stage.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_missed_hold $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
