@@ -21,13 +21,16 @@ SETUP := flow/setup.tcl flow/settings.tcl
 LAYOUT_COMMON := $(SETUP) flow/read_views.tcl constraints/func.sdc
 INPUTS_synth := $(RTL) design.json tools/synth.tcl $(SETUP) constraints/func.sdc
 INPUTS_synth3 := $(INPUTS_synth)
-INPUTS_floorplan := $(BUILD)/synth.sha $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+INPUTS_floorplan := $(BUILD)/synth.sha $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+	tools/layout_steps.tcl
+INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	tools/layout_steps.tcl
 INPUTS_detail_place := $(BUILD)/global_place.sha $(LAYOUT_COMMON) flow/detail_place.tcl
 ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
 INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl \
-	flow/scan_order.tcl flow/port_clocks.tcl flow/gate_leads.tcl
-INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl flow/port_hold.tcl flow/decap.tcl
+	flow/scan_order.tcl flow/port_clocks.tcl flow/gate_leads.tcl tools/layout_steps.tcl
+INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl flow/port_hold.tcl flow/decap.tcl \
+	tools/layout_steps.tcl
 INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) flow/eco.tcl
 INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl flow/clock_procs.tcl
 
