@@ -10,7 +10,8 @@ ECO_VIEWS := $(ECO_DIR)/views
 
 # Input stamps, by content as for the stages of release 1.1
 INPUTS_eco1_synth := $(ECO_SRC)/.stamp tools/synth.tcl $(SETUP) constraints/func.sdc
-INPUTS_eco1 := $(BUILD)/final.sha $(ROUTED_COMMON) flow/eco1.tcl flow/eco1_edit.tcl flow/clock_procs.tcl
+INPUTS_eco1 := $(BUILD)/final.sha $(ROUTED_COMMON) flow/eco1.tcl flow/eco1_edit.tcl flow/clock_procs.tcl \
+	tools/layout_steps.tcl
 
 $(ECO_DIR)/eco1_synth.sha: $(ECO_SRC)/.stamp FORCE
 	@mkdir -p $(@D) $(ECO_LOGS)
