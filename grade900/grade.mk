@@ -15,9 +15,9 @@ GRADE_INPUTS_SRC := $(sort $(ECO_INPUTS) $(wildcard grade900/*.patch) grade900/g
 
 # The stages of release 1.1 run again on the copy, with the grade's periods and settings. Both files join every
 # stage's input stamp.
-GRADE_ENV := CORE_PERIOD_PS=1111 CONFIG_PERIOD_PS=2222 GRADE_SETTINGS=flow/grade900.tcl
+include grade900/clocks.mk
 GRADE_MAKE = $(GRADE_ENV) $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
-	GRADE_INPUTS="flow/grade900.tcl grade900/grade.mk" SIGNOFF_CONFIG=$(GRADE_CONFIG) CLOCK_LIMITS="55 500"
+	GRADE_INPUTS="grade900/clocks.mk flow/grade900.tcl" SIGNOFF_CONFIG=$(GRADE_CONFIG) CLOCK_LIMITS="55 500"
 
 .PHONY: grade900-src grade900-model-test grade900-front grade900-synth grade900-place grade900-cts grade900-route \
 	grade900 grade900-ci grade900-checks grade900-views grade900-signoff grade900-equivalence grade900-xcheck \
@@ -73,7 +73,7 @@ ci:: grade900-front grade900-ci
 # targets, the four-state check of the grade's RTL, hold buffers by class
 grade900-checks: grade900
 	+$(GRADE_MAKE) checks check-floorplan hold-report
-	+$(GRADE_MAKE) sim-xcheck SIM_DESIGN=$(GRADE_DESIGN) XCHECK_TB=$(GRADE_SRC)/tb SIM_DIR=$(GRADE_DIR)/poppy
+	+$(GRADE_MAKE) sim-xcheck SIM_DESIGN=$(GRADE_DESIGN) XCHECK_TB=$(GRADE_SRC)/tb SIM_DIR=$(GRADE_DIR)/sim
 
 # Equivalence with release 1.2's patched RTL: the grade's synthesis against the RTL, then its placed and its final
 # netlist against that synthesis, register by register

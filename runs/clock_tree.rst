@@ -45,7 +45,8 @@ The tree step without the list keeps the trunk (its buffers and nets are
 With no skew limit the tree step allows 10% of the period, and repair after
 the tree spent it on setup: the timer then read 117 ps of skew at the slow
 corner, and hold repair at the fast corner added 6,254 buffers at 3,060
-endpoints. ``-max_skew 25`` keeps the tree as built.
+endpoints. A skew bound of 25 ps (``clock_max_skew`` in ``flow/settings.tcl``)
+keeps the tree as built.
 
 The macros' clock pins were first joined straight to tree nets near them,
 about 50 ps ahead of the registers by the tree's arrivals. Each pin loads
