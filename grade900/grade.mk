@@ -76,8 +76,10 @@ grade900-checks: grade900
 	+$(GRADE_MAKE) sim-xcheck SIM_DESIGN=$(GRADE_DESIGN) XCHECK_TB=$(GRADE_SRC)/tb SIM_DIR=$(GRADE_DIR)/sim
 
 # Equivalence with release 1.2's patched RTL: the grade's synthesis against the RTL, then its placed and its final
-# netlist against that synthesis, register by register
-grade900-equivalence: grade900
+# netlist against that synthesis, register by register. The grade has no RTL patch, so its copy's RTL must be
+# release 1.2's byte for byte.
+grade900-equivalence: grade900 $(ECO_SRC)/.stamp
+	diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl
 	+$(GRADE_MAKE) equivalence
 	+$(GRADE_MAKE) equivalence EQ_NETLIST=$(GRADE_DIR)/final/aec_final.v EQ_JOB=final EQ_NAME=equivalence_final
 
@@ -99,3 +101,43 @@ grade900-signoff: grade900
 	signoff run $(GRADE_CONFIG) --out build/signoff/grade900 > $(GRADE_DIR)/logs/signoff.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(GRADE_DIR)/logs/signoff.log; \
 		$(MAKE) --no-print-directory grade900-checks grade900-equivalence grade900-views || status=1; exit $$status
+
+# Where the period goes by path class at SS: release 1.2's final layout at its own periods and at the grade's, and
+# the grade's final layout, each on the SPEF of its hand-off views
+PATH_CLASS_DIR := build/path_classes
+GRADE_PERIODS = $(filter CORE_PERIOD_PS=% CONFIG_PERIOD_PS=%,$(GRADE_ENV))
+PATH_CLASS_RUN = openroad -no_init -threads 4 -exit scripts/path_classes.tcl
+.PHONY: path-classes path-classes-probe
+
+path-classes: $(PATH_CLASS_DIR)/eco1_1250.txt $(PATH_CLASS_DIR)/eco1_1111.txt $(PATH_CLASS_DIR)/grade900_1111.txt
+	@grep -H -E "^(path class|macro lead)" $^
+
+$(PATH_CLASS_DIR)/eco1_%.txt: $(ECO_DIR)/final/aec_final.def $(ECO_VIEWS)/aec_SS.spef scripts/path_classes.tcl \
+		constraints/func.sdc grade900/clocks.mk
+	@mkdir -p $(@D)
+	DEF=$< SPEF=$(ECO_VIEWS)/aec_SS.spef CORNER=SS $(if $(filter 1111,$*),$(GRADE_PERIODS)) $(PATH_CLASS_RUN) \
+		> $@.part 2>&1 || { grep FAIL $@.part; exit 1; }
+	mv $@.part $@
+
+$(PATH_CLASS_DIR)/grade900_1111.txt: $(GRADE_DIR)/views/aec_SS.spef scripts/path_classes.tcl constraints/func.sdc \
+		grade900/clocks.mk
+	@mkdir -p $(@D)
+	DEF=$(GRADE_DIR)/final/aec_final.def SPEF=$< CORNER=SS $(GRADE_PERIODS) $(PATH_CLASS_RUN) \
+		> $@.part 2>&1 || { grep FAIL $@.part; exit 1; }
+	mv $@.part $@
+
+$(GRADE_DIR)/views/aec_SS.spef: grade900
+	+$(GRADE_MAKE) $@
+
+# The script must fail when a class finds no path: engine 2's range registers renamed in copies of the layout
+path-classes-probe: $(ECO_DIR)/final/aec_final.def $(ECO_VIEWS)/aec_SS.spef scripts/path_classes.tcl
+	@rm -rf $(PATH_CLASS_DIR)/probe && mkdir -p $(PATH_CLASS_DIR)/probe
+	@sed 's/engine\\\[2\\\]\.core\.u_range_coder\.range_q/engine\\[2\\].core.u_range_coder.range_state/g' \
+		$(ECO_DIR)/final/aec_final.def > $(PATH_CLASS_DIR)/probe/renamed.def
+	@sed 's/engine\\\[2\\\]\\\.core\\\.u_range_coder\\\.range_q/engine\\[2\\]\\.core\\.u_range_coder\\.range_state/g' \
+		$(ECO_VIEWS)/aec_SS.spef > $(PATH_CLASS_DIR)/probe/renamed.spef
+	@if DEF=$(PATH_CLASS_DIR)/probe/renamed.def SPEF=$(PATH_CLASS_DIR)/probe/renamed.spef CORNER=SS $(PATH_CLASS_RUN) \
+		> $(PATH_CLASS_DIR)/probe/run.log 2>&1; then \
+		echo "path-classes-probe: the script passed a layout whose engine 2 has no range registers"; exit 1; fi
+	@grep "FAIL range: no path in engine 2" $(PATH_CLASS_DIR)/probe/run.log
+	@echo "path-classes-probe: a class with no path fails the script"
