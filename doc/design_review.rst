@@ -424,3 +424,84 @@ targets and runs of release 1.2 (``runs/eco.rst`` and the release record
        0 after the existing traffic of every run. It holds in all twelve runs
        of the ``bench`` check and fired on two planted bench variants that
        open a fifth patch in normal traffic (``runs/eco.rst``).
+
+Release 1.3
+===========
+
+Release 1.3 adds a speed grade of release 1.2's function at 900 MHz, built
+from synthesis to GDS in release 1.2's outline with its pins and macros
+(specification, section Speed grade 900 MHz). The job was reviewed in the
+same way before work started, and rows J1 to J5 are its result. The cells
+under Covered by name the checks, make targets and runs of release 1.3
+(``runs/grade900.rst`` and the release record ``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - serious
+     - With the grade's RTL change applied after release 1.2's patches in
+       ``eco/``, the copy's make rule stops on a patch outside its order, and a
+       patch inside the order changes ``build/eco1/src``, which the sign-off
+       of release 1.2 judges. That copy's ``design.json`` also states 1.25 and
+       2.5 ns, so a grade configuration pointed at it would run the bench and
+       the power workload 12.5% slow against constraints at 1,111 ps: the
+       power check's period test and the IR check fail, and the sdc check's
+       target is too loose.
+     - The grade has its own copy under ``build/aec_900/src``, made from
+       ``rtl/``, ``tb/`` and release 1.2's patches in their order, then the
+       grade's own patches in ``grade900/`` (its ``design.json`` at 1.111 and
+       2.222 ns, and the testbench's include lines). ``eco/`` and
+       ``build/eco1/src`` are unchanged, and release 1.2's patches are locked.
+     - The ``lock``, ``design`` and ``bench`` checks of
+       ``signoff/aec_900.toml`` (in CI and in the release run), its
+       ``power`` and ``sdc`` checks at 1.111 ns, and release 1.2's checksums
+       in the release run.
+   * - J2
+     - serious
+     - A grade RTL change judged only against the latency bound of 10 could
+       add a stage. The locked testbench fails any latency other than 7, the
+       rebanked store keeps its latency and both per-bin loops stay one
+       cycle, so an extra stage fails the bench. A change that keeps latency 7
+       but moves ``bs_valid`` by a cycle passes the bit comparison and
+       changes the port's behaviour.
+     - Only a change that keeps every register and every cycle is allowed,
+       proved register by register against release 1.2's patched RTL, and the
+       locked testbench runs unchanged. The grade closed with no RTL change at
+       all, so ``grade900/`` holds no RTL patch.
+     - ``make grade900-equivalence`` (the grade's synthesized, placed and
+       final netlists against release 1.2's patched RTL) and the twelve
+       locked runs of the ``bench`` check of ``signoff/aec_900.toml``.
+   * - J3
+     - moderate
+     - Judged at placement within 5% of the period, a trial can pass at
+       -50 ps and end near -95 ps, because placement times ideal clocks and
+       moving the gates beside their registers cost 45 ps of setup in release
+       1.1 (runs ``signoff-9`` to ``signoff-11``).
+     - The trial is judged after the clock trees, with the gates beside their
+       registers, and detailed routing starts only with no overflow and
+       timing within about 2% of the period.
+     - The grade's trial and route figures in ``runs/grade900.rst``.
+   * - J4
+     - moderate
+     - CI ran the grade's flow through global placement but not its
+       configuration's lock, design and bench checks, so a grade
+       ``design.json`` left at 1.25 ns would pass CI.
+     - CI runs ``signoff run signoff/aec_900.toml --only
+       lock,design,bench`` (``make grade900-front``) beside the grade's flow
+       checks (``make grade900-ci``).
+     - CI.
+   * - J5
+     - moderate
+     - A release judged by the three ``--release`` runs alone can print
+       SIGNOFF PASS while ``make signoff`` fails in the project's own checks,
+       for example the grade's scan shift simulation.
+     - ``make signoff`` must exit 0 in the release run as well, and it runs
+       the grade's own checks after the grade's sign-off.
+     - The release run's record in ``runs/release.rst``.
