@@ -13,6 +13,10 @@ GRADE_PATCHES := $(wildcard $(foreach name,$(GRADE_PATCH_ORDER),grade900/$(name)
 GRADE_UNLISTED := $(filter-out $(GRADE_PATCHES),$(wildcard grade900/*.patch))
 GRADE_INPUTS_SRC := $(sort $(ECO_INPUTS) $(wildcard grade900/*.patch) grade900/grade.mk)
 
+# The rules below run in the top make only. The second make that builds the grade has its own build folder and
+# must not take them, or a rule here for one of its files would call it again.
+ifneq ($(BUILD),$(GRADE_DIR))
+
 # The stages of release 1.1 run again on the copy, with the grade's periods and settings. Both files join every
 # stage's input stamp.
 include grade900/clocks.mk
@@ -141,3 +145,5 @@ path-classes-probe: $(ECO_DIR)/final/aec_final.def $(ECO_VIEWS)/aec_SS.spef scri
 		echo "path-classes-probe: the script passed a layout whose engine 2 has no range registers"; exit 1; fi
 	@grep "FAIL range: no path in engine 2" $(PATH_CLASS_DIR)/probe/run.log
 	@echo "path-classes-probe: a class with no path fails the script"
+
+endif
