@@ -9,7 +9,164 @@ the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
 (``interface.rst``). These notes say what the chip around the block must do,
-for release 1.2.
+for release 1.2 at 800 MHz and release 1.3, its 900 MHz grade.
+
+Release 1.3, speed grade 900 MHz
+================================
+
+Release 1.3 is the 900 MHz grade of the block: a second full implementation
+of release 1.2's function, laid out again from synthesis in the same outline
+(specification, section Speed grade 900 MHz). Release 1.2 stays the 800 MHz
+grade, and the chip takes either one in the same place. The RTL is release
+1.2's, so the ports and registers behave as in release 1.2, cycle for cycle,
+at the faster clock.
+
+``ID`` reads 0xAEC30204 in both grades. Software cannot tell the grades apart
+from the block, so the chip must record which grade it carries if software
+needs to know.
+
+What stays the same
+-------------------
+
+=========================== ================================================
+Item                        Both grades
+=========================== ================================================
+Pins                        564 pins (562 signal pins, ``VDD`` and ``VSS``)
+                            at the same places, layers and sizes
+Outline                     318.276 x 79.380 um
+Macros                      8 ``fakeregfile_64x64`` and 4 ``fakeram7_256x32``,
+                            the same instances at the same places and
+                            orientations
+Power grid                  the same straps, with the supply pins on M9
+Registers and function      the same 14,348 flops and 124 clock gates by
+                            name, release 1.2's RTL
+``ID``                      0xAEC30204
+Port budgets                ``syn_*`` 500 ps, ``bs_*`` 560 ps, ``axi_*``
+                            1,250 ps, from the mean clock arrival
+Modes                       functional, and scan shift at 10 ns
+=========================== ================================================
+
+``make grade900-views`` compares the grade's LEF view with release 1.1's,
+which release 1.2 keeps, and finds all 564 pins (620 shapes) and the size of
+318.276 x 79.38 um equal. The macro places and the power grid were compared
+on the two final DEFs, whose macro and special net sections are identical,
+and the register and clock gate names on the two final netlists; these two
+comparisons were made once by hand and are not make targets. ``make
+grade900-equivalence`` proves the grade's synthesized, placed and final
+netlists equal to release 1.2's patched RTL.
+
+What changes for the chip
+-------------------------
+
+The figures below come from ``make grade900-integration-figures`` and ``make
+eco1-integration-figures``, which time each final DEF on its own views' SPEF
+at each corner, and from the sign-off runs ``signoff-g900-2`` and
+``release-3`` for power and IR drop.
+
+================================================ ================= =================
+Figure                                           Release 1.2       Release 1.3
+================================================ ================= =================
+``clk`` period                                   1.25 ns           1.111 ns
+``cfg_clk`` period (``clk`` divided by two)      2.5 ns            2.222 ns
+``clk`` insertion at SS, mean (skew, ps)         326.3 (47.0)      356.9 (39.7)
+``cfg_clk`` insertion at SS, mean (skew, ps)     336.4 (18.6)      346.2 (18.9)
+Macro clock lead at SS, mean (range, ps)         55 (46 to 67)     65 (36 to 83)
+Macro clock lead at FF, mean (range, ps)         37 (31 to 44)     44 (30 to 55)
+Least hold slack at an input, FF (ps)            1.8               5.2
+Hold buffers                                     1,387             1,409
+Liberty arcs                                     release 1.2's     below
+                                                 views
+Power on the workload at TT (mW)                 78.28             88.14
+of which standard cells (mW)                     9.66              11.16
+Static IR drop, VDD / VSS                        1.89% / 1.73%     2.13% / 1.95%
+Scan chains                                      below             below
+================================================ ================= =================
+
+The macros' power in the IR analysis is the specification's figure scaled
+by 9/8 with the clock (3.375 mW per context bank, 1.125 mW per line buffer),
+and their timing views are typical only, so the power, IR drop and macro
+path figures of both grades are estimates.
+
+The grade's ``clk`` tree reaches the balanced registers 31 ps later than
+release 1.2's at SS, so the chip's flat timing must take the grade's own
+Liberty and SPEF views, and the edges of ``clk`` and ``cfg_clk`` must still
+be aligned at the block's pins. The least input hold slack at FF is on
+``axi_rready`` in the grade and on ``syn_patch[7]`` in release 1.2. The
+macros lead their engine's registers by at least 29.9 ps at FF in the grade,
+above the 20 ps that their inputs need for hold.
+
+The chip must time the grade with the grade's Liberty files. The port
+budgets are unchanged, so the chip keeps the same time on its side of every
+port, and the block absorbs the whole cut of the period on its own side.
+
+Timing at the ports
+-------------------
+
+The grade's Liberty views hold the same 1,014 arcs at each corner as release
+1.2's (``make grade900-views``, which runs ``compare-liberty`` against release
+1.2's views, the first entry of each rising table). Every arc differs, since
+the grade is laid out again from synthesis. The largest changes at SS and
+their causes, traced on the worst path to each port in both releases'
+SS views (``scripts/path_nets.tcl``), are:
+
+=============================== ============== ===============================================
+Arcs                            Change at SS   Cause
+=============================== ============== ===============================================
+``syn_*`` setup                 up to 199.1 ps the steering from ``syn_patch`` is 154 ps
+                                less           shorter, and carries no hold buffers ahead of
+                                               its input buffer (specification, section
+                                               Speed grade 900 MHz)
+``syn_*`` clock to output       up to 86.6 ps  the intake's port registers are clocked 56 ps
+                                later          later at SS (383.3 against 327.4 ps on
+                                               ``intake.next_q[1]``), and the inverter after
+                                               each drives a longer wire
+``bs_data`` clock to output     up to 93.7 ps  the output registers' gated subtree has two
+                                later          more buffer levels (391.0 against 339.4 ps at
+                                               ``merge.output_data[127]``), and the register
+                                               drives 8.3 fF against 1.4 fF, 41 ps more
+``bs_valid`` clock to output    72.1 ps        the reset warning's path to ``bs_valid`` is
+                                earlier        shorter
+``scan_out`` clock to output    up to 123.9 ps the chains are stitched again, and chain 14
+                                later          now ends in engine 3, 51 ps of buffers from
+                                               the west edge
+``scan_in`` setup and hold      up to 80.7 ps  each chain starts at another flop, so the wire
+                                               from the west edge to it differs
+``bs_ready`` setup, reset       up to 47.0 ps  new placement of their first registers and a
+setup                           less           later ``clk`` arrival; not traced net by net
+``axi_*``                       within 27.1 ps the ``cfg_clk`` tree and the CSR's logic are
+                                               laid out again; not traced net by net
+=============================== ============== ===============================================
+
+At FF the arcs move by at most 111.5 ps earlier (``syn_patch[3]`` setup) and
+59.6 ps later (``scan_out[14]``). The
+port budgets are those of the 800 MHz block, and the sign-off holds every
+port of the grade to them at each corner. The chip must still time the grade
+with the grade's own views, since its arcs are not release 1.2's.
+
+Scan chains
+-----------
+
+The chains are cut by location from the placed flops, so the grade's chains
+hold the same 14,342 flops, split differently. Six chains change their
+length and the polarity of the data at ``scan_out``, and the chip's scan
+patterns for the grade must be generated from the grade's netlist:
+
+===== ======== ========================= ========================= ==============================
+Chain Clock    Release 1.2               Release 1.3       Data at ``scan_out``
+===== ======== ========================= ========================= ==============================
+2     clk      949 flops, 949 inverting  948 flops, 948 inverting  was inverted, now as shifted in
+3     clk      948 flops, 948 inverting  947 flops, 947 inverting  was as shifted in, now inverted
+4     clk      947 flops, 947 inverting  948 flops, 950 inverting  was inverted, now as shifted in
+9     clk      947 flops, 949 inverting  948 flops, 950 inverting  was inverted, now as shifted in
+11    clk      948 flops, 948 inverting  947 flops, 947 inverting  was as shifted in, now inverted
+12    clk      947 flops, 949 inverting  948 flops, 948 inverting  was inverted, now as shifted in
+===== ======== ========================= ========================= ==============================
+
+The other ten chains keep their length and polarity. Chains 6, 10 and 15
+pass a different number of inverter pairs, which does not change their data.
+Chain 15 still holds the 131 ``cfg_clk`` flops alone.
+``make grade900-checks`` shifts through all sixteen chains of the grade's
+final netlist.
 
 Release 1.2
 ===========

@@ -959,3 +959,294 @@ scan enables) and the 11 nets that lose one, about 65 in all, and a few
 neighbours that the router moves. The decap and filler cells are not start
 cells of the logic. Each new cell takes one or two, and the sites that they
 leave are filled again.
+
+Speed grade 900 MHz
+===================
+
+Release 1.3 adds a speed grade of 900 MHz. It is a second full
+implementation of release 1.2's function in the same outline, with the same
+pins and macros, and the 800 MHz block stays as released. The grade takes
+release 1.2's RTL unchanged. Its copy of the sources under ``build/aec_900``
+is release 1.2's copy, and the grade's own patches (``grade900/``) only point
+the design file and the testbench's include lines at that copy and set the
+periods. Every register and every cycle of release 1.2 is kept, so the
+latency stays at 7 cycles against the bound of 10, and four engines code
+3.6 Gbin/s. The grade runs the stages of release 1.1 again from synthesis
+(``make grade900``) with its settings in ``flow/grade900.tcl``, read after
+``flow/settings.tcl``, and it has a sign-off configuration of its own
+(``signoff/aec_900.toml``) with the same limits.
+
+Clocks and budgets
+------------------
+
+=========== ============ ============ ================= ================
+Clock       800 MHz      900 MHz      Setup uncertainty Hold uncertainty
+=========== ============ ============ ================= ================
+clk         1.25 ns      1.111 ns     40 ps             8 ps
+cfg_clk     2.5 ns       2.222 ns     80 ps             8 ps
+=========== ============ ============ ================= ================
+
+``cfg_clk`` is still ``clk`` divided by two outside the block, and every path
+between the two clocks is timed as one ``clk`` cycle, now 1,111 ps. Setup is
+timed at SS, 0.63 V and 100 C with 5% on-chip variation, as before. Both
+grades share ``constraints/func.sdc``, which takes the two periods from
+``CORE_PERIOD_PS`` and ``CONFIG_PERIOD_PS`` and falls back to 800 MHz.
+
+The port budgets keep their values and still count from the mean clock
+arrival at the registers, so the part of each cycle that is left inside the
+block shrinks by the 139 ps:
+
+========== ========= =============== ===============
+Ports      Budget    Left at 800 MHz Left at 900 MHz
+========== ========= =============== ===============
+``syn_*``  500 ps    750 ps          611 ps
+``bs_*``   560 ps    690 ps          551 ps
+``axi_*``  1,250 ps  1,250 ps        972 ps
+========== ========= =============== ===============
+
+The scan data ports keep a quarter of their clock's period in the functional
+mode (277 ps on ``clk``, 555 ps on ``cfg_clk``), each reset port keeps a
+bound of one period of its clock, and scan shift stays at 10 ns.
+
+Where the period goes in release 1.2
+------------------------------------
+
+We sort release 1.2's paths into classes that follow the stages of section
+Engine pipeline, and take the worst setup path of each class on 1.2's final
+layout at SS. ``scripts/path_classes.tcl`` does this (``make path-classes``).
+It reads the final DEF with the SPEF of the hand-off views and the functional
+constraints with propagated clocks. For each class it gives the launch and
+capture clock arrivals, the data path split into the launch register's
+clock-to-output, cell delay and wire delay, the setup time, the uncertainty,
+the clock reconvergence credit and the number of cells on the path. A class
+that matches no path fails the script, so a renamed register cannot leave a
+class empty. The classes are:
+
+range
+  into ``range_q`` from any register of the range coder (S7): the range
+  loop through the log-domain subtraction, the LPS range, the leading-zero
+  count and the shift, and the bin's offset into it
+context
+  from the estimate registers of S6 (``fast``, ``slow``) through the update
+  adders and the forwarding multiplexer back to themselves, and through the
+  mix into the range coder's input registers
+macro read
+  from the outputs of the ``fakeregfile_64x64`` banks through the bank, half,
+  valid and forwarding multiplexers to the registers of S5 and S6
+macro inputs
+  from registers to the input pins of the context banks (S4), with each
+  bank's clock lead
+intake
+  from the ``syn_*`` inputs into the intake registers
+bitstream
+  to the ``bs_*`` outputs
+gate enables
+  into the ``ENA`` pins of the clock gates
+clock crossings
+  from ``cfg_clk`` to ``clk`` and from ``clk`` to ``cfg_clk``
+other
+  the worst endpoint whose worst path falls in none of the classes above
+
+In the table, Data is the launch register's clock-to-output and the cells and
+wires up to the capture pin. Clock is the capture arrival less the launch
+arrival plus the reconvergence credit, so it is negative where the capture
+register is clocked earlier. Setup is the library setup time plus the
+uncertainty, and External is the port budget. Each row then adds up to the
+period: external plus data plus setup, less clock, plus slack. For the range
+loop that is 1,054.2 + 69.4 + 4.3 + 122.0 = 1,250 ps.
+
+============== ============================== ======== ======= ===== ====== ===== ====== ======
+Class          Worst path                     External Data    Cells Clock  Setup Slack  Slack
+                                                                                  1,250  1,111
+============== ============================== ======== ======= ===== ====== ===== ====== ======
+range          engine 1, ``range_q[0]`` to             1,054.2 33    -4.3   69.4  +122.0 -17.0
+               ``range_q[1]``
+context        engine 2, ``fast[0]`` to the            1,063.2 34    -9.8   63.6  +113.4 -25.6
+               range coder's ``offset[0]``
+macro read     engine 2, bank 1 to                     430.1   4     +36.5  56.9  +799.6 +660.6
+               ``partner[18]``
+macro inputs   engine 1, ``bin_nbr[0]`` to             671.1   13    -78.3  90.0  +410.6 +271.6
+               bank 1 ``ren_in``
+intake         ``syn_patch[3]`` to            500      563.5   21    -63.9  63.6  +59.0  -80.0
+               ``intake.next_q[1]``
+bitstream      ``core_reset_sync.stage[2]``   560      423.1   8     +17.7  40.0  +244.6 +105.6
+               to ``bs_valid``
+gate enables   engine 1, ``word_fill[0]`` to           891.2   22    -86.7  125.7 +146.4 +7.4
+               the gate of FIFO word 3
+cfg_clk to clk ``csr.read_word_q[4]`` to               677.3   9     -53.3  79.1  +440.2 +301.2
+               ``csr.status_q[3]``
+clk to cfg_clk ``csr.status_q[8]`` to                  139.7   3     -34.6  104.7 +971.1 +832.1
+               ``csr.rdata_q[8]``
+other          ``intake.head_tag[6]`` to               1,085.8 33    +11.9  63.2  +112.9 -26.1
+               ``monitor.dropped_q[31]``
+============== ============================== ======== ======= ===== ====== ===== ====== ======
+
+The last column is the same layout timed at the grade's periods, so every
+slack drops by exactly 139 ps. Times are in ps. The net delay on each loop
+is only 5 ps, because the load of the wires is counted in the cell delays.
+The loops spend about 30 ps a cell and 64 to 76 ps in the launch flop. The
+clock costs them little, since launch and capture share most of their tree
+and the reconvergence credit (49 ps on the range loop) gives back the derate
+on the shared part. Two classes pay for their clocking on purpose. The
+intake's port registers hang one stage up their tree (section Clocking),
+64 ps ahead of the register that the budget counts from. A gate enable meets
+an 85.7 ps setup against a gate clock pin that sits 123 ps ahead of the
+launching register, of which the reconvergence credit returns 36 ps.
+
+The script also gives each bank's clock lead: the mean arrival at the
+``clk`` registers, from which the port budgets count, less the arrival at
+the bank's clock pin. On release 1.2 the eight banks lead by 34.7 to 52.1 ps
+at SS. The macro inputs pay for the lead in setup and still keep 410.6 ps.
+
+The figures come from the views' SPEF, which the flow extracts. The
+sign-off extracts its own parasitics, and on those the script gives the
+sign-off report's slack on every class to 0.1 ps (+64.1 ps on the intake
+path, the worst of release 1.2). The flow's SPEF reads 5.1 to 7.7 ps less on
+the loops, the macro inputs, the intake, the gate enables and the other
+class, 18.5 ps less on the ``cfg_clk`` to ``clk`` path and at most 1.3 ps
+less on the rest.
+
+What the grade needs
+--------------------
+
+At 1,111 ps release 1.2's layout misses on four classes: the intake by
+80.0 ps, the ``DROPPED`` counter path (other) by 26.1 ps, the context loop by
+25.6 ps and the range loop by 17.0 ps. The gate enables keep 7.4 ps and every
+other class at least 105 ps. The grade therefore has to take about 80 ps out
+of the intake's steering logic and 20 to 30 ps out of each engine loop and
+the monitor's counter, plus the flow's setup margin of 10 ps, and must not
+lose more than a few picoseconds on the gate enables. The range and context
+loops stay single-cycle, as section Engine pipeline requires, and every
+register keeps its cycle, so the time has to come out of the logic.
+
+How the grade closes
+--------------------
+
+The grade closes mainly on the data paths. Synthesis at 1,111 ps builds the
+loops and the steering logic shallower or from faster cells, and the layout
+stages then repair against the shorter period. The trial so far:
+
+=================================== ======================== ===================== ====================
+Step                                Make target              Trial                 Release 1.2
+=================================== ======================== ===================== ====================
+synthesis                           ``grade900-synth``       48,355 cells,         48,501 cells,
+                                                             14,348 registers,     14,348 registers,
+                                                             10,587.3 um2          10,578.2 um2
+synthesis estimate of the miss      ``grade900-synth``       23 ps                 30 ps at 1,250 ps
+detailed placement, ideal clocks    ``grade900-place``       +26.9 ps, engine 3
+                                                             ``offset[4]`` to
+                                                             ``range_q[1]``
+clock trees                         ``grade900-cts``         +63.7 ps, engine 1
+                                                             ``range_q[0]`` to
+                                                             ``range_q[5]``;
+                                                             ``syn_patch[7]``
+                                                             +65.7 ps
+routed repair (``flow/eco.tcl``)    ``grade900``             setup +61.1 ps,
+                                                             hold +5.0 ps, flow's
+                                                             extraction
+hold buffers                        ``grade900``             1,409                 1,387
+SLVT cells                          ``grade900``             385                   232
+=================================== ======================== ===================== ====================
+
+The clock trees are built as in release 1.2, with every clock gate moved
+beside the registers that it clocks. The grade's floorplan starts at 49.65%
+utilization in the frozen outline, with release 1.2's columns, macro places,
+pins and power grid.
+
+The same classes on the trial's final layout show where the period came
+back. They were timed on the flow's extraction after the routed repair, and
+the SPEF of the grade's views gives the same figures:
+
+============== =============== ============ ====== ===== ====== ==================================
+Class          Data, cells     Data, cells  Clock  Setup Slack  Worst path of the trial
+               (1.2)           (trial)                   1,111
+============== =============== ============ ====== ===== ====== ==================================
+range          1,054.2, 33     975.3, 29    -5.4   64.6  +65.7  engine 1, ``range_q[0]`` to
+                                                                ``range_q[5]``
+context        1,063.2, 34     953.4, 34    -18.9  62.3  +76.4  engine 3, ``slow[0]`` to
+                                                                ``offset[0]``
+macro read     430.1, 4        420.2, 4     +40.3  59.7  +671.4 engine 2, bank 1 to
+                                                                ``partner[19]``
+macro inputs   671.1, 13       596.4, 10    -95.7  90.0  +329.0 engine 1, ``bin_nbr[0]`` to bank 1
+                                                                ``ren_in``
+intake         563.5, 21       409.9, 14    -49.3  62.6  +89.2  ``syn_patch[7]`` to
+                                                                ``intake.next_q[0]``
+bitstream      423.1, 8        303.0, 6     +0.9   40.0  +208.9 ``core_reset_sync.stage[2]`` to
+                                                                ``bs_valid``
+gate enables   891.2, 22       792.3, 21    -105.9 123.5 +89.2  engine 2, ``word_fill[1]`` to the
+                                                                gate of FIFO word 1
+cfg_clk to clk 677.3, 9        666.7, 12    -38.0  77.1  +329.0 ``csr.read_word_q[4]`` to
+                                                                ``csr.status_q[13]``
+clk to cfg_clk 139.7, 3        135.1, 2     -46.2  108.3 +821.5 ``csr.status_q[21]`` to
+                                                                ``csr.rdata_q[21]``
+other          1,085.8, 33     968.0, 22    -5.6   58.6  +78.8  engine 2, packer ``bit_level[0]``
+                                                                to ``bit_buffer[23]``
+============== =============== ============ ====== ===== ====== ==================================
+
+Class by class:
+
+* The range loop is 79 ps shorter in four fewer cells, and the context loop
+  110 ps shorter in the same 34 cells. Both keep their clock terms within
+  10 ps of release 1.2's, so the gain is all in the logic.
+* The intake's worst path is 154 ps shorter. In release 1.2 the port's hold
+  repair had put three buffers (74.6 ps) on ``syn_patch[3]`` in front of its
+  input buffer, and the trial's worst syntax path, from ``syn_patch[7]``,
+  has none. It passes 13 steering cells against 17, nearly all of them SLVT
+  in both releases. The port registers now sit 49 ps ahead of the reference
+  register instead of 64 ps.
+* The ``DROPPED`` counter path that was the worst other path of release 1.2
+  keeps +81.2 ps, with 947 ps of data instead of 1,086 ps.
+* The gate enables gain 99 ps of logic and lose 19 ps to earlier gate clocks,
+  which leaves +89.2 ps.
+* The banks of the trial lead by 25.1 to 70.9 ps at SS, and the macro inputs
+  keep +329.0 ps.
+
+The flow's own timing of the routed trial reads +61.1 ps on
+``range_q[0]`` to ``range_q[5]`` of engine 1, where the script reads +65.7 ps
+on the same path and the same SPEF, because the flow's delay calculation gives
+that path's cells 4.6 ps more.
+
+Sign-off of the grade
+---------------------
+
+The trial's layout is the grade's final layout: no setting of release 1.1's
+flow was changed for it (``flow/grade900.tcl`` is empty), no RTL change was
+made, and the macros and units stay where release 1.2 has them. Its sign-off,
+run ``signoff-g900-2`` (``signoff run signoff/aec_900.toml --record``), passed
+every check, and the release run repeats it from a clean checkout
+(``runs/grade900.rst``, ``runs/release.rst``).
+
+====== ========= ========================================== ======== ==========================================
+Corner Setup     Worst setup path                           Hold     Worst hold path
+====== ========= ========================================== ======== ==========================================
+SS     +75.3 ps  engine 1, ``range_q[0]`` to ``range_q[5]`` +14.8 ps scan, engine 0 packer ``word_data[107]``
+                                                                     to engine 1 ``g_word[1].data[8]``
+TT     +221.7 ps ``syn_patch[7]`` to ``intake.next_q[0]``   +9.2 ps  ``csr.status_q[18]`` to
+                                                                     ``csr.rdata_q[18]``
+FF     +286.3 ps ``syn_patch[7]`` to ``intake.next_q[0]``   +3.8 ps  scan, engine 0 packer ``word_fill[1]``
+                                                                     to ``ff_count[11]``
+====== ========= ========================================== ======== ==========================================
+
+Scan shift keeps +7,083 ps of setup at SS. On the sign-off's own parasitics
+the script gives these slacks at SS (ps), the range loop's equal to the
+sign-off's worst path:
+
+============== ====== ============== ======
+Class          Slack  Class          Slack
+============== ====== ============== ======
+range          +75.3  bitstream      +215.3
+context        +82.7  gate enables   +97.3
+macro read     +672.5 cfg_clk to clk +342.8
+macro inputs   +341.7 clk to cfg_clk +825.5
+intake         +88.7  other          +87.4
+============== ====== ============== ======
+
+The locked testbench passes all twelve runs at 1.111 ns with 4.00 bins a
+cycle, 3.6 Gbin/s, and a largest latency of 7 cycles. The grade's
+synthesized, placed and final netlists are proved equal to release 1.2's
+patched RTL (``make grade900-equivalence``). The final layout has 1,409 hold
+buffers (914 at the ports, 156 on scan paths, 338 between copy registers and
+1 within a group) and 385 SLVT cells, 0.7% of 54,274 instances. The twelve
+macros' clocks lead the mean arrival at their registers by 27.6 to 53.3 ps
+at FF (``make grade900-macro-paths``), over the 20 ps that their inputs need
+for hold, so no macro input has a hold buffer.
