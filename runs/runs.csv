@@ -54,3 +54,9 @@ mut-5,ea09df0,mutants on the final testbench patch: 30 of 30 and 19 of 20,4,,,,,
 signoff-15,ea09df0,SIGNOFF PASS aec_eco1 with --record in a work tree (29 checks; record rows aec_eco1 written),4,48489,9050.5,64.1,0.0,1.6,0,0,eco.rst
 release-3,c4cddc4,make signoff then signoff run --release of aec and aec_eco1 from a clean clone: SIGNOFF PASS (29 and 30 checks); release 1.1 checksums reproduced; figures of release 1.2,4,48489,9050.5,64.1,0.0,1.6,0,0,release.rst
 trace-1,c4cddc4,worst paths and coupling capacitance of both releases' final DEF and SS SPEF views of release-3 (scripts/path_nets.tcl and scripts/coupling_diff.py),4,,,,,,,,eco.rst
+g900-synth,0fe176e,synthesis of the 900 MHz grade at 1111 ps (release 1.2's patched RTL),4,48355,10587.3,-68.3,-2042.9,,,,grade900.rst
+g900-place,0fe176e,detailed placement of the grade (ideal clocks),4,,,26.9,0.0,14.5,,,grade900.rst
+g900-cts,0fe176e,clock trees of the grade with 61 gates moved beside their registers,4,,,63.7,0.0,-47.2,,,grade900.rst
+g900-route,0fe176e,routed ECO of the grade (flow extraction; 1409 hold buffers),4,,,61.1,0.0,5.0,0,0,grade900.rst
+signoff-g900-1,0fe176e,whole sign-off of aec_900: FAIL record only (no rows yet),4,48343,9165.5,75.3,0.0,3.8,0,0,grade900.rst
+signoff-g900-2,be501c8,SIGNOFF PASS aec_900 with --record (28 checks; record rows aec_900 written) on the layout rebuilt by the merged flow with the same checksums,4,48343,9165.5,75.3,0.0,3.8,0,0,grade900.rst
