@@ -96,7 +96,7 @@ Power on the workload at TT         78.28 mW              88.14 mW
 Standard cells' power               9.66 mW               11.16 mW
 IR drop, VDD / VSS                  1.89% / 1.73%         2.13% / 1.95%
 Cell area                           9,050.5 um2           9,165.5 um2
-Synthesized cells (sign-off's count) 48,489                48,343
+Synthesized cells, sign-off's count  48,489                48,343
 Bins per cycle, latency             4.00, 7 cycles        4.00, 7 cycles
 =================================== ===================== =====================
 
