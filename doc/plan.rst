@@ -974,7 +974,9 @@ latency stays at 7 cycles against the bound of 10, and four engines code
 3.6 Gbin/s. The grade runs the stages of release 1.1 again from synthesis
 (``make grade900``) with its settings in ``flow/grade900.tcl``, read after
 ``flow/settings.tcl``, and it has a sign-off configuration of its own
-(``signoff/aec_900.toml``) with the same limits.
+(``signoff/aec_900.toml``) on the grade's own locked limits, which keep the
+800 MHz block's port budgets, outline, layers, Vt cap and IR limit and scale
+the macros' power for the IR analysis by 9/8.
 
 Clocks and budgets
 ------------------
