@@ -2,6 +2,81 @@
 Releases
 ===========
 
+Release 1.3
+===========
+
+Release 1.3 is commit 8b3ecb2. Its release run ``release-4`` started from a
+clean clone of that commit beside the locked files, with ``build/`` a link to
+an empty folder, and ran at the pinned 8 threads of ``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec_900.toml --release --out build/signoff/release_900
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec.toml --release --out build/signoff/release
+
+``make signoff`` built release 1.1 from synthesis to GDS and ran its whole
+sign-off, its own checks and views; it then made release 1.2's patched copy,
+ran the ECO on release 1.1's final database and release 1.2's whole sign-off
+and checks; it then made the grade's copy, built the grade from synthesis to
+GDS (``make grade900``), ran the whole sign-off of ``signoff/aec_900.toml``
+and the grade's own checks, and exited 0 after 95 minutes. Its three
+verdicts::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs then judged the same three layouts again with the release
+bars and nothing in ``signoff/pending``; the grade's and release 1.2's ran
+side by side, then release 1.1's. Their last lines::
+
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade's and release 1.2's release runs took 42 and 38 minutes side by
+side, release 1.1's 25 minutes after them. Every figure of the grade's
+release run equals that of ``signoff-g900-2``, whose record it judged.
+
+The grade's project checks passed in ``make signoff``: outline at 49.65%,
+SLVT 385 of 54,274 instances (0.7%), no withdrawn macro in its netlists or
+GDS, the scan shift through all sixteen chains (14,342 flops), ``clk`` skew
+37.6 ps at SS and 30.1 ps at FF over the balanced registers, the floorplan
+and scan check, 1,409 hold buffers, the four-state check of its RTL, its
+synthesized, placed and final netlists equal to release 1.2's patched RTL
+(four proofs, each exit 0; the copy's RTL equal to release 1.2's byte for
+byte), its LEF equal to release 1.1's (564 pins, 620 shapes, the same size)
+and 1,014 Liberty arcs at each corner against release 1.2's, none new or
+lost. The excerpts are ``excerpts/release_4_make_signoff.txt`` and
+``excerpts/release_4.txt``, and the tools' own lines of the same run are in
+the tools folder's log excerpts.
+
+The final files of ``release-4`` (SHA-256). Releases 1.1 and 1.2 came out
+with the checksums of ``release-2`` and ``release-3``, and the grade with
+those of runs ``signoff-g900-1`` and ``signoff-g900-2``:
+
+======================================= ==================================================================
+File                                    SHA-256
+======================================= ==================================================================
+``build/aec/final/aec_final.def``       ``d60acc68b46b5f0b299060ce622be58af39dbdb30924a47fb57cf5b70b5f8b3a``
+``build/aec/final/aec_final.v``         ``7383ef94b55a7163f0f9ca46a356afd3db7c5de88ffc3a5e943067b93e90dfb7``
+``build/aec/final/aec_final.gds``       ``44aac06ff0c0cedbdd80707f8077d5aabcca5c1771a1a511349305abae0d4d3b``
+``build/eco1/final/aec_final.def``      ``c8b8f21d35d9b9d505c20e10819ff3f7aa98cf31af3e7377dd4a7539b602e921``
+``build/eco1/final/aec_final.v``        ``d3d25bebd00bd05df7f0904f97c53f990ce049b22fd1f97fdbf4cdf9d7096a16``
+``build/eco1/final/aec_final.gds``      ``b3e726dd4d1f8c2b908fd7658de41697e38338fe96851df59b5adf5ab1aecbdb``
+``build/aec_900/final/aec_final.def``   ``ae075d90b1ad213674effcff83ace0843bcfe757e8e0aba5f3c6c1196c56629d``
+``build/aec_900/final/aec_final.v``     ``523dd84472a319bc64976b8fc4e861ed2e48489bb9a254a9a1038f753d7fc95a``
+``build/aec_900/final/aec_final.gds``   ``2f9b5931ca0f9880406b4a8fc95ae3562d9e6282492520e499badeed271621b2``
+======================================= ==================================================================
+
+What the sign-off left out, by its own notes, is as for the earlier releases:
+the memories are black boxes, LVS traced metal and vias to the cells' pins
+without extracting devices, equivalence held ``scan_en`` and ``test_mode`` at
+0 without the scan outputs, and power and IR drop rest on the macros'
+typical-only views and the specification's macro power scaled by 9/8. The
+control mutant at ``aec_csr.sv`` line 331 survives in the grade's copy as in
+release 1.2.
+
 Release 1.2
 ===========
 

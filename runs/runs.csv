@@ -60,3 +60,4 @@ g900-cts,0fe176e,clock trees of the grade with 61 gates moved beside their regis
 g900-route,0fe176e,routed ECO of the grade (flow extraction; 1409 hold buffers),4,,,61.1,0.0,5.0,0,0,grade900.rst
 signoff-g900-1,0fe176e,whole sign-off of aec_900: FAIL record only (no rows yet),4,48343,9165.5,75.3,0.0,3.8,0,0,grade900.rst
 signoff-g900-2,be501c8,SIGNOFF PASS aec_900 with --record (28 checks; record rows aec_900 written) on the layout rebuilt by the merged flow with the same checksums,4,48343,9165.5,75.3,0.0,3.8,0,0,grade900.rst
+release-4,8b3ecb2,make signoff then signoff run --release of aec_900 and aec_eco1 side by side and aec from a clean clone: SIGNOFF PASS (29; 30; 29 checks); release 1.1 and 1.2 checksums reproduced; figures of release 1.3,4,48343,9165.5,75.3,0.0,3.8,0,0,release.rst
