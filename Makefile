@@ -26,7 +26,7 @@ INPUTS_synth3 := $(INPUTS_synth)
 INPUTS_floorplan := $(BUILD)/synth.sha $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
 	tools/layout_steps.tcl
 INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-	tools/layout_steps.tcl
+	tools/layout_steps.tcl $(SPARE_INPUTS)
 INPUTS_detail_place := $(BUILD)/global_place.sha $(LAYOUT_COMMON) flow/detail_place.tcl
 ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
 INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl \

@@ -122,6 +122,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
+# Spare flops are sinks of the tree now, and no repair may touch them from here on.
+if {[info exists spare_plan]} {
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]] && [$inst getMaster] eq [$db findMaster $spare_flop]} {
+            lappend spare_flops [$inst getName]
+        }
+    }
+    set_dont_touch $spare_flops
+    puts "clock tree: [llength $spare_flops] spare flops on the tree, now dont-touch"
+}
+
 # Macros back on the register tree
 # Each macro gets a clock buffer of its own beside its clock pins, because those pins load a net as much as fifty
 # registers. A tap buffer beside a tree buffer of the macro's own clock drives the wire to it, so the tree sees

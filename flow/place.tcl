@@ -14,6 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 place_globally $place_seed -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
+
+# Spare cells, where the settings plan them, off the chains
+if {[info exists spare_plan]} {
+    source flow/spares.tcl
+}
 global_connect
 
 # Every port that switches gets a buffer of its own, so the port's pin and wire see one known load and driver.

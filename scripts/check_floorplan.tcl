@@ -260,11 +260,21 @@ if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 4} {
 if {[dict exists $domains cfg_clk] && [dict get $domains cfg_clk] ne $scan_config_chain} {
     fail "the cfg_clk chains are [dict get $domains cfg_clk], not $scan_config_chain alone"
 }
+# Spare flops stay off the chains until a metal change puts them to use.
+set spare_flops 0
 set plain 0
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]]} {
-        fail "scan flop [$inst getName] is on no chain"
+    set spare [expr {[info exists spare_prefix] && [string first $spare_prefix $name] == 0}]
+    if {[string match SDFH* $master]} {
+        if {$spare && [dict exists $in_chain $name]} {
+            fail "spare flop $name is on chain [dict get $in_chain $name]"
+        } elseif {$spare} {
+            incr spare_flops
+        } elseif {![dict exists $in_chain $name]} {
+            fail "scan flop $name is on no chain"
+        }
     }
     if {[regexp {^DFF} $master]} {
         if {![string match $scan_exclude_pattern [$inst getName]]} {
@@ -274,6 +284,9 @@ foreach inst [$block getInsts] {
     }
 }
 note "[dict size $in_chain] scan flops, $plain synchronizer flops without scan"
+if {[info exists spare_prefix]} {
+    note "$spare_flops spare flops off the chains"
+}
 set scan_enable [$block findNet $scan_en_port]
 if {$scan_enable eq "NULL" || [$scan_enable getITermCount] > 64} {
     fail "scan_en has no buffer tree"

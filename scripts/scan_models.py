@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--skip-prefix", help="flops whose instance name starts with this are left out of the count")
     args = parser.parse_args()
 
     units = {}
@@ -44,11 +45,15 @@ def main():
     modules = set(re.findall(r"^\s*module\s+(\w+)", netlist, re.M))
     flops = 0
     missing = set()
-    for cell, _ in INSTANCE.findall(netlist):
+    skipped = 0
+    for cell, instance in INSTANCE.findall(netlist):
         if cell in ("module", "input", "output", "wire", "assign") or cell in modules:
             continue
         if cell.startswith("SDFH"):
-            flops += 1
+            if args.skip_prefix and instance.removeprefix("\\").startswith(args.skip_prefix):
+                skipped += 1
+            else:
+                flops += 1
         if cell not in defined and not cell.startswith("fake"):
             missing.add(cell)
     for cell in sorted(missing):
@@ -57,6 +62,8 @@ def main():
         out.append(f"module {cell} ();\nendmodule")
 
     Path(args.out).write_text("\n\n".join(out) + "\n")
+    if args.skip_prefix:
+        print(f"scan_models: {skipped} flops named {args.skip_prefix}* left out of the count", file=sys.stderr)
     print(flops)
 
 
