@@ -101,8 +101,12 @@ grade900-views: grade900 $(VIEW_DIR)/aec.lef $(foreach corner,$(VIEW_CORNERS),$(
 grade900-hold-report grade900-macro-paths grade900-integration-figures: grade900-%: grade900
 	+$(GRADE_MAKE) $*
 
-grade900-picture: grade900
-	+$(GRADE_MAKE) $(GRADE_DIR)/layout_large.png
+# The README's picture, drawn as release 1.2's is (eco/eco.mk)
+grade900-picture: grade900 flow/picture.tcl scripts/shrink_png.py
+	@mkdir -p $(GRADE_DIR)/logs
+	DEF=$(GRADE_DIR)/final/aec_final.def IMAGE=$(GRADE_DIR)/layout_large.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(GRADE_DIR)/logs/picture.log 2>&1
+	python3 scripts/shrink_png.py $(GRADE_DIR)/layout_large.png doc/layout_900.png 3
 
 # The grade must take release 1.2's place on the chip: the same outline, macro places and pins
 grade900-macros: grade900 $(ECO_DIR)/final/aec_final.def scripts/compare_macros.py
