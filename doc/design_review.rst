@@ -505,3 +505,95 @@ under Covered by name the checks, make targets and runs of release 1.3
      - ``make signoff`` must exit 0 in the release run as well, and it runs
        the grade's own checks after the grade's sign-off.
      - The release run's record in ``runs/release.rst``.
+
+Release 1.4
+===========
+
+Release 1.4 builds the 900 MHz grade's base again with spare cells
+(specification, section Spare cells). The job was reviewed in the same way
+before work started, and rows K1 to K5 are its result. The cells under
+Covered by name the checks, make targets and runs of release 1.4
+(``runs/spares.rst`` and the release record ``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - serious
+     - Spare flops "with and without reset" cannot be had: the kit's only
+       flop with a reset pin (``DFFASRHQNx1``) is asynchronous, has no scan
+       twin and is kept out of synthesis. A spare flop off the chains fails
+       the floorplan and scan check ("scan flop X is on no chain") and the
+       scan shift test, whose flop count takes every ``SDFH`` cell. A spare
+       made before the floorplan stage is swapped by ``flow/scan_swap.tcl``,
+       and one made before stitching is taken into a chain by
+       ``flow/scan_stitch.tcl``.
+     - Spare flops are ``SDFHx1``, and a fix that needs a reset takes a
+       spare gate on D. They stay off the chains: the spare stage runs after
+       stitching, so neither the swap nor the stitch sees them, and the
+       floorplan check and the scan shift test skip the prefix ``spare_``
+       and nothing else.
+     - The floorplan and scan check, the scan shift test through all sixteen
+       chains, and ``make scan-skip-probe``, which fails both on a
+       functional flop taken off its chain and the floorplan check on a
+       spare flop put on one.
+   * - K2
+     - serious
+     - A spare flop with a tied clock is an unclocked register for the
+       timer, which fails the sign-off's ``constrained`` check in both modes,
+       ``--early`` in CI, ``flow/ci_checks.tcl`` and ``scripts/cell_kinds.py``.
+       A dont-touch spare flop on ``clk`` stops the tree builder
+       (ODB-0370).
+     - Spare flops are clocked from ``clk`` when they are made, the tree
+       builder takes them as sinks, and ``flow/cts.tcl`` makes them
+       dont-touch after the trees. The equivalence job and the sign-off's
+       ``equiv`` and ``rtl`` checks were run on a netlist with spare flops
+       before the full flow. With the flops on the chains the job's proof,
+       which pairs registers, ended without an answer, so they stay off.
+     - The sign-off's ``constrained`` check, ``--early`` in CI, the spare
+       check (``make grade900-spares``) and the equivalence runs in
+       ``runs/spares.rst``.
+   * - K3
+     - serious
+     - At the head, ``build/aec_900`` holds release 1.4, and release 1.3
+       exists only at its commit. A comparison with release 1.3's Liberty
+       views inside ``make signoff`` has no reference from a clean checkout,
+       and slack lost against release 1.3 has no layout of release 1.3 to
+       be traced on.
+     - ``make signoff`` goes on comparing the grade's arcs with release
+       1.2's, built in the same run. Release 1.3 was built once from its
+       commit in a work tree under ``build/``, gave release 1.3's
+       checksums, and served for the recorded comparison with its arcs and
+       for the path classes.
+     - The release run (``make signoff`` exit 0) and the comparison runs
+       in ``runs/spares.rst``.
+   * - K4
+     - moderate
+     - A fix through a spare costed from wire delay alone looks nearly
+       free. In this kit the wire's load shows in the driver's cell delay:
+       30 um of M2 is about 5.5 fF and 3.8 ps of wire delay, but a NAND2x1
+       at SS slows by about 5.1 ps per fF, so about 28 ps a leg, and a fix
+       30 um out and back costs about 80 ps, more than the range loop's
+       slack.
+     - Each leg is costed as the driver's delay slope times the wire's
+       capacitance plus the wire delay, plus the spare's own delay at its
+       load, and set against each register group's worst slack at SS on
+       the sign-off's parasitics.
+     - ``make grade900-spare-reach`` and its table in the specification,
+       section Spare cells.
+   * - K5
+     - moderate
+     - A metal-only change that keeps "the layers under the first routing
+       layer" keeps V1, but every pin is on M1 and signals are routed on M2
+       to M7, so every use of a spare needs a new V1 via on its pins, and
+       a frozen V1 fails every fix.
+     - The base that a metal-only change keeps is the cells, fill and decap
+       in their places and M1, while V1 and M2 to M7 may change.
+     - The spare check, which requires an access point from M2 on every
+       spare pin, and the next change's ``frozen`` check.

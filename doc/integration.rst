@@ -9,7 +9,141 @@ the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
 (``interface.rst``). These notes say what the chip around the block must do,
-for release 1.2 at 800 MHz and release 1.3, its 900 MHz grade.
+for release 1.2 at 800 MHz and release 1.4, its 900 MHz grade with spare
+cells, which takes the place of release 1.3.
+
+Release 1.4, spare cells in the 900 MHz grade
+==============================================
+
+Release 1.4 is the 900 MHz grade laid out again with spare cells in its base,
+so that a later fix of function can be made in the metal and via layers
+alone (specification, section Spare cells). It takes release 1.3's place on
+the chip. The RTL, the function, the periods, the pins, the outline, the
+macros and the power grid are release 1.3's, and ``ID`` still reads
+0xAEC30204. The 800 MHz block of release 1.2 has no spare cells.
+
+The spares
+----------
+
+=========================== ================================================
+Item                        Release 1.4
+=========================== ================================================
+Groups                      47, spread over the units by the flat names of
+                            their cells: CSR 3, monitor 2, intake 6, merge 4,
+                            and in each engine binarizer 2, unpack 2, core 1,
+                            neighbor logic 1, coder 1, packer 1
+Gates in each group         ``INVx1`` 2, ``BUFx2``, ``NAND2x1`` 2,
+                            ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``AND3x1``,
+                            ``OR3x1``, ``AOI21x1``, ``OAI21x1``,
+                            ``AOI22x1``, ``AO22x1``, ``XOR2x2``,
+                            ``XNOR2x2``, all LVT
+Tie cells                   a ``TIELOx1`` and a ``TIEHIx1`` in each group
+Flops                       77 ``SDFHx1``: two in each intake, merge,
+                            binarizer and unpack group and in each engine
+                            core group, one in the others
+In all                      970 instances, 111.7 um2, 1.75% of the
+                            instances and 1.20% of the standard-cell area
+Names                       ``spare_<unit>_<group>_<cell>_<index>``,
+                            ``spare_<unit>_<group>_flop_<n>``,
+                            ``spare_<unit>_<group>_tie_low`` and
+                            ``_tie_high``, with the nets
+                            ``spare_<unit>_<group>_low`` and ``_high``
+Inputs                      on the group's tie cells, high for the AND-type
+                            gates and low for the rest, and the flops' D, SI
+                            and SE low
+Outputs                     open: no net on a gate's output or a flop's QN
+Clock                       every spare flop on the ``clk`` tree, with no
+                            clock gate ahead of it
+Scan                        no spare flop is on a chain
+Placement                   fixed, outside every macro's halo, dont-touch
+=========================== ================================================
+
+A metal-only change on this base keeps the cells, fill and decap in their
+places and M1, and may change V1 and M2 to M7. The spare flops toggle with
+``clk`` and hold 0, so they add clock power but no data activity.
+
+What changes for the chip against release 1.3
+---------------------------------------------
+
+The figures below come from ``make grade900-integration-figures`` on release
+1.4 and on release 1.3 built again from its commit (the same checksums as
+its release run), each timing its final DEF on its own views' SPEF at each
+corner, and from the sign-off runs ``spares-5`` and ``release-4`` for power
+and IR drop.
+
+================================================ ================= =================
+Figure                                           Release 1.3       Release 1.4
+================================================ ================= =================
+``clk`` insertion at SS, mean (skew, ps)         356.9 (39.7)      340.7 (45.5)
+``cfg_clk`` insertion at SS, mean (skew, ps)     346.2 (18.9)      350.2 (19.3)
+Macro clock lead at SS, mean (range, ps)         65 (36 to 83)     61 (44 to 87)
+Macro clock lead at FF, mean (range, ps)         44 (30 to 55)     41 (30 to 52)
+Least hold slack at an input, FF (ps)            5.2               5.7
+Hold buffers                                     1,409             1,942
+Power on the workload at TT (mW)                 88.14             88.35
+of which standard cells (mW)                     11.16             11.38
+Static IR drop, VDD / VSS                        2.13% / 1.95%     2.12% / 1.94%
+Scan chains                                      below             below
+================================================ ================= =================
+
+The standard cells take 0.22 mW more on the workload. The spares' own
+leakage at TT is 1.2 uW (their Liberty leakage, summed by ``report_power`` on
+the spare instances alone), and the rest comes from the 533 more hold
+buffers and from the spare flops' clock pins (sequential and clock power
+0.17 mW more between them).
+
+The grade's ``clk`` tree now reaches its registers 16 ps earlier on average
+at SS, and the 77 spare flops are among its sinks. The chip's flat timing
+must take release 1.4's own Liberty and SPEF views. The routed ECO of release
+1.4 keeps 12 ps of hold at the ports in hand against 5 ps before, which put
+190 more hold buffers on the input ports (1,104 in all), and the least input
+hold slack at FF is on ``syn_data[40]``.
+
+The scan chains keep their number, their lengths (947 or 948 ``clk`` flops,
+131 ``cfg_clk`` flops in chain 15) and the polarity of the data at every
+``scan_out``, but they are cut from a new placement, so each holds other
+flops in another order. Chains 2, 4, 6, 7 and 9 pass a different number of
+inverter pairs, which does not change their data. The chip's scan patterns
+must come from release 1.4's netlist.
+
+Timing at the ports
+-------------------
+
+Release 1.4's Liberty views hold the same 1,014 arcs at each corner as
+release 1.3's. The comparison was run once against release 1.3's views, from
+release 1.3 built again in a work tree (``make compare-liberty
+LIB_REFERENCE_DIR=...`` with the grade's settings, run ``spares-6``), since
+no clean checkout of the head holds release 1.3's views. Every arc differs,
+because the base is placed again with the spares in it and at another seed.
+The changes at SS, by port group:
+
+=============================== ================= ===============================================
+Arcs                            Change at SS      Cause
+=============================== ================= ===============================================
+``scan_out`` clock to output    up to 100.0 ps    each chain ends at another flop, so its last
+                                later and 71.2 ps wire to the west edge and the clock at that
+                                earlier           flop differ
+``scan_in`` setup and hold      up to 50.2 ps     each chain starts at another flop
+``syn_*`` setup and hold        up to 37.0 ps     190 more hold buffers on the input ports, from
+                                                  the ECO's 12 ps margin, and new placement of
+                                                  the intake's port registers
+``syn_*`` clock to output       up to 70.0 ps     the intake's output registers are placed and
+                                earlier and 12.6  clocked anew, the mean arrival 16 ps earlier
+                                ps later
+``bs_*`` clock to output        up to 76.0 ps     the merge's output registers are placed and
+                                earlier and 19.4  clocked anew
+                                ps later
+``bs_ready`` setup and hold     within 11.1 ps    new placement of the merge's skid registers
+``axi_*``                       within 33.2 ps    the CSR's logic and the ``cfg_clk`` tree are
+                                                  laid out again
+reset setup                     within 7.1 ps     the reset synchronizers' first flops placed
+                                                  anew
+=============================== ================= ===============================================
+
+These causes are read from the figures above and the layouts as a whole, and
+were not traced net by net. The port budgets are unchanged, and the sign-off
+holds every port of release 1.4 to them at each corner. ``make signoff``
+compares the grade's arcs with release 1.2's at every release run.
 
 Release 1.3, speed grade 900 MHz
 ================================

@@ -1252,3 +1252,247 @@ buffers (914 at the ports, 156 on scan paths, 338 between copy registers and
 macros' clocks lead the mean arrival at their registers by 27.6 to 53.3 ps
 at FF (``make grade900-macro-paths``), over the 20 ps that their inputs need
 for hold, so no macro input has a hold buffer.
+
+Spare cells
+===========
+
+Release 1.4 builds the 900 MHz grade's base again with spare cells, so that a
+small change of function after tape-out can be wired from them in the metal
+and via layers alone, with the base layers and their masks kept. The grade's
+function, RTL, testbench, clocks, periods, pins, outline, macros and power
+grid stay those of release 1.3. The 800 MHz block of releases 1.1 and 1.2
+has no spare cells.
+
+Fixes to plan for
+-----------------
+
+The spare group is sized for the kinds of fix that blocks like this one
+usually need after first silicon:
+
+============================== ================================================ ==========================
+Fix                            Example in this block                            Cells it takes
+============================== ================================================ ==========================
+changed constant or reset      a field's reset value, the version in ``ID``     INV, or a tie cell of the
+value                                                                           group; NAND2 or NOR2 for a
+                                                                                reset gate of the other
+                                                                                sense
+extra term in a condition      one more cause of an ``ERROR`` bit, one more     AND2, OR2, AND3, OR3,
+                               condition in the intake's engine choice          NAND2, NOR2, AOI21, OAI21
+counter that saturates         ``DROPPED`` or a monitor count that stops at     AND3 or NAND2 for the all
+                               all ones                                         ones, AOI21 on the enable
+changed comparison             a tag or count compare in the intake or the      XOR2, XNOR2, AOI22, AO22
+                               merge
+engine control fix             a delayed flag or one more state bit in the      one or two flops, AO22 as
+                               unpack or binarizer                              the next-state mux, AND2
+                                                                                for the reset
+a net that must reach further  a moved or added load                            BUF, INV
+============================== ================================================ ==========================
+
+The RTL resets registers synchronously through a gate on D, so a fix that
+needs a register with reset takes a spare flop and a spare gate, as the RTL
+does. The kit's only flop with a reset pin (``DFFASRHQNx1``) is asynchronous,
+has no scan twin and is kept out of synthesis, so it is not a spare.
+
+Each group holds these cells, all LVT, at the smallest drive that the flow
+allows (the ``xp`` cells stay out, as everywhere in the block):
+
+=================== ===== ============ ========================================
+Cell                Count Area (um2)   Use
+=================== ===== ============ ========================================
+``INVx1``           2     0.087        inversion, a reset of the other sense
+``BUFx2``           1     0.073        a longer wire
+``NAND2x1``         2     0.175        terms, all-ones detect
+``NOR2x1``          2     0.175        terms
+``AND2x2``          1     0.087        terms, reset gate
+``OR2x2``           1     0.087        terms
+``AND3x1``          1     0.087        three-input terms
+``OR3x1``           1     0.087        three-input terms
+``AOI21x1``         1     0.117        enable gating
+``OAI21x1``         1     0.117        enable gating
+``AOI22x1``         1     0.146        compare merge
+``AO22x1``          1     0.131        two-way select
+``XOR2x2``          1     0.160        compare
+``XNOR2x2``         1     0.160        compare
+``TIELOx1``         1     0.044        ties the inputs low
+``TIEHIx1``         1     0.044        ties the inputs high
+``SDFHx1``          0-2   0.365 each   registers
+=================== ===== ============ ========================================
+
+A group without flops takes 1.78 um2, 6.6 um of row.
+
+Spare flops
+-----------
+
+Spare flops are ``SDFHx1``, the scan flop of every functional register. They
+are clocked from ``clk`` before the clock trees are built, so that the tree
+builder takes them as sinks like any register. A flop with its clock tied
+would be an unclocked register, which the sign-off's ``constrained`` check
+refuses, and a dont-touch flop on a clock net stops the tree builder, so the
+flops are made dont-touch only after the trees stand.
+
+Spare flops stay off the scan chains, with D, SI and SE tied low. The
+equivalence proof of the layout pairs registers one to one, and a spare flop
+on a chain feeds the next flop's SI with no partner in the synthesized
+netlist: on the first trial with the flops stitched the proof ended without
+an answer (unmatched registers). Off the chains nothing reads a spare flop,
+and the proof sets it aside with the other spares. The chains are stitched
+before the spares exist, so their lengths are set by the functional flops
+alone. The floorplan and scan check and the scan shift test skip the spare
+names (prefix ``spare_``), and a probe shows each of them still fails on a
+functional flop left off a chain (``make scan-skip-probe``). An unused spare
+flop is not reached by the scan patterns. A fix that uses one can put it on
+a chain in the same metal change, since SI and SE only need their tie wires
+moved.
+
+All spare flops are on ``clk``. The CSR's configuration registers run on
+``cfg_clk``, so a fix that needs a ``cfg_clk`` register moves the spare's
+clock pin to a nearby ``cfg_clk`` leaf net in the same metal change, and the
+change is timed with it there.
+
+Where the groups stand
+----------------------
+
+The groups are spread over the units of the floorplan, and more of them go to
+the logic that is most likely to change: the CSR and the monitor, the
+intake's steering, the merge, and each engine's binarizer and beat unpack,
+which hold the engine's control. The flow finds each unit by the flat names
+of its cells (``flow/grade900.tcl``), cuts the unit's cells into as many
+slices of equal count from west to east as it has groups, and puts each group
+at the median place of its slice, after the first global placement.
+
+===================== ====== ========= ==================================================
+Unit                  Groups Flops     Cells matched
+===================== ====== ========= ==================================================
+CSR                   3      1 each    ``csr.*``
+monitor               2      1 each    ``monitor.*``
+intake                6      2 each    ``intake.*``
+merge                 4      2 each    ``merge.*``
+each engine:
+binarizer             2      2 each    ``engine[N].core.u_front.u_binarizer.*``
+unpack                2      2 each    ``engine[N].core.u_front.u_unpack.*``
+engine core           1      2         the cells of ``engine[N].core`` itself: clock
+                                       enables and the bin and latency monitors
+neighbor logic        1      1         ``engine[N].core.u_front.u_neighbor.*``
+coder                 1      1         ``u_range_coder``, ``u_ctx_update``, ``u_ctx_store``
+packer                1      1         ``engine[N].core.u_packer.*``
+===================== ====== ========= ==================================================
+
+That makes 47 groups with 77 flops: 799 gates, 94 tie cells and 77 flops,
+970 instances and 111.7 um2. Against release 1.3's final layout (54,274
+instances without fill, decap and taps, and 9,165.5 um2 of standard cells)
+that is 1.8% of the instances and 1.2% of the standard-cell area, and in
+release 1.4's own final layout 1.75% of 55,430 instances and 1.20% of
+9,273.7 um2 (``make grade900-spares``). The floorplan's utilization in the
+frozen outline goes from 49.65% to 50.12%, so the starting target of 53%
+still holds with room to spare.
+
+A group fills the free sites nearest its place, within eight rows above and
+below, in the order of the table above. Rows stop at the macros' halos, so no
+spare stands inside a keep-out.
+
+How a spare stands in the base
+------------------------------
+
+Every input of a spare gate is tied to its group's tie cell, high for the
+AND-type gates (``NAND2``, ``AND2``, ``AND3``, ``AOI21``, ``AOI22``,
+``AO22``) and low for the rest, so that each tie cell drives about twenty
+pins. The output has no net. Spares are placed fixed, so that no later
+placement, legalization or fill moves them, and gates, tie cells and tie nets
+are dont-touch from the moment they are created, so that no repair resizes,
+buffers or removes them. Each name starts with the group's, which is
+``spare_<unit>_<group>``: ``spare_intake_3_NAND2x1_3``,
+``spare_engine2_binarizer_1_flop_0``, ``spare_merge_0_tie_low``, with the tie
+nets ``spare_merge_0_low`` and ``spare_merge_0_high``.
+
+The spare stage (``flow/spares.tcl``) runs inside the global placement stage,
+after the chains are stitched and before the ports are buffered, so scan
+stitching, repair, the clock trees, routing, hold repair, decap and fill all
+find the spares in place and leave them so.
+
+How far a fix reaches
+---------------------
+
+A fix through a spare cuts one path of a unit at a register's D input, takes
+the signal out to the spare and brings the spare's output back to D. We cost
+such a fix at SS on the sign-off's own extraction of the final layout
+(``make grade900-spare-reach``, run ``spares-5``). For each unit of the plan
+the place of the fix is the register at the end of the unit's worst setup
+path, and the spare is the nearest one of each kind, whichever group it
+belongs to. Each leg runs the Manhattan distance between the two, along M2
+and then M3, with the layout's own wire values of 46.2 and 36.3 ohm/um and
+0.185 and 0.154 fF/um.
+
+The load of a leg costs far more than its wire delay. The leg out slows the
+cut path's driver by the leg's capacitance times the driver's own slope with
+load (2 to 6 ps/fF here), which the timer gives with the leg as a lumped load
+on the real driving cell, and adds the leg's Elmore delay. The spare adds its
+Liberty delay at its real input slew, loaded by the leg back and the D pin,
+from its slowest input. The leg back adds its Elmore delay. A spare flop
+takes the signal at its D in one cycle and gives it back in the next, so it
+is charged the larger of the leg out and its clock-to-output delay plus the
+leg back, with no credit for the clock-to-output delay of the register whose
+place it takes. The driver's and the spare's delays carry the 5% late
+derate, and the legs' vias are left out.
+
+The nearest spare of each kind lies within 21 um of the place in every unit
+but engine 0's packer and engine 2's neighbor logic, where it is 27 to 32 um
+away and a fix costs 85 to 109 ps. A gate elsewhere costs 12 to 79 ps, with
+``AO22x1`` and ``XOR2x2`` the dearest, and a spare flop 61 to 83 ps. Every
+fix fits within its unit's worst slack. The least left is 8.0 ps, for an
+``XOR2x2`` in engine 0's packer, and 11.5 to 13.7 ps for a spare flop in
+engine 0's packer and the coders of engines 1 and 2. A fix on a path with
+more slack than the unit's worst has that much more in hand.
+
+Each entry gives the distance to the nearest spare of the kind and the cost
+of a fix through it.
+
+======================== ====== ============= ============= ============= ============= ============= ============= =============
+Unit                     Slack  ``NAND2x1``   ``NOR2x1``    ``AOI21x1``   ``AO22x1``    ``XOR2x2``    ``INVx1``     ``SDFHx1``
+                         (ps)   um / ps       um / ps       um / ps       um / ps       um / ps       um / ps       um / ps
+======================== ====== ============= ============= ============= ============= ============= ============= =============
+CSR                      318.1  6.5 / 47.8    6.1 / 35.5    7.3 / 43.7    7.4 / 60.6    5.7 / 64.6    6.3 / 36.9    7.5 / 68.2
+monitor                  105.8  1.6 / 13.8    1.8 / 17.1    1.4 / 15.3    3.0 / 31.9    1.7 / 36.5    2.0 / 12.2    3.3 / 62.5
+intake                   88.7   6.2 / 24.2    6.6 / 30.5    7.4 / 29.6    6.8 / 43.0    6.2 / 43.3    6.8 / 24.3    6.1 / 66.8
+merge                    232.4  10.4 / 44.3   11.2 / 41.2   11.4 / 45.6   11.6 / 57.6   10.7 / 63.8   10.8 / 37.7   9.5 / 72.3
+engine 0 binarizer       109.2  17.2 / 49.9   17.0 / 57.3   16.8 / 52.8   16.6 / 68.3   16.6 / 63.7   17.3 / 50.5   16.5 / 77.2
+engine 0 unpack          229.2  7.6 / 34.7    7.4 / 31.1    8.7 / 36.3    7.8 / 47.0    6.8 / 53.6    8.0 / 28.8    7.1 / 67.4
+engine 0 core            139.1  14.5 / 54.5   14.7 / 52.0   14.3 / 52.0   15.9 / 67.3   14.0 / 70.2   14.9 / 47.8   15.2 / 78.8
+engine 0 neighbor logic  205.3  13.5 / 53.3   13.4 / 47.7   13.0 / 50.6   13.7 / 64.0   14.3 / 72.0   13.6 / 46.3   12.8 / 74.1
+engine 0 coder           80.7   3.2 / 14.5    3.0 / 17.7    2.7 / 15.9    3.0 / 30.2    4.5 / 36.1    3.4 / 13.2    3.5 / 60.9
+engine 0 packer          108.0  28.2 / 91.4   29.0 / 86.4   29.2 / 90.8   29.4 / 99.5   28.5 / 100.1  28.6 / 84.8   27.3 / 96.5
+engine 1 binarizer       99.3   8.1 / 31.6    8.1 / 37.9    7.9 / 34.7    7.7 / 47.8    7.8 / 49.1    8.5 / 31.0    7.6 / 67.7
+engine 1 unpack          239.1  12.3 / 38.9   12.1 / 44.7   12.9 / 43.6   12.5 / 57.6   13.5 / 57.8   12.3 / 37.9   11.5 / 72.2
+engine 1 core            134.2  12.8 / 50.2   12.7 / 46.9   13.8 / 50.8   13.9 / 63.0   14.1 / 70.1   12.9 / 43.0   12.0 / 74.6
+engine 1 neighbor logic  179.6  15.2 / 57.0   15.6 / 52.4   15.9 / 56.5   16.1 / 68.6   16.0 / 75.0   15.0 / 49.1   16.2 / 78.5
+engine 1 coder           85.9   12.6 / 49.2   12.1 / 42.7   13.4 / 49.0   13.5 / 61.6   11.7 / 65.4   12.4 / 41.3   11.5 / 73.5
+engine 1 packer          130.3  17.9 / 64.0   17.5 / 57.3   18.6 / 63.4   18.8 / 75.0   17.1 / 77.3   17.7 / 56.2   16.8 / 82.8
+engine 2 binarizer       106.4  9.6 / 33.5    8.9 / 37.9    10.1 / 38.0   10.0 / 52.0   8.5 / 49.1    9.3 / 31.4    8.1 / 66.7
+engine 2 unpack          199.4  13.2 / 43.2   12.9 / 49.4   13.1 / 45.1   13.0 / 59.9   12.9 / 57.6   13.2 / 42.9   12.4 / 74.4
+engine 2 core            136.4  9.3 / 42.8    9.4 / 40.2    9.0 / 41.0    10.6 / 56.7   9.3 / 61.9    9.7 / 36.1    10.9 / 73.6
+engine 2 neighbor logic  183.5  30.4 / 88.7   30.3 / 99.0   30.0 / 91.4   30.1 / 108.8  31.7 / 97.6   30.5 / 91.8   32.0 / 98.7
+engine 2 coder           90.1   12.6 / 29.2   12.7 / 34.2   12.3 / 31.1   13.0 / 50.3   13.9 / 48.6   13.0 / 29.5   12.0 / 76.4
+engine 2 packer          127.4  19.1 / 63.8   19.9 / 59.8   20.2 / 64.1   20.3 / 75.5   19.5 / 79.0   19.5 / 57.4   18.3 / 83.0
+engine 3 binarizer       118.0  5.5 / 26.4    5.1 / 31.0    6.4 / 31.6    6.5 / 45.3    6.3 / 47.1    5.4 / 24.2    6.6 / 65.7
+engine 3 unpack          239.4  5.1 / 24.5    5.3 / 30.3    5.0 / 27.8    5.8 / 42.8    4.6 / 43.2    5.5 / 23.5    4.3 / 63.1
+engine 3 core            136.3  8.8 / 40.9    8.7 / 37.8    9.8 / 42.0    9.9 / 54.4    10.1 / 62.8   8.9 / 33.6    8.0 / 69.8
+engine 3 neighbor logic  170.9  19.0 / 49.1   18.9 / 58.3   18.7 / 52.3   18.5 / 69.9   18.5 / 61.3   19.2 / 51.9   18.4 / 81.0
+engine 3 coder           89.3   5.3 / 24.0    5.7 / 30.3    6.5 / 30.0    6.6 / 43.6    6.7 / 47.6    5.6 / 22.6    6.8 / 65.0
+engine 3 packer          132.7  12.9 / 50.5   12.8 / 45.2   12.4 / 48.1   13.7 / 62.8   13.2 / 68.8   13.0 / 43.6   12.2 / 73.4
+======================== ====== ============= ============= ============= ============= ============= ============= =============
+
+
+The base that a metal-only change keeps
+---------------------------------------
+
+Every pin of the kit's cells is on M1, and signals are routed on M2 to M7. A
+spare's open output has no via, so using any spare needs new V1 vias on its
+pins, and freeing its inputs means taking away the tie wiring on V1 and M2. A
+metal-only change therefore keeps the cells, fill and decap in their places
+(the base layers) and M1, and may change V1 and M2 to M7. Its ``[frozen]``
+table holds ``base_layers`` and M1, not V1.
+
+The spare check (``make grade900-spares``) holds the final layout to this
+plan: every spare of the plan present, fixed, inside its unit's region and
+outside the keep-outs, gates with open outputs and inputs on their tie nets
+alone, flops on the ``clk`` tree and off the chains, and every spare pin with
+an access point from M2.
