@@ -61,3 +61,11 @@ g900-route,0fe176e,routed ECO of the grade (flow extraction; 1409 hold buffers),
 signoff-g900-1,0fe176e,whole sign-off of aec_900: FAIL record only (no rows yet),4,48343,9165.5,75.3,0.0,3.8,0,0,grade900.rst
 signoff-g900-2,be501c8,SIGNOFF PASS aec_900 with --record (28 checks; record rows aec_900 written) on the layout rebuilt by the merged flow with the same checksums,4,48343,9165.5,75.3,0.0,3.8,0,0,grade900.rst
 release-4,8b3ecb2,make signoff then signoff run --release of aec_900 and aec_eco1 side by side and aec from a clean clone: SIGNOFF PASS (29; 30; 29 checks); release 1.1 and 1.2 checksums reproduced; figures of release 1.3,4,48343,9165.5,75.3,0.0,3.8,0,0,release.rst
+spares-1,007cf51 with the spare stage uncommitted,global placement of the grade with the spares made before scan stitching: layout equivalence proof without an answer (unmatched registers),4,48343,,,,,,,spares.rst
+spares-2,007cf51 with the spare stage uncommitted,CI flow of the grade through detailed placement with the spares after stitching: both proofs and the early run pass; floorplan check fails on the 77 spare flops; sign-off equiv rtl and structure pass on the placed DEF,4,48343,,0.0,0.0,14.6,,,spares.rst
+r13-1,8b3ecb2,release 1.3 built again in a work tree: release-4 checksums; routed ECO of the flow (1409 hold buffers; clk skew 37.6 ps),4,48343,,61.1,0.0,5.0,0,0,spares.rst
+r13-2,8b3ecb2,release 1.3 at placement seed 2 (1928 hold buffers; clk skew 80.0 ps over the 55 ps check),4,48343,,22.8,0.0,5.0,0,0,spares.rst
+spares-3,007cf51 with the spare stage uncommitted,whole sign-off of the grade with spares at seed 1: SIGNOFF PASS aec_900 (29 checks); clk skew 62.3 ps fails the project's 55 ps check; 1587 hold buffers,4,48343,9289.4,58.9,0.0,4.1,0,0,spares.rst
+spares-4,007cf51 with the spare stage uncommitted,sign-off of the grade with spares at seed 2: slack fails hold at FF by 3.2 ps on 19 syn_data inputs (flow read +5.2 ps); clk skew 44.7 ps,4,48343,,64.4,0.0,-3.2,0,0,spares.rst
+spares-5,0eb7801,whole sign-off of the base of release 1.4 (seed 2 and 12 ps ECO hold margin): SIGNOFF FAIL on record only (wire length 378794 um against 367775); all project checks pass; 1942 hold buffers,4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
+spares-6,0eb7801,Liberty arcs of release 1.4 against release 1.3's views from the work tree: 1014 arcs in both,4,,,,,,,,spares.rst
