@@ -17,19 +17,19 @@ aec,timed_endpoints,59617
 aec,wire_length_um,361841
 aec_900,bench_bins_per_cycle,4
 aec_900,bench_latency_max_cycles,7
-aec_900,cell_area_um2,9165.45
+aec_900,cell_area_um2,9273.68
 aec_900,core_area_um2,23565.5
 aec_900,die_area_um2,25264.7
 aec_900,excepted_endpoints,5824
 aec_900,exceptions,12
-aec_900,hold_slack_ns,0.003765
+aec_900,hold_slack_ns,0.005147
 aec_900,max_delays_ns,13.333
 aec_900,period_ns,1.111
-aec_900,power_mw,88.1407
-aec_900,setup_slack_ns,0.075316
+aec_900,power_mw,88.3485
+aec_900,setup_slack_ns,0.080711
 aec_900,synth_cells,48343
 aec_900,timed_endpoints,59628
-aec_900,wire_length_um,367775
+aec_900,wire_length_um,378794
 aec_eco1,bench_bins_per_cycle,4
 aec_eco1,bench_latency_max_cycles,7
 aec_eco1,cell_area_um2,9050.48
