@@ -69,4 +69,4 @@ spares-3,007cf51 with the spare stage uncommitted,whole sign-off of the grade wi
 spares-4,007cf51 with the spare stage uncommitted,sign-off of the grade with spares at seed 2: slack fails hold at FF by 3.2 ps on 19 syn_data inputs (flow read +5.2 ps); clk skew 44.7 ps,4,48343,,64.4,0.0,-3.2,0,0,spares.rst
 spares-5,0eb7801,whole sign-off of the base of release 1.4 (seed 2 and 12 ps ECO hold margin): SIGNOFF FAIL on record only (wire length 378794 um against 367775); all project checks pass; 1942 hold buffers,4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
 spares-6,0eb7801,Liberty arcs of release 1.4 against release 1.3's views from the work tree: 1014 arcs in both,4,,,,,,,,spares.rst
-signoff-g900-3,477f41c,whole sign-off of the base of release 1.4 with --record: SIGNOFF PASS aec_900 (28 checks; record rows aec_900 written),4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
+signoff-g900-3,0eb7801,whole sign-off of the base of release 1.4 with --record: SIGNOFF PASS aec_900 (28 checks; record rows aec_900 written),4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
