@@ -148,6 +148,14 @@ worst setup path at SS is engine 0's context path (``fast[0]`` to the range
 coder's ``offset[0]``), +80.7 ps, and the worst hold path at FF the input
 ``syn_data[209]`` into the intake's skid register, +5.1 ps.
 
+Hold at SS and TT fell from +14.8 and +9.2 ps to +6.0 and +6.5 ps. Both are
+now on ``syn_patch`` into the intake's ``skid_tag`` registers, the port
+paths whose reference register differs between the flow and the sign-off as
+at FF, and within the 12 ps that the ECO keeps in the flow's own timing.
+Release 1.3's worst hold at SS was on an internal path between engines'
+packers, and its ``syn_*`` inputs had 28.6 ps at SS (integration figures of
+both builds).
+
 The project's own checks on this base all passed (``make grade900-checks
 grade900-equivalence grade900-views grade900-macros grade900-spares``): the
 outline, SLVT 332 of 55,430 instances (0.6%), no withdrawn macro, the scan
