@@ -596,4 +596,5 @@ Covered by name the checks, make targets and runs of release 1.4
      - The base that a metal-only change keeps is the cells, fill and decap
        in their places and M1, while V1 and M2 to M7 may change.
      - The spare check, which requires an access point from M2 on every
-       spare pin, and the next change's ``frozen`` check.
+       spare pin. The ``frozen`` check of a metal-only change has not run,
+       since no such change has been made.

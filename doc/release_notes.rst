@@ -31,8 +31,7 @@ flops, are spread over the units, so that a later fix of the grade can be
 made in the metal and via layers alone. The grade's function, RTL,
 testbench, clocks, periods, pins, outline, macros and power grid stay those
 of release 1.3. The 800 MHz block of releases 1.1 and 1.2 gets no spare
-cells. Release 1.4 is not signed off until its release run prints SIGNOFF
-PASS.
+cells.
 
 The base holds 47 groups of 17 gates and two tie cells each, with 77 spare
 flops among them, 970 instances and 111.7 um2 in all, 1.75% of the
@@ -44,8 +43,26 @@ Release 1.4, give what the chip sees differ from release 1.3: the Liberty
 arcs, power, and scan chains of the same lengths and polarity that hold other
 flops.
 
-Its release run, from a clean checkout with ``build/`` empty, is recorded in
-``runs/release.rst``.
+Release 1.4 is commit 7ffe538, signed off by its release run ``release-5``.
+``make signoff`` from a clean checkout with ``build/`` empty built release
+1.1 and ran its sign-off, made release 1.2's ECO and ran its sign-off, then
+built the grade's base with its spare cells and ran its sign-off and the
+grade's own checks, and exited 0 after 48 minutes. The release runs then
+printed::
+
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same run rebuilt release 1.1's and release 1.2's final DEF, netlist and
+GDS with the checksums of ``release-2`` and ``release-3``, and the grade's
+base with those of the build that ``signoff-g900-3`` signed off; every
+figure of the grade's release run equals that of ``spares-5``.
+``signoff/pending`` was empty, and ``signoff lock`` passed with the grade's
+patches ``grade900/design.patch`` and ``grade900/tb.patch`` among the locked
+files. ``.ci/run`` in a clean clone with an empty ``HOME`` passed on 7ffe538
+in 10 minutes, beside the release run, and on bc48493 in 21 minutes. The
+record of the run is in ``runs/release.rst``.
 
 Run ``signoff-g900-3`` recorded the grade's figures again (``runs/signoff.csv``,
 name ``aec_900``), since the wire length had moved past the record's bound.

@@ -2,6 +2,105 @@
 Releases
 ===========
 
+Release 1.4
+===========
+
+Release 1.4 is commit 7ffe538. Its release run ``release-5`` started from a
+clean clone of that commit beside the locked files, with ``build/`` a link to
+an empty folder, and ran at the pinned 8 threads of ``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec_900.toml --release --out build/signoff/release_900
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec.toml --release --out build/signoff/release
+
+``signoff lock`` passed in the clone before the build, with the grade's
+patches ``grade900/design.patch`` and ``grade900/tb.patch`` among the locked
+files. ``make signoff`` built release 1.1 from synthesis to GDS and ran its
+whole sign-off, its own checks and views; it then made release 1.2's patched
+copy, ran the ECO on release 1.1's final database and release 1.2's whole
+sign-off and checks; it then made the grade's copy, built the grade's base
+with its spare cells from synthesis to GDS (``make grade900``), ran the whole
+sign-off of ``signoff/aec_900.toml``, the grade's own checks, the spare
+check, the macro comparison with release 1.2, the spares' reach and the
+three probes of those checks, and exited 0 after 48 minutes. Its three
+verdicts::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs then judged the same three layouts again with the release
+bars and nothing in ``signoff/pending``; the grade's and release 1.2's ran
+side by side, in 16 and 15 minutes, then release 1.1's in 10 minutes. Their
+last lines::
+
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole run took 75 minutes, against 162 for ``release-4``, on a machine
+of the same kind with the same tool versions; a continuous integration run
+(``.ci/run`` in a clean clone with an empty ``HOME``, exit 0) took 10
+minutes on the same machine at the same time, against 21 for the one on
+bc48493, also beside a release run. A first start of this run, on commit bc48493, ended with the
+machine after ``make signoff`` had printed release 1.1's verdict; nothing of
+it was kept, and commit 7ffe538 adds one paragraph to ``runs/spares.rst``.
+
+Every figure of the grade's release run equals that of ``spares-5`` and of
+``signoff-g900-3``, whose record it judged: setup +80.7 ps at SS, hold
++5.1 ps at FF, cell area 9,273.7 um2, wire length 378,794 um, power
+88.35 mW at TT, 48,343 synthesized cells. Its goals and record passed (3 of 3
+and 17 of 17 items).
+
+The grade's project checks passed in ``make signoff``: outline at 49.65%,
+SLVT 332 of 55,430 instances (0.6%), no withdrawn macro in its netlists or
+GDS, the scan shift through all sixteen chains (14,342 flops, the 77 spare
+flops left out by name), ``clk`` skew 44.7 ps at SS and 30.0 ps at FF over
+the balanced registers, the floorplan and scan check (77 spare flops off the
+chains), 1,942 hold buffers (port 1,104, scan 254, between 564, within 20),
+the four-state check of its RTL, its synthesized, placed and final netlists
+equal to release 1.2's patched RTL (four proofs, each exit 0; the copy's RTL
+equal to release 1.2's byte for byte), its LEF equal to release 1.1's (564
+pins, 620 shapes, the same size), 1,014 Liberty arcs at each corner against
+release 1.2's, none new or lost, the outline, 12 macros and 564 pins equal
+to release 1.2's final DEF, the spare check (970 spares, 111.67 um2, 1.75%
+of the standard cells and 1.20% of their area, every group in its region,
+tied, clocked from ``clk`` and with pin access), and the spares' reach
+(28 groups, 7 kinds, no negative slack left). The three probes failed their
+bad inputs as planned. The excerpts are ``excerpts/release_5_make_signoff.txt``
+and ``excerpts/release_5.txt``, and the tools' own lines of the same run are
+in the tools folder's log excerpts.
+
+The final files of ``release-5`` (SHA-256). Releases 1.1 and 1.2 came out
+with the checksums of ``release-2`` and ``release-3``, and the grade's base
+with those of ``signoff-g900-3``'s build. The grade of release 1.3 is
+rebuilt from its own commit 8b3ecb2, with ``release-4``'s checksums (run
+``r13-1``):
+
+======================================= ==================================================================
+File                                    SHA-256
+======================================= ==================================================================
+``build/aec/final/aec_final.def``       ``d60acc68b46b5f0b299060ce622be58af39dbdb30924a47fb57cf5b70b5f8b3a``
+``build/aec/final/aec_final.v``         ``7383ef94b55a7163f0f9ca46a356afd3db7c5de88ffc3a5e943067b93e90dfb7``
+``build/aec/final/aec_final.gds``       ``44aac06ff0c0cedbdd80707f8077d5aabcca5c1771a1a511349305abae0d4d3b``
+``build/eco1/final/aec_final.def``      ``c8b8f21d35d9b9d505c20e10819ff3f7aa98cf31af3e7377dd4a7539b602e921``
+``build/eco1/final/aec_final.v``        ``d3d25bebd00bd05df7f0904f97c53f990ce049b22fd1f97fdbf4cdf9d7096a16``
+``build/eco1/final/aec_final.gds``      ``b3e726dd4d1f8c2b908fd7658de41697e38338fe96851df59b5adf5ab1aecbdb``
+``build/aec_900/final/aec_final.def``   ``c104d416e76f144942ce30add2a1b0b410098b912988915a654f4d7c856ea9b0``
+``build/aec_900/final/aec_final.v``     ``f087aa8698c1870d51d39f7a55cffe03608df82082acdc8f5d56842a00591d84``
+``build/aec_900/final/aec_final.gds``   ``d10b577aba7272a1fbd82ef7bf0af2bf08b13ccf04e679ef2a94a6b546f29e90``
+======================================= ==================================================================
+
+What the sign-off left out, by its own notes, is as for the earlier releases:
+the memories are black boxes, LVS traced metal and vias to the cells' pins
+without extracting devices, equivalence held ``scan_en`` and ``test_mode`` at
+0 without the scan outputs, and power and IR drop rest on the macros'
+typical-only views and the specification's macro power scaled by 9/8. The
+sign-off checks no spare cell by name: the spare check and the spares' reach
+are the project's own. The control mutant at ``aec_csr.sv`` line 331
+survives in the grade's copy as in release 1.2.
+
 Release 1.3
 ===========
 

@@ -70,3 +70,4 @@ spares-4,007cf51 with the spare stage uncommitted,sign-off of the grade with spa
 spares-5,0eb7801,whole sign-off of the base of release 1.4 (seed 2 and 12 ps ECO hold margin): SIGNOFF FAIL on record only (wire length 378794 um against 367775); all project checks pass; 1942 hold buffers,4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
 spares-6,0eb7801,Liberty arcs of release 1.4 against release 1.3's views from the work tree: 1014 arcs in both,4,,,,,,,,spares.rst
 signoff-g900-3,0eb7801,whole sign-off of the base of release 1.4 with --record: SIGNOFF PASS aec_900 (28 checks; record rows aec_900 written),4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
+release-5,7ffe538,make signoff then signoff run --release of aec_900 and aec_eco1 side by side and aec from a clean clone: SIGNOFF PASS (29; 30; 29 checks); release 1.1 and 1.2 checksums reproduced; grade base checksums of signoff-g900-3; figures of release 1.4,4,48343,9273.7,80.7,0.0,5.1,0,0,release.rst
