@@ -371,3 +371,6 @@ ci:: flow-ci equivalence early check-floorplan check-macros check-withdrawn
 -include eco/eco.mk
 -include tools/eco.mk
 -include grade900/grade.mk
+-include grade900_eco1/eco.mk
+-include grade900_eco1/masks.mk
+-include tools/eco900.mk

@@ -58,6 +58,16 @@ foreach {unit pattern groups flops} $spare_plan {
 say "plan: $group_count groups, each of [llength $spare_gates] gates, two tie cells and its flops, [dict size $plan]\
     cells in all"
 
+# Spares that a metal-only change has taken into the logic, each with the connections that it must have
+set in_use [dict create]
+if {[info exists ::env(SPARES_IN_USE)]} {
+    source $::env(SPARES_IN_USE)
+    foreach spare $eco_spares {
+        dict set in_use [dict get $spare use] $spare
+    }
+    say "spares in use, from $::env(SPARES_IN_USE): [join [dict keys $in_use] {, }]"
+}
+
 # Spares, macros and unit cells
 set spares [dict create]
 set macros {}
@@ -252,6 +262,37 @@ dict for {name entry} $plan {
         }
     }
     set tie_net [expr {[dict exists $tie_nets $group_name $level] ? [dict get $tie_nets $group_name $level] : ""}]
+    if {[dict exists $in_use $name]} {
+        set spare [dict get $in_use $name]
+        foreach iterm [[dict get $spares $name] getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set wanted [dict get $spare output]
+            } elseif {[dict exists $spare inputs $pin]} {
+                set wanted [dict get $spare inputs $pin]
+            } else {
+                set wanted [expr {$tie_net eq "" ? "its tie net" : [$tie_net getName]}]
+            }
+            if {$on ne $wanted} {
+                fail "spare in use $name pin $pin is on $on, not on $wanted"
+            }
+        }
+        set output_net [$block findNet [dict get $spare output]]
+        foreach load [dict get $spare loads] {
+            lassign $load load_name load_pin
+            set load_inst [$block findInst $load_name]
+            if {$load_inst eq "NULL" || $output_net eq "NULL"
+                || [[$load_inst findITerm $load_pin] getNet] ne $output_net} {
+                fail "spare in use $name does not drive $load_name/$load_pin"
+            }
+        }
+        continue
+    }
     foreach iterm [[dict get $spares $name] getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
@@ -275,6 +316,10 @@ dict for {name entry} $plan {
             }
         }
     }
+}
+if {[dict size $in_use]} {
+    say "in use: [dict size $in_use] spares must have each input that the change names on its net, every other\
+        input on its group's tie net, and drive the new net and the pins that the change names"
 }
 say "ties: each gate input must be on its group's tie net (high for [join $spare_high_inputs {, }], low for the\
     rest), each tie net driven by its tie cell alone and reaching spare pins only, and each gate output open"
@@ -382,6 +427,25 @@ if {$pins} {
                 }
                 if {!$reached} {
                     fail "spare $name pin [[$iterm getMTerm] getName] has no access point from M2"
+                }
+                if {[dict exists $in_use $name]} {
+                    # Access points are kept in the cell's own frame, so they are mirrored by the orientation.
+                    set box [$inst getBBox]
+                    set width [[$inst getMaster] getWidth]
+                    set height [[$inst getMaster] getHeight]
+                    set orient [$inst getOrient]
+                    set places [lmap point [$iterm getPrefAccessPoints] {
+                        lassign [$point getPoint] x y
+                        if {$orient in {MY R180}} {
+                            set x [expr {$width - $x}]
+                        }
+                        if {$orient in {MX R180}} {
+                            set y [expr {$height - $y}]
+                        }
+                        format "%s (%.3f, %.3f)" [[$point getLayer] getName] \
+                            [expr {([$box xMin] + $x) / double($dbu)}] [expr {([$box yMin] + $y) / double($dbu)}]
+                    }]
+                    say "access of $name/[[$iterm getMTerm] getName]: [join $places {, }]"
                 }
             }
         }
