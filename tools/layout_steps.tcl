@@ -45,3 +45,21 @@ proc route_edits {drc_report} {
 proc path_points {path_end} {
     $path_end points
 }
+
+# Release 1.5's metal-only change: the changed nets alone, routed in detail without timing, with vias kept inside
+# their pins on the given layer. Returns the violations left.
+proc route_held_change {drc_report via_in_pin_layer} {
+    detailed_route -output_drc $drc_report -verbose 1 -no_timing \
+        -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
+    if {![file exists $drc_report]} {
+        error "the router wrote no report $drc_report"
+    }
+    set report [open $drc_report]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    return $count
+}
+
+proc count_wiring_faults {} {
+    check_wiring
+}
