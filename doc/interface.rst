@@ -341,9 +341,16 @@ the cycle in which its address is taken until its data is taken. Only one
 access is in progress at a time. A new write address or data is accepted only
 after the previous write's response has been taken, and a new read address
 only after the previous read's data has been taken. A read whose address is
-taken while a write still lacks its address or its data goes first. Every access to a listed register returns OKAY. An address that is
-not listed returns SLVERR, and a read of it returns 0. A write to a listed
-read-only register has no effect. Address bits 1:0 are ignored. An access
+taken while a write still lacks its address or its data goes first.
+
+A read of a listed register returns OKAY, and a write to a register of type
+RW, WO or W1C returns OKAY. A write to a listed read-only register (``ID``,
+``ACTIVE``, ``DROPPED``, ``WINDOW_CYCLES`` and every engine's ``BINS``,
+``WINDOW_BINS``, ``LATENCY`` and ``STATE``) has no effect and returns SLVERR
+in the 900 MHz grade from release 1.5 on, so that software sees a write to a
+wrong register at once. In releases 1.0 to 1.4 such a write returns OKAY.
+Any access to an address that is not listed returns SLVERR, and a read of it
+returns 0. Address bits 1:0 are ignored. An access
 whose address was accepted before ``cfg_rst_n`` asserts gets no response. A
 write to ``CTRL`` or ``COMMIT`` applies to every first beat accepted after its
 write response.
@@ -358,8 +365,8 @@ WO write only, W1C write 1 to clear.
 ====== ============== ==== =========== =============================================
 Offset Name           Type Reset       Fields
 ====== ============== ==== =========== =============================================
-0x000  ID             RO   0xAEC302nn  [31:16] 0xAEC3, [15:8] version 2, [7:0]
-                                       ``NUM_ENGINES`` (nn)
+0x000  ID             RO   0xAEC303nn  [31:16] 0xAEC3, [15:8] version (3 in
+                                       release 1.5), [7:0] ``NUM_ENGINES`` (nn)
 0x004  CTRL           RW   0x00000000  [0] enable
 0x008  WIDTH          RW   0x00000800  [11:0] staged patch width in 4-pixel
                                        units, 1 to 2048
@@ -384,8 +391,10 @@ Offset Name           Type Reset       Fields
                                        [9] idle
 ====== ============== ==== =========== =============================================
 
-With four engines ``ID`` reads 0xAEC30204. Releases 1.0 and 1.1 have version
-1 and read 0xAEC30104. The four engine registers repeat at ``0x100 + 0x10*e``
+With four engines ``ID`` reads 0xAEC30304 in release 1.5. Releases 1.2 to
+1.4 have version 2 and read 0xAEC30204, releases 1.0 and 1.1 have version 1
+and read 0xAEC30104. The version tells software which write responses to
+expect (see AXI4-Lite target). The four engine registers repeat at ``0x100 + 0x10*e``
 for ``e`` = 0 to ``NUM_ENGINES`` - 1. ``WINDOW_CYCLES`` and ``WINDOW_BINS``
 are defined in the specification, section Throughput, and ``LATENCY`` in its
 section Latency. The reset value of ``ACTIVE`` is the reset geometry (width 2048, height 1024, CTU
@@ -506,8 +515,9 @@ are kept in the core domain and are not affected. The error bits, bit 5
 included, and ``DROPPED`` keep their values, and the CSR's clear strobes reset
 to 0. While the configuration domain is in reset, the AXI4-Lite handshake
 outputs are 0, so no access is taken. An access in the first cycle after the
-reset ends is taken, and a read of ``ID`` returns 0xAEC30204, which is a
-constant.
+reset ends is taken, and a read of ``ID`` returns its value (0xAEC30304 in
+release 1.5), which is a constant. A write to a read-only register in that
+cycle returns SLVERR in release 1.5.
 
 Requests that meet
 ==================

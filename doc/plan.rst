@@ -1488,11 +1488,186 @@ Every pin of the kit's cells is on M1, and signals are routed on M2 to M7. A
 spare's open output has no via, so using any spare needs new V1 vias on its
 pins, and freeing its inputs means taking away the tie wiring on V1 and M2. A
 metal-only change therefore keeps the cells, fill and decap in their places
-(the base layers) and M1, and may change V1 and M2 to M7. Its ``[frozen]``
-table holds ``base_layers`` and M1, not V1.
+(the base layers) and may change V1 and M2 to M7. Release 1.4 planned to
+hold M1 as well, but the sign-off's frozen check counts a new or removed V1
+via as a change of M1, even where the via lands inside the pin and the M1
+mask stays the same (trial ``t1`` of release 1.5). A change's ``[frozen]``
+table therefore holds ``base_layers`` and the layers that its trial shows
+unchanged, never M1, and M1 is counted among the masks that a change may
+renew. The mask comparison of the GDS (``make grade900-eco1-masks``) tells
+whether it does.
 
 The spare check (``make grade900-spares``) holds the final layout to this
 plan: every spare of the plan present, fixed, inside its unit's region and
 outside the keep-outs, gates with open outputs and inputs on their tie nets
 alone, flops on the ``clk`` tree and off the chains, and every spare pin with
 an access point from M2.
+
+Release 1.5, a metal-only change
+================================
+
+Release 1.5 is the 900 MHz grade's first change of function made in the metal
+and via layers alone, from spare cells on release 1.4's routed base. It
+changes two things in the CSR:
+
+- A write to a listed read-only register (``ID``, ``ACTIVE``, ``DROPPED``,
+  ``WINDOW_CYCLES`` and each engine's ``BINS``, ``WINDOW_BINS``, ``LATENCY``
+  and ``STATE``) still has no effect, but is answered SLVERR in place of
+  OKAY. Writes to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``CTU``, ``COMMIT``,
+  ``ERROR`` and ``MON_CLEAR`` still return OKAY, an unlisted address still
+  returns SLVERR, and reads do not change.
+- ``ID``'s version field becomes 3, so the grade reads 0xAEC30304 with four
+  engines. Releases 1.2 to 1.4 keep version 2.
+
+Everything else is release 1.4's: every cell, tap, decap and filler cell in
+its place with its master, the clock trees, ports, pins, outline, macros,
+power grid and periods. The configuration ``aec_900_eco1`` has the same
+limits as ``aec_900``.
+
+RTL change
+----------
+
+The RTL and testbench changes are patches of the grade's copy, applied after
+``grade900/``'s in the order rtl, design, tb, unit from ``grade900_eco1/``
+(make ``grade900-eco1-src`` builds the copy in ``build/aec_900_eco1/src``).
+In ``aec_csr.sv`` the write response takes ``writable(address)``, a list of
+the seven registers that a write changes, in place of ``listed(address)``,
+and ``ID_VALUE`` carries version 3. Both are plain constant decodes, so no
+register is added and the clock trees, chains and hold buffers stay.
+
+The change in gates
+-------------------
+
+Synthesis had flattened both decodes into the CSR's gates, so we looked for
+the terms by function rather than by name. ``scripts/csr_terms.py``
+simulates every net of the base's netlist on all 1,024 values of the write or
+read word register, with every other register and port drawn at random
+twice, and lists each net that is a function of the word alone with its set
+of addresses. The terms below come from that list, and ``make
+grade900-eco1-terms`` checks them again on the base before the change is
+made.
+
+==================== ====== ==================================================
+Net of the base      Side   Value
+==================== ====== ==================================================
+``csr._0299_``       write  1 for 0x020 and 0x02C
+``csr._0086_``       write  address bit 2 clear (QN of ``write_word_q[2]``)
+``csr._0303_``       write  1 for 0x004, 0x018, 0x024 and 0x100 to 0x13C
+``csr._0120_``       write  1 for 0x000 to 0x00C
+``csr._0304_``       write  1 for 0x000, 0x010 and 0x014
+``csr._0113_``       write  address bit 4 set
+``csr._0289_``       read   1 for 0x000 (``ID``)
+==================== ====== ==================================================
+
+The next state of ``bresp_q[1]`` (SLVERR) is an ``AO21`` of the held value
+and the inverse of an ``OR5`` (``csr._0958_``). The OR5 collects the hold
+term, the reset and four decode terms whose union is the listed set:
+``csr._0300_`` (0x008, 0x00C, 0x020, 0x02C), ``csr._0303_``, ``csr._0304_``
+and ``csr._0305_`` (0x028, with the reset). The change narrows the union to
+the seven writable registers. An AND2 takes 0x020 out of ``csr._0299_``, so
+that ``csr._0300_`` decodes 0x008, 0x00C and 0x020 only, and an AO22 makes
+0x004, 0x010 and 0x014 from ``csr._0303_`` and ``csr._0304_`` and takes
+their two OR5 inputs. Read data bit 8 of ``rdata_q[8]`` comes from an
+``AO21x2`` (``csr._1004_``) of the status select with ``status_q[8]`` and of
+``csr._0351_``, which carries bit 8 of the other registers. An OR2 adds the
+``ID`` decode to ``csr._0351_``, so bit 8 reads 1 for ``ID`` only.
+
+========================= ========================= ========================================== ========================= ==========================
+Spare                     Second choice             Inputs                                     New output net            Drives
+========================= ========================= ========================================== ========================= ==========================
+``spare_csr_0_AND2x2_7``  ``spare_csr_0_AND3x1_9``  A ``csr._0299_``, B ``csr._0086_``         ``eco_write_020``         ``csr._0952_`` B
+``spare_csr_0_AO22x1_14`` ``spare_csr_1_AO22x1_14`` A1 ``csr._0303_``, A2 ``csr._0120_``,      ``eco_write_004_010_014`` ``csr._0958_`` B and D
+                                                    B1 ``csr._0304_``, B2 ``csr._0113_``
+``spare_csr_1_OR2x2_8``   ``spare_csr_1_OR3x1_10``  A ``csr._0351_``, B ``csr._0289_``         ``eco_read_id_bit8``      ``csr._1004_`` B
+========================= ========================= ========================================== ========================= ==========================
+
+A second choice that has a third input (AND3, OR3) keeps it on its tie net.
+The change frees eight tie pins: A and B of the AND2 and A1 to B2 of the AO22
+from ``spare_csr_0_high`` (21 pins to 15), and A and B of the OR2 from
+``spare_csr_1_low`` (23 pins to 21). ``make grade900-eco1-terms`` applies
+these connections to the base's netlist in memory and checks that the next
+state of ``bresp_q[1]`` is SLVERR exactly when a write goes to no writable
+register, on all 262,144 values of the word, the handshake registers, the
+reset inputs and ``bresp_q[1]`` itself, and that the input of ``rdata_q[8]``
+is 1 for ``ID`` and unchanged for every other address. The equivalence
+proof of the final netlist with the patched RTL then settles it.
+
+No logic of the base is left unread. Each net that loses a load
+(``csr._0299_``, ``csr._0303_``, ``csr._0304_``, ``csr._0351_``) gains a
+spare's input in its place, so every gate keeps a load and the sign-off's
+structure check finds nothing new (run ``g9e-try1``, structure 7 of 7).
+
+Cost
+----
+
+We cost the change as the section Spare cells costs a fix, for the whole
+chain of spares at once (``make grade900-eco1-cost``): on release 1.4's
+layout and the grade's sign-off parasitics, the spares are wired into the
+timer, and each new leg, run the Manhattan distance from the spare's pin to
+the nearest pin of the net that it joins, is a lumped load of M2 and M3 wire.
+Setup is read at SS and hold at FF, before and after.
+
+========================================== ======== ============ ============ ============
+Path                                       Budget   Setup SS     Setup SS     Hold FF
+                                           (ps)     before (ps)  after (ps)   after (ps)
+========================================== ======== ============ ============ ============
+``status_q[8]`` to ``rdata_q[8]``          1,111    +819.3       +819.3       +21.7
+``read_word_q`` to ``rdata_q[8]``          2,222    +1,703.2     +1,668.5     +83.5
+into ``bresp_q[1]``                        2,222    +1,812.2     +1,785.5     +37.5
+through ``csr._0113_`` (worst leg, 3.8 um) 2,222    +1,852.1     +1,800.8     +58.6
+through ``csr._0289_`` (other loads)       2,222    +1,689.3     +1,687.0     +64.5
+========================================== ======== ============ ============ ============
+
+The ``status_q[8]`` path, the one with a ``clk`` budget of 1,111 ps, enters
+``csr._1004_`` on its other input and is not slowed. The chains through the
+spares cost 27 to 51 ps of ``cfg_clk`` paths with over 1,660 ps in hand.
+Hold at FF moves by -1.3 ps (other loads of ``csr._0289_``) to +17.6 ps
+(through ``csr._0303_``), and the least hold slack on these paths stays
++21.7 ps, on the ``status_q[8]`` path that the change does not touch. The
+legs are 1.3 to 5.2 um long.
+
+Masks and held layers
+---------------------
+
+The new wiring is routed on M2 to M4. A trial on a scratch copy of release
+1.4's final database (runs ``t1`` and ``t2a`` in ``runs/eco900.rst``) showed
+the sign-off's frozen check counting each new or removed V1 via as a change
+of M1, while the GDS comparison found the M1 mask unchanged, because every
+via lands inside its pin. So the change's ``[frozen]`` table holds
+``base_layers``, the clock trees, ports, pins, pin order and outline, and
+the layers V4 to Pad, which the trials showed unchanged. The masks that the
+change may renew are M1, V1, M2, V2, M3, V3 and M4, and M5 and above stay
+release 1.4's. The mask comparison (``make grade900-eco1-masks``) holds every
+layer below V1, M1 included, and V4 to V9 with the pins and labels of M2 to
+M4, and lists the rest.
+
+How it is routed
+----------------
+
+Routing in place would move neighbours: the router loads the wires of every
+regular net but may move them to make way. The change is therefore routed in
+a scratch session from release 1.4's final DEF (``flow/grade900_eco1.tcl``).
+The session checks that each spare is unused, makes the connections, and
+turns every other net into a special net whose wiring is the same shapes as
+special wiring. A net that loses a pin is routed anew, a net that only gains
+one keeps its wiring and the router adds a branch, and new wiring stays on
+M2 to M4 with V1 vias inside the M1 pins. The changed nets' wiring is then
+spliced into the base's DEF (``scripts/splice_def.py``), and the final
+database is written from the spliced DEF in a fresh session
+(``flow/grade900_eco1_final.tcl``). DEF carries neither dont-touch nor the
+routing layers, so that session sets both again as release 1.4's database
+has them, less the three spares now in use. The views, the hold report and
+the next change start from that database.
+
+The change touches 13 nets: four that gain a branch (``csr._0086_``,
+``csr._0113_``, ``csr._0120_``, ``csr._0289_``), four that lose a pin and
+gain one (``csr._0299_``, ``csr._0303_``, ``csr._0304_``, ``csr._0351_``),
+three new nets and the two tie nets. All of them were on M2 to M4 in
+release 1.4, so none has wiring above M4 to lose. Whole tie and tapped nets
+count, so the estimate of nets rerouted is 13, and the configuration's goal
+allows 19.
+
+Before the plan was fixed, every connection was routed in the held session
+with the first choices (run ``t2a``) and with the second choices (run
+``t2b``). Both routed with no violation and no wiring fault, so no held net
+needs releasing.

@@ -16,7 +16,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(BASE_DEF)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc find_net {name} {
     set net [$::block findNet $name]

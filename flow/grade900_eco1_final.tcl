@@ -1,5 +1,7 @@
-# Release 1.5's final database, from the spliced DEF in a fresh session. DEF carries no dont-touch, so it is set
-# again on the spares that the change leaves unused, on every tie cell and on the tie nets.
+# Release 1.5's final database, from the spliced DEF in a fresh session. DEF carries neither dont-touch nor the
+# routing layers, so both are set again as release 1.4's database has them: dont-touch from that database's own
+# list (the clock trunk and its nets, the macros' clock buffers, every spare, tie cell and tie net), less the spares
+# that the change takes into the logic.
 
 source flow/setup.tcl
 source flow/settings.tcl
@@ -16,22 +18,24 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(SPLICED_DEF)
 set block [ord::get_db_block]
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 set in_use [lmap spare $eco_spares {dict get $spare use}]
-set protected {}
-set tie_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match ${spare_prefix}* $name] || $name in $in_use} {
-        continue
-    }
-    lappend protected $name
-    if {[string match *_tie_* $name]} {
-        lappend tie_nets [[[$inst getFirstOutput] getNet] getName]
+set cells {}
+set nets {}
+set list [open $::env(DONT_TOUCH_LIST)]
+while {[gets $list line] >= 0} {
+    lassign $line kind name
+    if {$kind eq "cell" && $name ni $in_use} {
+        lappend cells $name
+    } elseif {$kind eq "net"} {
+        lappend nets $name
     }
 }
-set_dont_touch [concat $protected $tie_nets]
-puts "eco final: [llength $in_use] spares in use ([join $in_use {, }]), [llength $protected] unused spare cells\
-    and [llength $tie_nets] tie nets dont-touch"
+close $list
+set_dont_touch [concat $cells $nets]
+puts "eco final: [llength $in_use] spares in use ([join $in_use {, }]), [llength $cells] cells and [llength $nets]\
+    nets dont-touch as in release 1.4's database"
 
 write_db $result_dir/final/aec_final.odb
 write_def $result_dir/final/aec_final.def

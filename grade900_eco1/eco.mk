@@ -161,3 +161,57 @@ grade900-eco1-spares-probe: $(G9E_DIR)/final/aec_final.def
 		> build/probe/spares_in_use/run.log 2>&1; then echo "$@: the check passed a spare on the wrong net"; exit 1; fi
 	@grep "FAIL spare in use spare_csr_0_AND2x2_7 pin A is on csr._0299_, not on csr._0298_" build/probe/spares_in_use/run.log
 	@echo "$@: a spare in use on another net than the change names fails the check"
+
+# Comparisons that the chip needs: the LEF's pins and outline against release 1.1's, the Liberty port arcs against
+# release 1.4's built in the same run, and the macro places, pins and outline against release 1.2's
+.PHONY: grade900-eco1-check-lef-pins grade900-eco1-compare-liberty grade900-eco1-macros
+grade900-eco1-check-lef-pins: $(G9E_DIR)/views/aec.lef $(VIEW_DIR)/aec.lef scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py $(G9E_DIR)/views/aec.lef $(VIEW_DIR)/aec.lef
+
+grade900-eco1-compare-liberty: $(foreach corner,$(VIEW_CORNERS),$(G9E_DIR)/views/aec_$(corner).lib) \
+		scripts/compare_liberty.py
+	+$(GRADE_MAKE) views
+	@mkdir -p $(G9E_DIR)/reports
+	@rm -f $(G9E_DIR)/reports/compare_liberty.txt
+	@for corner in $(VIEW_CORNERS); do \
+		python3 scripts/compare_liberty.py $(G9E_DIR)/views/aec_$$corner.lib $(GRADE_DIR)/views/aec_$$corner.lib \
+			--show bs_valid --show syn_valid \
+			>> $(G9E_DIR)/reports/compare_liberty.txt || { tail -1 $(G9E_DIR)/reports/compare_liberty.txt; exit 1; }; \
+		echo >> $(G9E_DIR)/reports/compare_liberty.txt; \
+	done
+	cat $(G9E_DIR)/reports/compare_liberty.txt
+
+grade900-eco1-macros: $(G9E_DIR)/final/aec_final.def $(ECO_DIR)/final/aec_final.def scripts/compare_macros.py
+	@mkdir -p $(G9E_DIR)/reports
+	@python3 scripts/compare_macros.py $(G9E_DIR)/final/aec_final.def $(ECO_DIR)/final/aec_final.def \
+		> $(G9E_DIR)/reports/compare_macros.txt; status=$$?; cat $(G9E_DIR)/reports/compare_macros.txt; exit $$status
+
+# Timing of the change's paths, setup at SS and hold at FF: estimated on release 1.4's layout and the grade's
+# sign-off parasitics with each new leg as a lumped load, then read on release 1.5's layout with its own sign-off
+# parasitics (make grade900-eco1-signoff writes them)
+G9E_COST = $(GRADE_ENV) openroad -no_init -threads 4 -exit scripts/eco_cost.tcl
+.PHONY: grade900-eco1-cost grade900-eco1-routed-cost
+grade900-eco1-cost: grade900 scripts/eco_cost.tcl grade900_eco1/gates.tcl
+	@mkdir -p $(G9E_DIR)/reports
+	@for corner in SS FF; do \
+		if [ ! -s build/signoff/grade900/parasitics/$$corner.spef ]; then \
+			echo "$@: build/signoff/grade900/parasitics/$$corner.spef is missing (make grade900-signoff)"; exit 1; fi; \
+		DEF=$(GRADE_DIR)/final/aec_final.def SPEF=build/signoff/grade900/parasitics/$$corner.spef CORNER=$$corner \
+			MODE=estimate $(G9E_COST) > $(G9E_DIR)/logs/cost_estimate_$$corner.log 2>&1; status=$$?; \
+		sed -n '/^eco cost: estimate/,$$p' $(G9E_DIR)/logs/cost_estimate_$$corner.log \
+			| tee $(G9E_DIR)/reports/cost_estimate_$$corner.txt; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+grade900-eco1-routed-cost: $(G9E_DIR)/final/aec_final.def scripts/eco_cost.tcl grade900_eco1/gates.tcl
+	@mkdir -p $(G9E_DIR)/reports
+	@for corner in SS FF; do \
+		if [ ! -s build/signoff/grade900_eco1/parasitics/$$corner.spef ]; then \
+			echo "$@: build/signoff/grade900_eco1/parasitics/$$corner.spef is missing (make grade900-eco1-signoff)"; \
+			exit 1; fi; \
+		DEF=$(G9E_DIR)/final/aec_final.def SPEF=build/signoff/grade900_eco1/parasitics/$$corner.spef CORNER=$$corner \
+			MODE=routed $(G9E_COST) > $(G9E_DIR)/logs/cost_routed_$$corner.log 2>&1; status=$$?; \
+		sed -n '/^eco cost: routed/,$$p' $(G9E_DIR)/logs/cost_routed_$$corner.log \
+			| tee $(G9E_DIR)/reports/cost_routed_$$corner.txt; \
+		[ $$status -eq 0 ] || exit 1; \
+	done

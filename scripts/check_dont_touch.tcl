@@ -1,5 +1,5 @@
-# Dont-touch of the spares on a final database (laypnr; DB, GRADE_SETTINGS, SPARES_IN_USE): every spare that the
-# change leaves unused, and every tie net, must be dont-touch
+# Dont-touch of the spares on a final database (laypnr; DB, GRADE_SETTINGS, SPARES_IN_USE, DONT_TOUCH_LIST): every
+# spare that the change leaves unused, and every tie net, must be dont-touch
 
 source flow/setup.tcl
 source flow/settings.tcl
@@ -29,6 +29,25 @@ foreach inst [$block getInsts] {
             incr failures
         }
     }
+}
+# Everything else that release 1.4's database holds dont-touch (its clock trunk and the macros' clock buffers)
+set listed 0
+if {[info exists ::env(DONT_TOUCH_LIST)]} {
+    set list [open $::env(DONT_TOUCH_LIST)]
+    while {[gets $list line] >= 0} {
+        lassign $line kind name
+        if {$name in $in_use} {
+            continue
+        }
+        set object [expr {$kind eq "cell" ? [$block findInst $name] : [$block findNet $name]}]
+        incr listed
+        if {$object eq "NULL" || ![$object isDoNotTouch]} {
+            puts "FAIL $kind $name is dont-touch in release 1.4's database but not here"
+            incr failures
+        }
+    }
+    close $list
+    puts "dont touch: $listed cells and nets of release 1.4's list checked"
 }
 foreach name $in_use {
     set inst [$block findInst $name]
