@@ -19,7 +19,8 @@ G9E_BASE_SHA := c104d416e76f144942ce30add2a1b0b410098b912988915a654f4d7c856ea9b0
 INPUTS_g9e_synth := $(G9E_SRC)/.stamp tools/synth.tcl flow/setup.tcl flow/settings.tcl flow/grade900.tcl \
 	grade900/clocks.mk constraints/func.sdc
 INPUTS_g9e := $(G9E_SRC)/.stamp flow/setup.tcl flow/settings.tcl flow/grade900.tcl grade900_eco1/gates.tcl \
-	flow/grade900_eco1.tcl flow/grade900_eco1_final.tcl tools/layout_steps.tcl scripts/splice_def.py
+	flow/grade900_eco1.tcl flow/grade900_eco1_final.tcl flow/dont_touch_list.tcl tools/layout_steps.tcl \
+	scripts/splice_def.py
 
 $(G9E_DIR)/synth.sha $(G9E_DIR)/eco.sha: $(G9E_DIR)/%.sha: FORCE
 	@mkdir -p $(@D) $(G9E_LOGS)
@@ -57,7 +58,10 @@ $(G9E_FINAL)/aec_final.def $(G9E_FINAL)/aec_final.v $(G9E_FINAL)/aec_final.odb: 
 	grep "^eco" $(G9E_LOGS)/eco.log
 	python3 scripts/splice_def.py --base $(G9E_BASE)/aec_final.def --routed $(G9E_DIR)/eco/eco_routed.def \
 		--nets $(G9E_DIR)/eco/changed_nets.txt --out $(G9E_DIR)/eco/aec_spliced.def
-	$(GRADE_ENV) SPLICED_DEF=$(G9E_DIR)/eco/aec_spliced.def RESULT_DIR=$(G9E_DIR) $(LAYPNR) \
+	DB=$(G9E_BASE)/aec_final.odb LIST=$(G9E_DIR)/eco/dont_touch.txt $(LAYPNR) flow/dont_touch_list.tcl \
+		> $(G9E_LOGS)/dont_touch_list.log 2>&1 || { tail -20 $(G9E_LOGS)/dont_touch_list.log; exit 1; }
+	$(GRADE_ENV) SPLICED_DEF=$(G9E_DIR)/eco/aec_spliced.def DONT_TOUCH_LIST=$(G9E_DIR)/eco/dont_touch.txt \
+		RESULT_DIR=$(G9E_DIR) $(LAYPNR) \
 		flow/grade900_eco1_final.tcl > $(G9E_LOGS)/final.log 2>&1 || { tail -20 $(G9E_LOGS)/final.log; exit 1; }
 	grep "^eco final" $(G9E_LOGS)/final.log
 
@@ -131,8 +135,8 @@ grade900-eco1-hold-report: $(G9E_FINAL)/aec_final.def
 .PHONY: grade900-eco1-dont-touch grade900-eco1-dont-touch-probe
 grade900-eco1-dont-touch: $(G9E_FINAL)/aec_final.def scripts/check_dont_touch.tcl
 	@mkdir -p $(G9E_REPORTS)
-	@$(GRADE_ENV) DB=$(G9E_FINAL)/aec_final.odb SPARES_IN_USE=grade900_eco1/gates.tcl $(LAYPNR) \
-		scripts/check_dont_touch.tcl > $(G9E_LOGS)/dont_touch.log 2>&1; status=$$?; \
+	@$(GRADE_ENV) DB=$(G9E_FINAL)/aec_final.odb SPARES_IN_USE=grade900_eco1/gates.tcl \
+		DONT_TOUCH_LIST=$(G9E_DIR)/eco/dont_touch.txt $(LAYPNR) scripts/check_dont_touch.tcl > $(G9E_LOGS)/dont_touch.log 2>&1; status=$$?; \
 		grep -E "^(dont touch|FAIL)" $(G9E_LOGS)/dont_touch.log | tee $(G9E_REPORTS)/dont_touch.txt; exit $$status
 
 grade900-eco1-dont-touch-probe: $(G9E_FINAL)/aec_final.def scripts/check_dont_touch.tcl
