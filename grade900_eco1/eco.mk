@@ -215,3 +215,19 @@ grade900-eco1-routed-cost: $(G9E_DIR)/final/aec_final.def scripts/eco_cost.tcl g
 			| tee $(G9E_DIR)/reports/cost_routed_$$corner.txt; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
+
+# Sign-off of release 1.5: its own configuration in both modes at every corner, then the project's own checks on
+# the change: terms, equivalence, scan shift, four-state check, views and their comparisons, macros, spares,
+# dont-touch, hold buffers, masks, the change's timing against its estimate, and the probes of these checks
+.PHONY: grade900-eco1-signoff
+grade900-eco1-signoff: grade900-eco1 $(G9E_DIR)/synth/aec_synth.v
+	@mkdir -p $(G9E_DIR)/logs
+	signoff run $(G9E_CONFIG) --out build/signoff/grade900_eco1 > $(G9E_DIR)/logs/signoff.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(G9E_DIR)/logs/signoff.log; \
+		$(MAKE) --no-print-directory grade900-eco1-terms grade900-eco1-terms-probe grade900-eco1-equivalence \
+			grade900-eco1-check-scan grade900-eco1-xcheck grade900-eco1-views grade900-eco1-check-lef-pins \
+			grade900-eco1-compare-liberty grade900-eco1-macros grade900-eco1-spares grade900-eco1-spares-probe \
+			grade900-eco1-dont-touch grade900-eco1-dont-touch-probe grade900-eco1-hold-report grade900-eco1-masks \
+			compare-masks-probe grade900-eco1-cost grade900-eco1-routed-cost grade900-eco1-check-csr-unit \
+			grade900-eco1-check-csr-unit-probe || status=1; \
+		exit $$status

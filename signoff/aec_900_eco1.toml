@@ -146,3 +146,17 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 19
+
+# The draw of mutants follows each expression's text, so the new lines of the
+# CSR may go undrawn. These faults of the change must each fail the bench.
+[[fault]]
+patch = "tests/faults/csr_dropped_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/csr_state_writable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/csr_id_version.patch"
+fails = "bench"
