@@ -596,5 +596,97 @@ Covered by name the checks, make targets and runs of release 1.4
      - The base that a metal-only change keeps is the cells, fill and decap
        in their places and M1, while V1 and M2 to M7 may change.
      - The spare check, which requires an access point from M2 on every
-       spare pin. The ``frozen`` check of a metal-only change has not run,
-       since no such change has been made.
+       spare pin. The ``frozen`` check of release 1.5's change (row L3)
+       showed that it counts a V1 via as a change of M1, so a change holds
+       the base layers and not M1 in its ``[frozen]`` table.
+
+Release 1.5
+===========
+
+Release 1.5 is the 900 MHz grade's first metal-only change, made from spare
+cells on release 1.4's routed base (specification, section Release 1.5, a
+metal-only change). The job was reviewed in the same way before work
+started, and rows L1 to L5 are its result. The runs named below are in
+``runs/eco900.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - serious
+     - No spare output had carried a net, and the spare check judged pin
+       access with every other cell removed. With every other net held as
+       special wiring the router cannot move a held wire off a chosen
+       output or off the M2 exit of a freed input, and the CSR's west
+       column is crowded, so the route could end with markers or an open.
+     - Each connection was routed in the held scratch session before the
+       specification named its spares, with the first choices and with the
+       second choices. Only spares that routed clean are named, each with a
+       second choice. Had a held wire blocked every choice, the nets to
+       release on V1 to M4 would have been named and counted.
+     - Trials ``t2a`` and ``t2b`` (no violation, no wiring fault), the
+       change's own route in ``make grade900-eco1``, and the sign-off's
+       routing check on release 1.5.
+   * - L2
+     - serious
+     - The change's terms come from existing multi-pin nets, and routing
+       "the nets whose pins changed" destroys each such net whole, tie nets
+       included. A tapped net with wiring on M5 to M7 would lose or move it,
+       and the frozen layers and mask plan would fail.
+     - The layers and pins of every net whose pins change were queried on
+       release 1.4's DEF: all 13 lie on M2 to M4. A tapped net keeps its
+       wiring and the router adds a branch, and the nets that lose a pin are
+       routed anew. Whole tie and tapped nets count in the estimate of 13
+       nets rerouted, against a goal of 19.
+     - The frozen check with V4 to Pad held, the mask comparison (M5 and
+       above unchanged) and the ``nets_rerouted`` goal.
+   * - L3
+     - serious
+     - M1 was to be held, but a V1 via lands on M1 with its own enclosure,
+       and a new via, or a tie via that the change removes, can change M1.
+       Whether the frozen check counts a V1 via as lying on M1 had never
+       been judged.
+     - Trial ``t1`` connected one spare, routed it with V1 landings inside
+       the pins, and ran the frozen check with M1 held and the mask
+       comparison. The check counts every new or removed V1 via as an M1
+       change, while the M1 mask is unchanged. The specification lists M1
+       among the masks a change may renew, the change's ``[frozen]`` table
+       holds the base layers and V4 to Pad, and the mask comparison holds
+       M1 with the base.
+     - Trials ``t1``, ``t2a`` and ``t2b`` (frozen check and mask
+       comparison), the change's frozen check and ``make
+       grade900-eco1-masks``.
+   * - L4
+     - serious
+     - The draft wrote DEF, netlist and GDS only. The views and the hold
+       report read the final odb, the scratch session cannot start from an
+       odb, and an odb from the edit session holds the changed nets
+       unrouted. DEF carries no dont-touch, so a database rebuilt from it
+       leaves the unused spares open to repair.
+     - The spliced DEF is read into a fresh session, which sets dont-touch
+       again from release 1.4's own database (every unused spare, tie cell
+       and tie net, the clock trunk and the macros' clock buffers) and the
+       routing layers, which DEF does not carry either, and writes the
+       final odb, DEF and netlist. Without the routing layers the hold
+       report's placement estimate took other layers and classed 41 port
+       buffers differently.
+     - ``make grade900-eco1-dont-touch`` and its probe (a database written
+       from the DEF alone fails), ``make grade900-eco1-hold-report`` (equal
+       to release 1.4's), the views built from the final odb, and the SS
+       SPEF view with parasitics on each new net.
+   * - L5
+     - moderate
+     - The mutant draw follows each expression's text, so the patched copy
+       draws nearly what release 1.4 drew, and the new lines may go
+       unjudged.
+     - Three ``[[fault]]`` entries in the change's configuration, each of
+       which must fail the bench: a read-only address (``DROPPED``)
+       answered OKAY, engine 2's ``STATE`` taken as writable, and ``ID``
+       bit 8 left at 0.
+     - The sign-off's faults check on ``aec_900_eco1``.

@@ -5,7 +5,10 @@
 source flow/setup.tcl
 source flow/settings.tcl
 source tools/layout_steps.tcl
-source grade900_eco1/gates.tcl
+source [expr {[info exists ::env(PLAN)] ? $::env(PLAN) : "grade900_eco1/gates.tcl"}]
+if {[info exists ::env(ONLY)]} {
+    set eco_spares [lrange $eco_spares $::env(ONLY) $::env(ONLY)]
+}
 set out_dir $::env(OUT_DIR)
 set_thread_count $thread_count
 file mkdir $out_dir
@@ -85,6 +88,31 @@ foreach spare $eco_spares {
 }
 puts "eco: [dict size $changed] nets change, [dict size $rerouted] of them lose pins and are routed anew"
 
+# Release 1.4's wiring of each changed net, before any is touched
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+proc layer_counts {net} {
+    set counts [dict create]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $::walker begin $wire
+        while {[$::walker next $::shape]} {
+            if {[$::shape isVia]} {
+                set via [$::shape getTechVia]
+                dict incr counts [expr {$via eq "NULL" ? "via" : [$via getName]}]
+            } else {
+                dict incr counts [[$::shape getTechLayer] getName]
+            }
+        }
+    }
+    return $counts
+}
+foreach name [lsort [dict keys $changed]] {
+    if {![dict exists $created $name]} {
+        puts "eco base net $name: [layer_counts [find_net $name]]"
+    }
+}
+
 # A net that lost a pin is routed anew. A net that only gains one keeps its wiring, and the router adds a branch.
 dict for {name flag} $rerouted {
     set wire [[find_net $name] getWire]
@@ -98,8 +126,6 @@ dict for {name flag} $rerouted {
 # becomes special for this session, its wire turned into special wiring of the same shapes.
 set held 0
 set shapes 0
-set shape [odb::dbShape]
-set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
         continue
@@ -140,22 +166,6 @@ set faults [count_wiring_faults]
 puts "eco: route left $violations violations and $faults wiring faults"
 
 # Changed nets
-proc layer_counts {net} {
-    set counts [dict create]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        $::walker begin $wire
-        while {[$::walker next $::shape]} {
-            if {[$::shape isVia]} {
-                set via [$::shape getTechVia]
-                dict incr counts [expr {$via eq "NULL" ? "via" : [$via getName]}]
-            } else {
-                dict incr counts [[$::shape getTechLayer] getName]
-            }
-        }
-    }
-    return $counts
-}
 set list [open $out_dir/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
     set net [find_net $name]
