@@ -71,6 +71,32 @@ $(G9E_FINAL)/aec_final.gds: $(G9E_FINAL)/aec_final.def scripts/merge_gds.py scri
 		$(foreach gds,$(shell tclsh scripts/views.tcl gds),--gds $(gds)) \
 		--allow-empty 'fake.*' --out $@
 
+# Trials of the change on a scratch copy of release 1.4's final DEF, each with its own spliced DEF, GDS and frozen
+# check: t1 takes the OR2 alone, t2a every first choice, t2b every second choice. The trial's frozen table holds
+# the base layers, M1 and V4 to Pad, to see which of them the change alters.
+G9E_TRIAL_DIR = $(G9E_DIR)/trials/$(TRIAL)
+.PHONY: grade900-eco1-trial
+grade900-eco1-trial: grade900 $(G9E_SRC)/.stamp
+	@case "$(TRIAL)" in t1|t2a|t2b) ;; *) echo "$@: give TRIAL=t1, t2a or t2b"; exit 1;; esac
+	rm -rf $(G9E_TRIAL_DIR) && mkdir -p $(G9E_TRIAL_DIR)
+	sed -e $(if $(filter t2b,$(TRIAL)),'s/use \(spare_[A-Za-z0-9_]*\) second \(spare_[A-Za-z0-9_]*\)/use \2 second \1/','') \
+		grade900_eco1/gates.tcl > $(G9E_TRIAL_DIR)/gates.tcl
+	BASE_DEF=$(G9E_BASE)/aec_final.def OUT_DIR=$(G9E_TRIAL_DIR) PLAN=$(G9E_TRIAL_DIR)/gates.tcl \
+		$(if $(filter t1,$(TRIAL)),ONLY=2) $(LAYPNR) flow/grade900_eco1.tcl > $(G9E_TRIAL_DIR)/route.log 2>&1; \
+		status=$$?; grep "^eco" $(G9E_TRIAL_DIR)/route.log; exit $$status
+	python3 scripts/splice_def.py --base $(G9E_BASE)/aec_final.def --routed $(G9E_TRIAL_DIR)/eco_routed.def \
+		--nets $(G9E_TRIAL_DIR)/changed_nets.txt --out $(G9E_TRIAL_DIR)/aec_final.def
+	python3 scripts/merge_gds.py --def $(G9E_TRIAL_DIR)/aec_final.def --tech $(shell tclsh scripts/views.tcl lyt) \
+		$(foreach lef,$(shell tclsh scripts/views.tcl lef),--lef $(lef)) \
+		$(foreach gds,$(shell tclsh scripts/views.tcl gds),--gds $(gds)) \
+		--allow-empty 'fake.*' --out $(G9E_TRIAL_DIR)/aec_final.gds
+	sed -e 's#build/aec_900_eco1/final/#$(G9E_TRIAL_DIR)/#' \
+		-e 's#^layers = \[#layers = ["M1", #' $(G9E_CONFIG) > $(G9E_TRIAL_DIR)/trial.toml
+	signoff run $(G9E_TRIAL_DIR)/trial.toml --only frozen --out build/signoff/trial_$(TRIAL) -v \
+		> $(G9E_TRIAL_DIR)/frozen.log 2>&1; grep -E "^ *(pass|fail) |^figures" $(G9E_TRIAL_DIR)/frozen.log
+	python3 scripts/compare_masks.py $(GRADE_DIR)/final/aec_final.gds $(G9E_TRIAL_DIR)/aec_final.gds aec \
+		$(MASKS_OPTIONS) --out $(G9E_TRIAL_DIR)/masks.txt > /dev/null; grep -E "differs|FAIL|^compare" $(G9E_TRIAL_DIR)/masks.txt
+
 # Equivalence of the synthesized and the final netlist with the patched RTL, as for release 1.2
 G9E_EQ_DIR = $(realpath $(G9E_DIR))/equivalence
 grade900-eco1-equivalence: $(G9E_FINAL)/aec_final.v $(G9E_DIR)/synth/aec_synth.v
