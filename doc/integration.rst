@@ -9,8 +9,85 @@ the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
 (``interface.rst``). These notes say what the chip around the block must do,
-for release 1.2 at 800 MHz and release 1.4, its 900 MHz grade with spare
-cells, which takes the place of release 1.3.
+for release 1.2 at 800 MHz and release 1.5, its 900 MHz grade with the first
+metal-only change on release 1.4's base, which takes the place of releases
+1.3 and 1.4.
+
+Release 1.5, a metal-only change of the 900 MHz grade
+=====================================================
+
+Release 1.5 changes the 900 MHz grade's function in the metal and via layers
+alone, on release 1.4's base (specification, section Release 1.5, a
+metal-only change). It takes release 1.4's place on the chip with the same
+base masks.
+
+Function
+--------
+
+A write to a read-only register (``ID``, ``ACTIVE``, ``DROPPED``,
+``WINDOW_CYCLES``, and every engine's ``BINS``, ``WINDOW_BINS``, ``LATENCY``
+and ``STATE``) is answered SLVERR, where releases 1.0 to 1.4 answer OKAY. It
+still has no effect. ``ID`` reads 0xAEC30304 with four engines, so software
+tells release 1.5 from releases 1.2 to 1.4 (0xAEC30204) by the version field
+and knows which response to expect. Writes to the writable registers, reads
+and unlisted addresses answer as before. A driver that writes a read-only
+register and treats SLVERR as an error must not do so on this release.
+
+Masks
+-----
+
+The chip's revision renews six masks. The table is ``make
+grade900-eco1-masks``, release 1.5's GDS against release 1.4's, layer by
+layer, run ``signoff-g9e-1``.
+
+============ ======== ===================== ======
+Layer        GDS      Area of difference    Shapes
+                      (um2)
+============ ======== ===================== ======
+V1           21/0     0.012                 37
+M2           20/0     0.218                 46
+V2           25/0     0.021                 66
+M3           30/0     0.483                 31
+V3           35/0     0.005                 11
+M4           40/0     0.173                 5
+============ ======== ===================== ======
+
+Every layer below V1, M1 included, is unchanged, and so are V4 to V9, M5 to
+M9 and the pin and label shapes of M2 to M4. The plan allows M1 to change,
+because the sign-off counts a V1 via on an M1 pin as a change of M1, but
+every new via lands inside its pin and the M1 mask is the same.
+
+What else changes for the chip
+------------------------------
+
+=========================== ==================================================
+Item                        Release 1.5 against release 1.4
+=========================== ==================================================
+Cells                       the same 55,430 instances in the same places; three
+                            spares now logic (``spare_csr_0_AND2x2_7``,
+                            ``spare_csr_0_AO22x1_14``,
+                            ``spare_csr_1_OR2x2_8``), 967 spares left
+Nets                        13 rerouted, three of them new (``eco_write_020``,
+                            ``eco_write_004_010_014``, ``eco_read_id_bit8``)
+LEF                         the same pins, shapes and outline; only the order
+                            of the VDD and VSS pins in the file differs
+Liberty                     the same 1,014 arcs; ``axi_wdata[9]`` setup up to
+                            0.6 ps later and hold up to 0.5 ps earlier,
+                            ``axi_wstrb[0]`` within 0.1 ps, every other arc
+                            equal
+SPEF                        161 nets differ: the 13 changed nets and 148
+                            neighbours in the CSR's west column, by coupling
+SDC                         the same
+Scan chains                 the same flops in the same order
+Clock trees, hold buffers   the same
+Timing at SS and FF         the block's worst paths and figures are release
+                            1.4's (setup +80.7 ps at SS, hold +5.1 ps at FF)
+=========================== ==================================================
+
+The chip's flat timing and its scan patterns must take release 1.5's netlist
+and views, although they differ from release 1.4's only in the CSR. The
+Liberty changes come from the new wires beside the ``axi_wdata[9]`` and
+``axi_wstrb[0]`` input wires, which the extraction counts as coupling.
 
 Release 1.4, spare cells in the 900 MHz grade
 ==============================================
@@ -59,7 +136,8 @@ Placement                   fixed, outside every macro's halo, dont-touch
 =========================== ================================================
 
 A metal-only change on this base keeps the cells, fill and decap in their
-places and M1, and may change V1 and M2 to M7. The spare flops toggle with
+places, and may change M1 to M7 and their vias (release 1.5's change keeps
+M1's mask as well). The spare flops toggle with
 ``clk`` and hold 0, so they add clock power but no data activity.
 
 What changes for the chip against release 1.3

@@ -1503,6 +1503,18 @@ outside the keep-outs, gates with open outputs and inputs on their tie nets
 alone, flops on the ``clk`` tree and off the chains, and every spare pin with
 an access point from M2.
 
+Release 1.5 used three spares of the CSR's groups, the first metal change on
+this base (section Release 1.5, a metal-only change). Its routed layout
+showed three things about the spares. The cost of its chains on the
+sign-off's parasitics came within 3.3 ps of the estimate made by this
+section's method, so the lumped-load estimate holds for legs of 1.3 to
+5.2 um. Every one of the eleven pins used was reached by a V1 via inside
+the pin, on M1 within 0.19 um of the access point that the spare check had
+found with the spare alone (at that very point for one of them, within
+0.06 um for eight), so the held neighbours did not block the way in. And the sign-off's frozen check
+counts those V1 vias as changes of M1, so a change cannot hold M1 in its
+``[frozen]`` table, although the M1 mask itself stays the same.
+
 Release 1.5, a metal-only change
 ================================
 
@@ -1671,3 +1683,34 @@ Before the plan was fixed, every connection was routed in the held session
 with the first choices (run ``t2a``) and with the second choices (run
 ``t2b``). Both routed with no violation and no wiring fault, so no held net
 needs releasing.
+
+The routed change against its estimate
+--------------------------------------
+
+``make grade900-eco1-routed-cost`` reads the same paths on release 1.5's
+layout with the parasitics of its sign-off run ``signoff-g9e-1``. Each
+routed slack lies within 3.3 ps of its estimate.
+
+=============================== ============= ============= ============= =============
+Path                            Setup SS,     Setup SS,     Hold FF,      Hold FF,
+                                estimate (ps) routed (ps)   estimate (ps) routed (ps)
+=============================== ============= ============= ============= =============
+``status_q[8]`` to              +819.3        +817.5        +21.7         +22.4
+``rdata_q[8]``
+``read_word_q`` to              +1,668.5      +1,667.7      +83.5         +83.5
+``rdata_q[8]``
+into ``bresp_q[1]``             +1,785.5      +1,786.2      +37.5         +37.5
+through ``csr._0303_``          +1,789.0      +1,792.3      +87.0         +85.2
+through ``csr._0113_``          +1,800.8      +1,803.6      +58.6         +58.9
+through ``csr._0351_``          +1,668.5      +1,667.7      +77.7         +78.4
+through ``csr._0289_``          +1,687.0      +1,687.3      +64.5         +66.6
+=============================== ============= ============= ============= =============
+
+The ``status_q[8]`` path lost 1.8 ps at SS although no cell or wire of it
+changed, because new wire runs beside ``csr._0350_``, the net from
+``status_q[8]``'s inverter into ``csr._1004_``, and adds 0.21 fF of coupling
+to it. The three new nets
+carry 0.35 to 1.06 fF and 118 to 240 ohm in the SS SPEF view, the rerouted
+``csr._0351_`` 1.59 fF, and the block's worst paths and every sign-off
+figure but the wire length (+27 um) are release 1.4's.
+

@@ -22,6 +22,68 @@ The macros' timing views are typical only (derated by 10%) and their power
 is the specification's figure, so every figure that involves them (macro
 clock lead, power and IR drop) is an estimate.
 
+Release 1.5
+===========
+
+Release 1.5 is the 900 MHz grade's first change of function made in the
+metal and via layers alone, from spare cells on release 1.4's base. A write
+to a listed read-only register still has no effect but is answered SLVERR in
+place of OKAY, and ``ID`` reads 0xAEC30304, version 3. The base (every cell,
+tap, decap and filler cell in its place with its master), the clock trees,
+ports, pins, outline, macros, power grid and periods are release 1.4's.
+
+Three spares of the CSR's groups carry the change: an ``AND2x2`` and an
+``AO22x1`` narrow the write response's decode to the seven writable
+registers, and an ``OR2x2`` sets read data bit 8 for ``ID`` (specification,
+section Release 1.5, a metal-only change). The change is routed on M2 to M4
+with every other net held, and 13 nets are rerouted. The chip's revision
+renews the masks of V1, M2, V2, M3, V3 and M4. The integration notes, section
+Release 1.5, give what else the chip sees differ.
+
+Release 1.5 is commit RELEASE_COMMIT, signed off by its release run
+``release-6`` (``runs/release.rst``). Run ``signoff-g9e-1`` recorded the
+change's figures (``runs/signoff.csv``, name ``aec_900_eco1``) and printed
+SIGNOFF PASS with 30 checks, the frozen check among them with no cell added,
+removed, moved or resized and 13 nets rerouted.
+
+=================================== ========================= ================ ================
+Target (specification)              Limit                     Release 1.4      Release 1.5
+=================================== ========================= ================ ================
+Core clock period                   1.111 ns                  1.111 ns         1.111 ns
+Setup at SS, 0.63 V, 100 C          5% OCV, 40 ps             +80.7 ps         +80.7 ps
+Setup at TT                         5% OCV, 40 ps             +219.2 ps        +219.2 ps
+Setup at FF                         5% OCV, 40 ps             +287.7 ps        +287.7 ps
+Hold at FF                          8 ps uncertainty          +5.1 ps          +5.1 ps
+Hold at SS                          8 ps uncertainty          +6.0 ps          +6.0 ps
+Hold at TT                          8 ps uncertainty          +6.5 ps          +6.5 ps
+Scan shift mode                     10 ns                     setup +7.13 ns   setup +7.13 ns
+Throughput                          4.0 bins per cycle        4.00, 3.6 Gbin/s 4.00, 3.6 Gbin/s
+Latency to the first range update   at most 10 cycles         7 cycles         7 cycles
+Static IR drop per rail             at most 3%                2.12% / 1.94%    2.12% / 1.94%
+Power, workload at TT                                         88.35 mW         88.35 mW
+Placed instances                                              55,430           55,430
+Hold buffers (project's own figure)                           1,942            1,942
+Wire length                                                   378,794 um       378,821 um
+Cells added, removed, moved,        0                         \-               0
+resized
+Nets rerouted                       at most 19                \-               13
+Spare cells                                                   970              967 unused, 3 in
+                                                                               use
+``ID``                                                        0xAEC30204       0xAEC30304
+=================================== ========================= ================ ================
+
+Closed in release 1.5:
+
+* A metal-only change made from spares as a scripted stage on the routed
+  base (``make grade900-eco1``), with trials that settled the spares, their
+  second choices and the held layers before the plan was fixed.
+* The masks that a revision renews, from a layer-by-layer comparison of the
+  two GDS files (``make grade900-eco1-masks``).
+* The change's timing read on the sign-off's parasitics against its
+  estimate (``make grade900-eco1-cost`` and ``grade900-eco1-routed-cost``).
+* Software can tell the 900 MHz grade of release 1.5 from releases 1.2 to
+  1.4 by ``ID``.
+
 Release 1.4
 ===========
 

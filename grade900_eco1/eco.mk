@@ -203,7 +203,8 @@ grade900-eco1-cost: grade900 scripts/eco_cost.tcl grade900_eco1/gates.tcl
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-grade900-eco1-routed-cost: $(G9E_DIR)/final/aec_final.def scripts/eco_cost.tcl grade900_eco1/gates.tcl
+grade900-eco1-routed-cost: $(G9E_DIR)/final/aec_final.def scripts/eco_cost.tcl grade900_eco1/gates.tcl \
+		scripts/net_parasitics.py $(G9E_DIR)/views/aec_SS.spef
 	@mkdir -p $(G9E_DIR)/reports
 	@for corner in SS FF; do \
 		if [ ! -s build/signoff/grade900_eco1/parasitics/$$corner.spef ]; then \
@@ -215,6 +216,8 @@ grade900-eco1-routed-cost: $(G9E_DIR)/final/aec_final.def scripts/eco_cost.tcl g
 			| tee $(G9E_DIR)/reports/cost_routed_$$corner.txt; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
+	python3 scripts/net_parasitics.py $(G9E_DIR)/views/aec_SS.spef --reference $(GRADE_DIR)/views/aec_SS.spef \
+		$$(cat $(G9E_DIR)/eco/changed_nets.txt) | tee $(G9E_DIR)/reports/net_parasitics.txt
 
 # Sign-off of release 1.5: its own configuration in both modes at every corner, then the project's own checks on
 # the change: terms, equivalence, scan shift, four-state check, views and their comparisons, macros, spares,
@@ -229,5 +232,20 @@ grade900-eco1-signoff: grade900-eco1 $(G9E_DIR)/synth/aec_synth.v
 			grade900-eco1-compare-liberty grade900-eco1-macros grade900-eco1-spares grade900-eco1-spares-probe \
 			grade900-eco1-dont-touch grade900-eco1-dont-touch-probe grade900-eco1-hold-report grade900-eco1-masks \
 			compare-masks-probe grade900-eco1-cost grade900-eco1-routed-cost grade900-eco1-check-csr-unit \
-			grade900-eco1-check-csr-unit-probe || status=1; \
+			grade900-eco1-check-csr-unit-probe grade900-eco1-checks grade900-eco1-macro-paths || status=1; \
 		exit $$status
+
+# The grade's own checks on release 1.5's final layout: SLVT share, withdrawn macros, clock skew and insertion
+# delay (a twentieth of the 1,111 ps period), and the floorplan and scan check
+.PHONY: grade900-eco1-checks
+grade900-eco1-checks: $(G9E_DIR)/final/aec_final.def $(G9E_DIR)/final/aec_final.gds $(G9E_DIR)/synth/aec_synth.v
+	@mkdir -p $(G9E_DIR)/logs
+	python3 scripts/check_vt.py $(G9E_DIR)/final/aec_final.v
+	python3 scripts/check_macros.py $(G9E_DIR)/synth/aec_synth.v $(G9E_DIR)/final/aec_final.v \
+		$(G9E_DIR)/final/aec_final.gds
+	@$(GRADE_ENV) DEF=$(G9E_DIR)/final/aec_final.def LIMITS="55 500" openroad -no_init -exit scripts/clock_report.tcl \
+		> $(G9E_DIR)/logs/clock_report.log 2>&1; status=$$?; \
+		grep "^clock report" $(G9E_DIR)/logs/clock_report.log | grep -v " at "; [ $$status -eq 0 ]
+	@$(GRADE_ENV) DEF=$(G9E_DIR)/final/aec_final.def openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(G9E_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+		grep "check floorplan" $(G9E_DIR)/logs/check_floorplan.log; [ $$status -eq 0 ]

@@ -30,6 +30,21 @@ aec_900,setup_slack_ns,0.080711
 aec_900,synth_cells,48343
 aec_900,timed_endpoints,59628
 aec_900,wire_length_um,378794
+aec_900_eco1,bench_bins_per_cycle,4
+aec_900_eco1,bench_latency_max_cycles,7
+aec_900_eco1,cell_area_um2,9273.68
+aec_900_eco1,core_area_um2,23565.5
+aec_900_eco1,die_area_um2,25264.7
+aec_900_eco1,excepted_endpoints,5824
+aec_900_eco1,exceptions,12
+aec_900_eco1,hold_slack_ns,0.005147
+aec_900_eco1,max_delays_ns,13.333
+aec_900_eco1,period_ns,1.111
+aec_900_eco1,power_mw,88.3485
+aec_900_eco1,setup_slack_ns,0.080711
+aec_900_eco1,synth_cells,48507
+aec_900_eco1,timed_endpoints,59628
+aec_900_eco1,wire_length_um,378821
 aec_eco1,bench_bins_per_cycle,4
 aec_eco1,bench_latency_max_cycles,7
 aec_eco1,cell_area_um2,9050.48
