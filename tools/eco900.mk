@@ -147,6 +147,13 @@ $(G9E_VIEWS)/aec_func.sdc $(G9E_VIEWS)/aec_shift.sdc: $(G9E_VIEWS)/aec_%.sdc: $(
 $(G9E_DIR)/view_model.sdc: constraints/func.sdc
 	mkdir -p $(@D) && grep -v "^set_driving_cell" $< > $@
 
+# Each macro's clock lead beside the slack of its paths, on the final database
+.PHONY: grade900-eco1-macro-paths
+grade900-eco1-macro-paths: $(G9E_FINAL)/aec_final.def
+	$(GRADE_ENV) DB=$(G9E_FINAL)/aec_final.odb $(LAYPNR) flow/macro_paths.tcl > $(G9E_LOGS)/macro_paths.log 2>&1 \
+		|| { tail -20 $(G9E_LOGS)/macro_paths.log; exit 1; }
+	grep "^macro paths" $(G9E_LOGS)/macro_paths.log | tee $(G9E_REPORTS)/macro_paths.txt
+
 # Hold buffers by class on the final database, which must equal release 1.4's
 grade900-eco1-hold-report: $(G9E_FINAL)/aec_final.def
 	$(GRADE_ENV) DB=$(G9E_FINAL)/aec_final.odb $(LAYPNR) flow/hold_report.tcl > $(G9E_LOGS)/hold_report.log 2>&1 \
