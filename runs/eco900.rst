@@ -138,5 +138,20 @@ the rerouted wires, and the views' extraction counts coupling to neighbours
 into each net's capacitance, so a neighbour's new wire moves them by a
 fraction of a picosecond.
 
-What was not run: the trial scripts' frozen and mask checks are those of the
-trial configurations, and the release run is recorded in ``runs/release.rst``.
+Run ``signoff-g9e-1`` (``signoff run signoff/aec_900_eco1.toml --record``)
+then signed off the change::
+
+    PASS  frozen       18 of 18 items passed, 198 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 128 s
+    SIGNOFF PASS aec_900_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +80.7 ps at SS and hold +5.1 ps at FF, 88.35 mW on the workload,
+2.12% IR drop, 378,821 um of wire (27 um more than release 1.4), line and
+branch coverage 99.8% and 99.0%, and mutants 30 of 30 and 19 of 20 (the
+survivor is the monitor clear strobe's reset, now at ``aec_csr.sv`` line
+346). The change's own checks of ``make grade900-eco1-signoff`` after it
+all passed, the routed timing among them (specification, section The routed
+change against its estimate). The trials' frozen runs hold M1 on purpose and
+fail on it, and were not meant to pass. The release run is recorded in
+``runs/release.rst``.

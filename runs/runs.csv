@@ -71,3 +71,9 @@ spares-5,0eb7801,whole sign-off of the base of release 1.4 (seed 2 and 12 ps ECO
 spares-6,0eb7801,Liberty arcs of release 1.4 against release 1.3's views from the work tree: 1014 arcs in both,4,,,,,,,,spares.rst
 signoff-g900-3,0eb7801,whole sign-off of the base of release 1.4 with --record: SIGNOFF PASS aec_900 (28 checks; record rows aec_900 written),4,48343,9273.7,80.7,0.0,5.1,0,0,spares.rst
 release-5,7ffe538,make signoff then signoff run --release of aec_900 and aec_eco1 side by side and aec from a clean clone: SIGNOFF PASS (29; 30; 29 checks); release 1.1 and 1.2 checksums reproduced; grade base checksums of signoff-g900-3; figures of release 1.4,4,48343,9273.7,80.7,0.0,5.1,0,0,release.rst
+t1,b4ee3b9 with the change uncommitted,release 1.5 trial: OR2 alone routed with every other net held; frozen fails only on M1 (2 V1 vias counted); masks V1 to M4 differ,4,,,,,,0,0,eco900.rst
+t2a,b4ee3b9 with the change uncommitted,release 1.5 trial: every first choice routed held (13 nets); frozen fails only on M1 (12 V1 vias counted); masks V1 to M4 differ,4,,,,,,0,0,eco900.rst
+t2b,b4ee3b9 with the change uncommitted,release 1.5 trial: every second choice routed held (14 nets); frozen fails only on M1 (13 V1 vias counted); masks V1 to M4 differ,4,,,,,,0,0,eco900.rst
+g9e-try1,6881693 with the old testbench,sign-off of the change with --only logic timing layout: every check run passes (frozen 18 items; nets_rerouted 13),4,48507,9273.7,80.7,0.0,5.1,0,0,eco900.rst
+g9e-faults,2bdce48,faults check of aec_900_eco1: 3 of 3 caught by the bench,4,,,,,,,,eco900.rst
+signoff-g9e-1,57d86cf,whole sign-off of release 1.5 with --record: SIGNOFF PASS aec_900_eco1 (30 checks; record rows aec_900_eco1 written); own checks pass,4,48507,9273.7,80.7,0.0,5.1,0,0,eco900.rst
