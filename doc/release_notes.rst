@@ -40,8 +40,8 @@ with every other net held, and 13 nets are rerouted. The chip's revision
 renews the masks of V1, M2, V2, M3, V3 and M4. The integration notes, section
 Release 1.5, give what else the chip sees differ.
 
-Release 1.5 is commit RELEASE_COMMIT, signed off by its release run
-``release-6`` (``runs/release.rst``). Run ``signoff-g9e-1`` recorded the
+Release 1.5's release run is recorded in ``runs/release.rst``. Run
+``signoff-g9e-1`` recorded the
 change's figures (``runs/signoff.csv``, name ``aec_900_eco1``) and printed
 SIGNOFF PASS with 30 checks, the frozen check among them with no cell added,
 removed, moved or resized and 13 nets rerouted.
