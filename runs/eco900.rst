@@ -108,6 +108,34 @@ routing 6 of 6, slack 36 of 36, with the figures of release 1.4 (setup
 ``csr_state_writable`` in run ``reset_cfg``, ``csr_id_version`` in run
 ``reset_core``.
 
+Where the wiring enters the spares
+==================================
+
+The spare check on release 1.5's final layout (``make grade900-eco1-spares``)
+gives each used pin's preferred access point, found with the spare alone,
+and the change's log gives the V1 via that the router put inside each pin
+with every neighbour in place (um):
+
+============================ ==================== ==================== ========
+Pin                          Access point         V1 via               Apart
+============================ ==================== ==================== ========
+``spare_csr_0_AND2x2_7/A``   (7.641, 22.221)      (7.641, 22.329)      0.108
+``spare_csr_0_AND2x2_7/B``   (7.533, 22.185)      (7.533, 22.329)      0.144
+``spare_csr_0_AND2x2_7/Y``   (7.713, 22.185)      (7.722, 22.365)      0.189
+``spare_csr_0_AO22x1_14/A1`` (7.749, 22.059)      (7.749, 22.095)      0.036
+``spare_csr_0_AO22x1_14/A2`` (7.857, 22.059)      (7.857, 22.059)      0
+``spare_csr_0_AO22x1_14/B1`` (7.965, 22.023)      (7.965, 22.059)      0.036
+``spare_csr_0_AO22x1_14/B2`` (7.911, 21.987)      (7.911, 22.023)      0.036
+``spare_csr_0_AO22x1_14/Y``  (8.181, 22.095)      (8.181, 22.059)      0.036
+``spare_csr_1_OR2x2_8/A``    (24.849, 18.819)     (24.867, 18.783)     0.054
+``spare_csr_1_OR2x2_8/B``    (24.777, 18.675)     (24.759, 18.711)     0.054
+``spare_csr_1_OR2x2_8/Y``    (24.957, 18.855)     (24.948, 18.855)     0.009
+============================ ==================== ==================== ========
+
+Apart is the Manhattan distance. Every pin was reached on its own M1, at or
+near the point that the spare check found, so the check's judgement of pin
+access held with the held wires around it.
+
 Checks of the change
 ====================
 
