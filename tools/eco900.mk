@@ -22,7 +22,7 @@ INPUTS_g9e := $(G9E_SRC)/.stamp flow/setup.tcl flow/settings.tcl flow/grade900.t
 	flow/grade900_eco1.tcl flow/grade900_eco1_final.tcl flow/dont_touch_list.tcl tools/layout_steps.tcl \
 	scripts/splice_def.py
 
-$(G9E_DIR)/synth.sha $(G9E_DIR)/eco.sha: $(G9E_DIR)/%.sha: FORCE
+$(G9E_DIR)/synth.sha $(G9E_DIR)/eco.sha: $(G9E_DIR)/%.sha: $(G9E_SRC)/.stamp FORCE
 	@mkdir -p $(@D) $(G9E_LOGS)
 	@new=$@.$$$$; sha256sum $(sort $(INPUTS_g9e_$*)) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 INPUTS_g9e_eco := $(INPUTS_g9e)
