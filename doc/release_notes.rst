@@ -40,8 +40,14 @@ with every other net held, and 13 nets are rerouted. The chip's revision
 renews the masks of V1, M2, V2, M3, V3 and M4. The integration notes, section
 Release 1.5, give what else the chip sees differ.
 
-Release 1.5's release run is recorded in ``runs/release.rst``. Run
-``signoff-g9e-1`` recorded the
+Release 1.5 is commit f5bf5aa, signed off by its release run ``release-6``.
+``make signoff`` from a clean checkout with ``build/`` empty built and signed
+off releases 1.1, 1.2 and 1.4 with their earlier checksums, then made the
+change on release 1.4's base and ran its sign-off and own checks, and exited
+0 after 86 minutes. The release runs printed SIGNOFF PASS for
+``aec_900_eco1`` (31 checks), ``aec_900`` (29), ``aec_eco1`` (30) and ``aec``
+(29); the record is in ``runs/release.rst``. Run ``signoff-g9e-1`` recorded
+the
 change's figures (``runs/signoff.csv``, name ``aec_900_eco1``) and printed
 SIGNOFF PASS with 30 checks, the frozen check among them with no cell added,
 removed, moved or resized and 13 nets rerouted.

@@ -2,6 +2,85 @@
 Releases
 ===========
 
+Release 1.5
+===========
+
+Release 1.5 is commit f5bf5aa. Its release run ``release-6`` started from a
+clean clone of that commit beside the locked files, with ``build/`` a link to
+an empty folder, and ran at the pinned 8 threads of ``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec_900_eco1.toml --release --out build/signoff/release_g9e
+    signoff run signoff/aec_900.toml --release --out build/signoff/release_900
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec.toml --release --out build/signoff/release_aec
+
+``signoff lock`` passed in the clone before the build, with
+``signoff/aec_900_eco1.limits.toml`` among the locked files. ``make signoff``
+built and signed off releases 1.1, 1.2 and 1.4 as in ``release-5``, then
+checked release 1.4's final DEF, netlist and GDS against release-5's
+checksums, made release 1.5's patched copy and its synthesis, ran the change
+on release 1.4's base, the whole sign-off of ``signoff/aec_900_eco1.toml``
+and the change's own checks and probes, and exited 0 after 86 minutes
+(``runs/excerpts/release_6_make_signoff.txt``). Its four verdicts::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The release runs then judged the four layouts again with the release bars
+and nothing in ``signoff/pending``: release 1.5's and release 1.4's side by
+side, in 20 minutes each, then release 1.2's and release 1.1's side by side,
+in 17 and 19 minutes (``runs/excerpts/release_6.txt``). Their last
+lines::
+
+    SIGNOFF PASS aec_900_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole run took 126 minutes. The final DEF, netlist and GDS came out
+with these SHA-256 checksums (first eight digits), those of releases 1.1,
+1.2 and 1.4 equal to ``release-2``'s, ``release-3``'s and ``release-5``'s,
+and release 1.5's equal to the build that ``signoff-g9e-1`` recorded:
+
+=========== ========== ========== ==========
+Release     DEF        Netlist    GDS
+=========== ========== ========== ==========
+1.1         d60acc68   7383ef94   44aac06f
+1.2         c8b8f21d   d3d25beb   b3e726dd
+1.4         c104d416   f087aa86   d10b577a
+1.5         a90c6577   031790eb   5018c621
+=========== ========== ========== ==========
+
+Release 1.5's figures in the release run equal those of ``signoff-g9e-1``:
+setup +80.7 ps at SS, hold +5.1 ps at FF, 13 nets rerouted and no cell
+added, removed, moved or resized, 88.35 mW at TT, wire length 378,821 um.
+Its goals and record passed. Its own checks in ``make signoff`` passed: the
+terms of the change and their probe, both proofs of equivalence with the
+patched RTL, the scan shift through all sixteen chains, the four-state
+check, the views, the LEF against release 1.1's, 1,014 Liberty arcs against
+release 1.4's built in the same run, the macros against release 1.2's, the
+spare check with the spares in use and its probe, dont-touch and its probe,
+the hold buffers equal to release 1.4's, the masks (V1, M2 to M4 and their
+vias differ) and their probe, the change's estimated and routed timing, the
+CSR unit bench and its probe, SLVT 0.6%, ``clk`` skew 44.7 ps at SS and the
+floorplan and scan check.
+
+A first start of this run, on commit d437185, stopped in ``make signoff``
+after 53 minutes, when release 1.4 had signed off: release 1.5's stamp of
+its change listed the patched copy's stamp among its inputs without making
+the copy first, which a working tree that already held the copy had hidden
+(``sha256sum: build/aec_900_eco1/src/.stamp: No such file or directory``).
+Commit f5bf5aa adds that prerequisite, and the change was then built from an
+empty release 1.5 folder in the working tree with the same checksums before
+this run started. Nothing of the first start was kept.
+
+Continuous integration (``.ci/run`` in a clean clone with an empty ``HOME``)
+passed on d437185 in 15 minutes, beside the first start, with release 1.5's
+front checks, CSR unit bench and probe, and on the record commit CI_FINAL.
+
 Release 1.4
 ===========
 

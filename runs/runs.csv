@@ -77,3 +77,4 @@ t2b,b4ee3b9 with the change uncommitted,release 1.5 trial: every second choice r
 g9e-try1,6881693 with the old testbench,sign-off of the change with --only logic timing layout: every check run passes (frozen 18 items; nets_rerouted 13),4,48507,9273.7,80.7,0.0,5.1,0,0,eco900.rst
 g9e-faults,2bdce48,faults check of aec_900_eco1: 3 of 3 caught by the bench,4,,,,,,,,eco900.rst
 signoff-g9e-1,57d86cf,whole sign-off of release 1.5 with --record: SIGNOFF PASS aec_900_eco1 (30 checks; record rows aec_900_eco1 written); own checks pass,4,48507,9273.7,80.7,0.0,5.1,0,0,eco900.rst
+release-6,f5bf5aa,make signoff then signoff run --release of aec_900_eco1 and aec_900 side by side and aec_eco1 and aec side by side from a clean clone: SIGNOFF PASS (31; 29; 30; 29 checks); release 1.1 1.2 and 1.4 checksums reproduced; release 1.5 checksums of signoff-g9e-1 (a first start on d437185 stopped in make signoff on a missing prerequisite),4,48507,9273.7,80.7,0.0,5.1,0,0,release.rst
