@@ -79,7 +79,8 @@ this run started. Nothing of the first start was kept.
 
 Continuous integration (``.ci/run`` in a clean clone with an empty ``HOME``)
 passed on d437185 in 15 minutes, beside the first start, with release 1.5's
-front checks, CSR unit bench and probe, and on the record commit CI_FINAL.
+front checks, CSR unit bench and probe, and on the record commit e1c1c44 in
+14 minutes.
 
 Release 1.4
 ===========
