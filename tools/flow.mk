@@ -33,7 +33,7 @@ $(BUILD)/detail_place.odb $(BUILD)/detail_place.def $(BUILD)/detail_place.v: $(B
 
 # Clock trees, routing, the routed ECO and the final database
 $(BUILD)/cts.odb $(BUILD)/cts.def: $(BUILD)/cts.sha $(BUILD)/detail_place.odb
-	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 \
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) $(CTS_SCRIPT) > $(LOGS)/cts.log 2>&1 \
 		|| { tail -20 $(LOGS)/cts.log; exit 1; }
 	grep "^clock tree:\|^wns\|^tns\|^worst slack" $(LOGS)/cts.log
 
@@ -42,10 +42,32 @@ $(BUILD)/route.odb $(BUILD)/route.def: $(BUILD)/route.sha $(BUILD)/cts.odb
 		|| { tail -20 $(LOGS)/route.log; exit 1; }
 	grep "^route:\|^wns\|^tns\|^worst slack\|overflow\|violations" $(LOGS)/route.log
 
+# With ECO_CORNERS set, the routed ECO runs once for each corner, in that order, each session with that corner
+# alone and each from the database of the one before, so that the port budgets take the reference register that a
+# one-corner timing session takes. ECO_FIRST, if set, is a script that runs on the routed database before them.
+ifeq ($(ECO_CORNERS),)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha $(BUILD)/route.odb
-	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
+	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) $(ECO_SCRIPT) > $(LOGS)/eco.log 2>&1 \
 		|| { tail -20 $(LOGS)/eco.log; exit 1; }
 	grep "^eco:\|^wns\|^tns\|^worst slack\|violations" $(LOGS)/eco.log
+else
+$(BUILD)/eco.odb: $(BUILD)/eco.sha $(BUILD)/route.odb
+	rm -f $(BUILD)/eco_*.odb
+	@input=$(BUILD)/route.odb; \
+	if [ -n "$(ECO_FIRST)" ]; then \
+		echo "routed ECO: $(ECO_FIRST)"; \
+		INPUT_DB=$$input OUTPUT_DB=$(BUILD)/eco_first.odb RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) \
+			$(LAYPNR) $(ECO_FIRST) > $(LOGS)/eco_first.log 2>&1 || { tail -20 $(LOGS)/eco_first.log; exit 1; }; \
+		grep "^clock balance\|violations" $(LOGS)/eco_first.log; input=$(BUILD)/eco_first.odb; \
+	fi; \
+	for corner in $(ECO_CORNERS); do \
+		echo "routed ECO at $$corner"; \
+		CORNER=$$corner INPUT_DB=$$input OUTPUT_DB=$(BUILD)/eco_$$corner.odb RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) \
+			$(LAYPNR) $(ECO_SCRIPT) > $(LOGS)/eco_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$$corner.log; exit 1; }; \
+		grep "^eco:\|^wns\|^tns\|^worst slack\|violations" $(LOGS)/eco_$$corner.log; \
+		input=$(BUILD)/eco_$$corner.odb; \
+	done; cp $$input $@
+endif
 
 $(BUILD)/final/aec_final.def $(BUILD)/final/aec_final.v: $(BUILD)/final.sha $(BUILD)/eco.odb
 	mkdir -p $(BUILD)/final
