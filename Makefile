@@ -29,11 +29,15 @@ INPUTS_global_place := $(BUILD)/floorplan.sha $(LAYOUT_COMMON) flow/place.tcl fl
 	tools/layout_steps.tcl $(SPARE_INPUTS)
 INPUTS_detail_place := $(BUILD)/global_place.sha $(LAYOUT_COMMON) flow/detail_place.tcl
 ROUTED_COMMON := $(SETUP) flow/read_corners.tcl constraints/func.sdc
-INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl flow/cts.tcl flow/clock_procs.tcl \
-	flow/scan_order.tcl flow/port_clocks.tcl flow/gate_leads.tcl tools/layout_steps.tcl
+# The clock tree stage's script and the routed ECO's may be another build's own (CTS_SCRIPT, ECO_SCRIPT, with the
+# files that they read in CTS_EXTRA and ECO_EXTRA); the defaults leave every earlier build's stamps as they were.
+CTS_SCRIPT ?= flow/cts.tcl
+ECO_SCRIPT ?= flow/eco.tcl
+INPUTS_cts := $(BUILD)/detail_place.sha $(ROUTED_COMMON) flow/read_views.tcl $(CTS_SCRIPT) flow/clock_procs.tcl \
+	flow/scan_order.tcl flow/port_clocks.tcl flow/gate_leads.tcl tools/layout_steps.tcl $(CTS_EXTRA)
 INPUTS_route := $(BUILD)/cts.sha $(ROUTED_COMMON) flow/route.tcl flow/port_hold.tcl flow/decap.tcl \
 	tools/layout_steps.tcl
-INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) flow/eco.tcl
+INPUTS_eco := $(BUILD)/route.sha $(ROUTED_COMMON) $(ECO_SCRIPT) $(ECO_EXTRA)
 INPUTS_final := $(BUILD)/eco.sha $(SETUP) flow/final.tcl flow/clock_procs.tcl
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth.sha
@@ -376,3 +380,5 @@ ci:: flow-ci equivalence early check-floorplan check-macros check-withdrawn
 -include grade900_eco1/eco.mk
 -include grade900_eco1/masks.mk
 -include tools/eco900.mk
+-include grade900_respin/respin.mk
+-include tools/respin.mk
