@@ -44,7 +44,7 @@ $(BUILD)/route.odb $(BUILD)/route.def: $(BUILD)/route.sha $(BUILD)/cts.odb
 
 # With ECO_CORNERS set, the routed ECO runs once for each corner, in that order, each session with that corner
 # alone and each from the database of the one before, so that the port budgets take the reference register that a
-# one-corner timing session takes. ECO_FIRST, if set, is a script that runs on the routed database before them.
+# one-corner timing session takes.
 ifeq ($(ECO_CORNERS),)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha $(BUILD)/route.odb
 	RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) $(LAYPNR) $(ECO_SCRIPT) > $(LOGS)/eco.log 2>&1 \
@@ -53,14 +53,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha $(BUILD)/route.odb
 else
 $(BUILD)/eco.odb: $(BUILD)/eco.sha $(BUILD)/route.odb
 	rm -f $(BUILD)/eco_*.odb
-	@input=$(BUILD)/route.odb; \
-	if [ -n "$(ECO_FIRST)" ]; then \
-		echo "routed ECO: $(ECO_FIRST)"; \
-		INPUT_DB=$$input OUTPUT_DB=$(BUILD)/eco_first.odb RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) \
-			$(LAYPNR) $(ECO_FIRST) > $(LOGS)/eco_first.log 2>&1 || { tail -20 $(LOGS)/eco_first.log; exit 1; }; \
-		grep "^clock balance\|violations" $(LOGS)/eco_first.log; input=$(BUILD)/eco_first.odb; \
-	fi; \
-	for corner in $(ECO_CORNERS); do \
+	@input=$(BUILD)/route.odb; for corner in $(ECO_CORNERS); do \
 		echo "routed ECO at $$corner"; \
 		CORNER=$$corner INPUT_DB=$$input OUTPUT_DB=$(BUILD)/eco_$$corner.odb RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) \
 			$(LAYPNR) $(ECO_SCRIPT) > $(LOGS)/eco_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$$corner.log; exit 1; }; \
