@@ -17,6 +17,7 @@
 # delay is taken as the mean that the round before gave, for gates and leaves apart, first balance_first_delay.
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set balance_master [[ord::get_db] findMaster $balance_buffer]
 if {$balance_master eq "NULL"} {
     error "clock balance: no master $balance_buffer"
@@ -161,8 +162,10 @@ dict for {key figure} $figures {
         set aim [expr {max($aim, $mean)}]
     }
 }
+set grouped 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set changed {}
+    set early_leaves [dict create]
     dict for {key branch} $branches {
         lassign $branch kind head pins lead
         lassign [dict get $figures $key] mean
@@ -172,11 +175,42 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         if {$kind eq "gate"} {
             insert_delay [list [$head findITerm CLK]]
             lappend changed $key $mean
+            dict incr buffers gate
         } else {
-            set buffer [insert_delay $pins]
-            lappend changed "leaf [[[$buffer findITerm Y] getNet] getName]" $mean
+            dict lappend early_leaves $head $key
         }
-        dict incr buffers $kind
+    }
+    # Early leaves whose leaf buffers share their driving net, and make up all its loads, take one buffer in front
+    # of those leaf buffers; the others each take one in front of their registers.
+    set parents [dict create]
+    dict for {head keys} $early_leaves {
+        set driver [[$block findNet $head] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && ![string match clk_trunk_* [[$driver getInst] getName]]
+            && [llength [[$block findNet $head] getITerms]] == [llength [lindex [dict get $branches [lindex $keys 0]] 2]] + 1} {
+            dict lappend parents [[[$driver getInst] findITerm A] getNet] [list $head [[$driver getInst] findITerm A]]
+        } else {
+            dict lappend parents "" [list $head ""]
+        }
+    }
+    dict for {parent entries} $parents {
+        if {$parent ne "" && [llength $entries] > 1 && [llength [$parent getITerms]] == [llength $entries] + 1} {
+            insert_delay [lmap entry $entries {lindex $entry 1}]
+            foreach entry $entries {
+                lassign $entry head
+                lappend changed "leaf $head" [lindex [dict get $figures "leaf $head"] 0]
+            }
+            dict incr buffers leaf
+            incr grouped [llength $entries]
+            continue
+        }
+        foreach entry $entries {
+            lassign $entry head
+            set key "leaf $head"
+            set buffer [insert_delay [lindex [dict get $branches $key] 2]]
+            lappend changed "leaf [[[$buffer findITerm Y] getNet] getName]" [lindex [dict get $figures $key] 0]
+            dict incr buffers leaf
+        }
     }
     if {![llength $changed]} {
         puts "clock balance: round $round, no branch before the aim of [format %.1f $aim] ps"
@@ -201,5 +235,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         (gates by [format %.1f [dict get $delay gate]] ps, leaves by [format %.1f [dict get $delay leaf]] ps),\
         [format %.1f $low] to [format %.1f $high] ps, skew [format %.1f [expr {$high - $low}]] ps"
 }
-puts "clock balance: [dict get $buffers gate] buffers at gates, [dict get $buffers leaf] at leaves, skew\
+puts "clock balance: [dict get $buffers gate] buffers at gates, [dict get $buffers leaf] at leaves ($grouped leaves\
+    delayed in groups), skew\
     [format %.1f [expr {$high - $low}]] ps at SS"

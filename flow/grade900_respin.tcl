@@ -18,11 +18,8 @@ if {[info exists ::env(RESPIN_STOCK)]} {
 # of the early branches, one a round, for at most balance_rounds rounds.
 set balance_gate_least 16
 set balance_rounds 4
-set balance_first_delay 20.0
-set balance_buffer BUFx4_ASAP7_75t_L
-# The routed balance between detailed routing and the routed ECO (flow/grade900_respin_clock.tcl) runs as many
-# rounds, each with its routing and extraction.
-set routed_balance_rounds 2
+set balance_first_delay 25.0
+set balance_buffer BUFx2_ASAP7_75t_L
 
 # Routed ECO (flow/grade900_respin_eco.tcl)
 # The ECO runs once for each corner (FF, SS, TT), each session with that corner alone, as the sign-off times each,

@@ -15,12 +15,11 @@ RSP_UNLISTED := $(filter-out $(RSP_PATCHES),$(wildcard grade900_respin/*.patch))
 RSP_INPUTS_SRC := $(sort $(G9E_INPUTS_SRC) $(wildcard grade900_respin/*.patch) grade900_respin/respin.mk)
 
 # Settings and stages of the respin: the grade's settings, then its own (flow/grade900_respin.tcl); its clock tree
-# stage, its routed balance of the clock tree and its routed ECO, once for each corner
+# stage and its routed ECO, once for each corner
 RSP_SETTINGS := flow/grade900_respin.tcl
 RSP_ENV := CORE_PERIOD_PS=1111 CONFIG_PERIOD_PS=2222 GRADE_SETTINGS=$(RSP_SETTINGS)
 RSP_STAGE_VARS := CTS_SCRIPT=flow/grade900_respin_cts.tcl CTS_EXTRA=flow/clock_balance.tcl \
-	ECO_SCRIPT=flow/grade900_respin_eco.tcl ECO_CORNERS="FF SS TT" ECO_FIRST=flow/grade900_respin_clock.tcl \
-	ECO_EXTRA="flow/grade900_respin_clock.tcl flow/clock_balance.tcl flow/clock_procs.tcl"
+	ECO_SCRIPT=flow/grade900_respin_eco.tcl ECO_CORNERS="FF SS TT"
 RSP_MAKE_IN = $(RSP_ENV) $(MAKE) --no-print-directory DESIGN=$(RSP_DESIGN) SPARE_INPUTS=flow/spares.tcl \
 	SCAN_SKIP_PREFIX=spare_ SIGNOFF_CONFIG=$(RSP_CONFIG) CLOCK_LIMITS="55 500"
 RSP_MAKE = $(RSP_MAKE_IN) BUILD=$(RSP_DIR) GRADE_INPUTS="grade900/clocks.mk flow/grade900.tcl $(RSP_SETTINGS)" \
@@ -168,16 +167,67 @@ grade900-respin-clock-report: $(RSP_DIR)/final/aec_final.def $(RSP_REACH_SPEF) s
 		grep "^clock report" $(RSP_DIR)/logs/clock_report_ss.log | grep -v " at " | tee $(RSP_DIR)/reports/clock_ss.txt; \
 		exit $$status
 
+# Hand-off views, each corner in a session of its own; the LEF's pins and outline against release 1.1's, and the
+# Liberty port arcs against release 1.5's, built in the same run
+.PHONY: grade900-respin-views
+grade900-respin-views: grade900-respin $(VIEW_DIR)/aec.lef $(G9E_VIEW_FILES)
+	+$(RSP_MAKE) views
+	+$(RSP_MAKE) check-lef-pins LEF_REFERENCE=$(VIEW_DIR)/aec.lef
+	+$(RSP_MAKE) compare-liberty LIB_REFERENCE_DIR=$(G9E_VIEWS)
+
+# Port hold at FF as the respin's routed ECO times it (one corner a session) and as release 1.4's flow did (the
+# slow and fast corners in one session), both on the sign-off's SPEF, against the sign-off's own table: the
+# one-corner session must agree within 0.5 ps on the 20 worst port ends. The two-corner table is reported beside
+# it, and is expected to fail the same comparison.
+RSP_PORT_HOLD = $(RSP_ENV) openroad -no_init -threads 4 -exit scripts/port_hold_paths.tcl
+.PHONY: grade900-respin-port-hold
+grade900-respin-port-hold: $(RSP_DIR)/final/aec_final.def $(RSP_REACH_SPEF) scripts/port_hold_paths.tcl \
+		scripts/port_hold_compare.py
+	@mkdir -p $(RSP_DIR)/reports $(RSP_DIR)/logs
+	@for session in one two; do \
+		DEF=$< SPEF=$(RSP_SIGNOFF_OUT)/parasitics/FF.spef SESSION=$$session OUT=$(RSP_DIR)/reports/port_hold_$$session.tsv \
+			$(RSP_PORT_HOLD) > $(RSP_DIR)/logs/port_hold_$$session.log 2>&1 \
+			|| { grep FAIL $(RSP_DIR)/logs/port_hold_$$session.log || tail -5 $(RSP_DIR)/logs/port_hold_$$session.log; exit 1; }; \
+		grep "^port hold paths: reference" $(RSP_DIR)/logs/port_hold_$$session.log | sed "s/^/$$session corner session: /"; \
+	done
+	@python3 scripts/port_hold_compare.py --signoff $(RSP_SIGNOFF_OUT)/timing/func/FF/sta.tsv \
+		--flow $(RSP_DIR)/reports/port_hold_two.tsv > $(RSP_DIR)/reports/port_hold_two.txt; \
+		echo "two-corner session (release 1.4's flow): `tail -1 $(RSP_DIR)/reports/port_hold_two.txt`"
+	@python3 scripts/port_hold_compare.py --signoff $(RSP_SIGNOFF_OUT)/timing/func/FF/sta.tsv \
+		--flow $(RSP_DIR)/reports/port_hold_one.tsv | tee $(RSP_DIR)/reports/port_hold_one.txt
+
+# The standard cells' power on the workload at TT by kind, release 1.5's sign-off run beside the respin's
+G9E_SIGNOFF_OUT := build/signoff/grade900_eco1
+.PHONY: grade900-respin-power
+grade900-respin-power: scripts/power_breakdown.py
+	@mkdir -p $(RSP_DIR)/reports
+	python3 scripts/power_breakdown.py --run release_1.5=$(G9E_SIGNOFF_OUT) --run respin=$(RSP_SIGNOFF_OUT) \
+		| tee $(RSP_DIR)/reports/power_breakdown.txt
+
+# Sign-off of the respin: its own configuration in both modes at every corner, then the project's own checks
+.PHONY: grade900-respin-signoff
+grade900-respin-signoff: grade900-respin
+	@mkdir -p $(RSP_DIR)/logs
+	signoff run $(RSP_CONFIG) --out $(RSP_SIGNOFF_OUT) > $(RSP_DIR)/logs/signoff.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(RSP_DIR)/logs/signoff.log; \
+		$(MAKE) --no-print-directory grade900-respin-checks grade900-respin-equivalence grade900-respin-views \
+			grade900-respin-macros grade900-respin-spares grade900-respin-spare-reach grade900-respin-dont-touch \
+			grade900-respin-clock-report grade900-respin-port-hold grade900-respin-power \
+			grade900-respin-trial-clock || status=1; \
+		exit $$status
+
 endif
 
 # Trials in scratch builds under build/respin_trial: KIND=stock (the grade's clock tree stage and routed ECO) or
-# KIND=respin (the respin's), at placement seed SEED, four threads each so that three run side by side, taken to
+# KIND=respin (the respin's), at placement seed SEED, on TRIAL_THREADS threads (8, as the release; the first trials
+# took 4), taken to
 # STAGE (route by default; final adds the routed balance and the routed ECO), in build/respin_trial/KIND[TAG]_sSEED.
 # A stock trial takes the grade's settings alone (RESPIN_STOCK in the environment stops flow/grade900_respin.tcl
 # after them). Each trial's own settings file sets the seed and the thread count and joins every
 # stage's input stamp. The clock report times the routed and the final DEF at SS on the flow's own extraction.
 KIND ?= respin
 SEED ?= 2
+TRIAL_THREADS ?= 8
 STAGE ?= route
 TAG ?=
 RSP_TRIAL_DIR = build/respin_trial/$(KIND)$(TAG)_s$(SEED)
@@ -187,7 +237,7 @@ grade900-respin-trial: $(RSP_SRC)/.stamp
 	@case "$(KIND)" in stock|respin) ;; *) echo "grade900-respin-trial: KIND is stock or respin"; exit 1;; esac
 	@mkdir -p $(RSP_TRIAL_DIR)
 	@printf '%s\n' "# Trial at placement seed $(SEED) (grade900_respin/respin.mk)" "set place_seed $(SEED)" \
-		"set thread_count 4" > $(RSP_TRIAL_DIR)/trial.tcl.new
+		"set thread_count $(TRIAL_THREADS)" > $(RSP_TRIAL_DIR)/trial.tcl.new
 	@cmp -s $(RSP_TRIAL_DIR)/trial.tcl.new $(RSP_TRIAL_DIR)/trial.tcl && rm $(RSP_TRIAL_DIR)/trial.tcl.new \
 		|| mv $(RSP_TRIAL_DIR)/trial.tcl.new $(RSP_TRIAL_DIR)/trial.tcl
 	+$(if $(filter stock,$(KIND)),RESPIN_STOCK=1) TRIAL_SETTINGS=$(RSP_TRIAL_DIR)/trial.tcl $(RSP_MAKE_IN) RSP_TRIAL=1 BUILD=$(RSP_TRIAL_DIR) \
@@ -199,4 +249,18 @@ grade900-respin-trial: $(RSP_SRC)/.stamp
 				scripts/clock_report.tcl > $(RSP_TRIAL_DIR)/logs/clock_report_$$name.log 2>&1; \
 			echo "$$def:"; grep "^clock report" $(RSP_TRIAL_DIR)/logs/clock_report_$$name.log | grep -v " at "; fi; \
 	done
+
+# The respin's flow at placement seeds 1, 2 and 3 on the release's thread count, each to its final layout, and the
+# clock report of each at SS on the flow's own extraction. Seed 2 is the release's own placement, built again in a
+# scratch folder, so its layout must equal the release build's.
+.PHONY: grade900-respin-trial-clock
+grade900-respin-trial-clock: $(RSP_SRC)/.stamp
+	@mkdir -p build/respin_trial; for seed in 1 2 3; do \
+		$(MAKE) --no-print-directory grade900-respin-trial KIND=respin SEED=$$seed STAGE=final \
+			> build/respin_trial/seed_$$seed.log 2>&1 || { tail -20 build/respin_trial/seed_$$seed.log; exit 1; }; \
+		grep "clock report: SS   clk      registers\|FAIL" build/respin_trial/respin_s$$seed/logs/clock_report_aec_final.log \
+			| sed "s/^/seed $$seed: /"; \
+		grep -q "^clock report: done" build/respin_trial/respin_s$$seed/logs/clock_report_aec_final.log || exit 1; \
+	done
+
 endif

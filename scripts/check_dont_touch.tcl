@@ -1,10 +1,15 @@
-# Dont-touch of the spares on a final database (laypnr; DB, GRADE_SETTINGS, SPARES_IN_USE, DONT_TOUCH_LIST): every
-# spare that the change leaves unused, and every tie net, must be dont-touch
+# Dont-touch of the spares on a final database (the router; DB, GRADE_SETTINGS, SPARES_IN_USE, DONT_TOUCH_LIST):
+# every spare that a change leaves unused, and every tie net, must be dont-touch. Without SPARES_IN_USE no spare is
+# in use, as in a layout that no metal-only change has touched.
 
 source flow/setup.tcl
 source flow/settings.tcl
 source $::env(GRADE_SETTINGS)
-source $::env(SPARES_IN_USE)
+if {[info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
+    source $::env(SPARES_IN_USE)
+} else {
+    set eco_spares {}
+}
 read_db $::env(DB)
 set block [ord::get_db_block]
 set in_use [lmap spare $eco_spares {dict get $spare use}]
