@@ -341,15 +341,17 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 # Sign-off from a clean checkout: every stage of release 1.1 to GDS, the sign-off command in both modes at every
 # corner, the project's own checks and the hand-off views; then the release 1.2 ECO on that database and its own
 # sign-off (eco/eco.mk); then the 900 MHz grade from synthesis to GDS and its sign-off (grade900/grade.mk); then
-# release 1.5's metal-only change on the grade's base and its sign-off (grade900_eco1/eco.mk). Its failures are the
-# next work.
+# release 1.5's metal-only change on the grade's base and its sign-off (grade900_eco1/eco.mk); then release 1.6,
+# the grade's respin, from synthesis to GDS, its sign-off and own checks (grade900_respin/respin.mk). Its failures
+# are the next work.
 signoff: $(BUILD)/final/aec_final.gds
 	signoff run signoff/aec.toml --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(LOGS)/signoff.log; \
 		$(MAKE) --no-print-directory checks views || status=1; \
 		$(MAKE) --no-print-directory eco1-signoff || status=1; \
 		$(MAKE) --no-print-directory grade900-signoff || status=1; \
-		$(MAKE) --no-print-directory grade900-eco1-signoff || status=1; exit $$status
+		$(MAKE) --no-print-directory grade900-eco1-signoff || status=1; \
+		$(MAKE) --no-print-directory grade900-respin-signoff || status=1; exit $$status
 
 # Slack and electrical rules alone, between layouts
 signoff-se: $(BUILD)/final/aec_final.gds

@@ -10,12 +10,12 @@ name = "aec_900_respin"
 # a trial build (grade900_respin/respin.mk) can be judged with -D build=....
 design = "build/aec_900_respin/src/design.json"
 
-[vars]
-build = "build/aec_900_respin"
-
 # cfg_clk is divided from the source of clk outside the block, and its
 # rising edges coincide with rising edges of clk.
 related_clocks = [["clk", "cfg_clk"]]
+
+[vars]
+build = "build/aec_900_respin"
 
 [files]
 synth = "$build/synth/aec_synth.v"
