@@ -690,3 +690,114 @@ started, and rows L1 to L5 are its result. The runs named below are in
        answered OKAY, engine 2's ``STATE`` taken as writable, and ``ID``
        bit 8 left at 0.
      - The sign-off's faults check on ``aec_900_eco1``.
+
+Release 1.6
+===========
+
+Release 1.6 is a full-mask respin of the 900 MHz grade that mends the clock
+tree's skew and the port hold reference at their cause (specification,
+section Release 1.6, a respin of the 900 MHz grade). The job was reviewed in
+the same way before work started, by reading only, and rows M1 to M7 are its
+result. The first draft had framed the respin as power and area recovery by
+RVT cells and smaller flops; rows M1 and M2 show that neither pays in this
+block. The runs named below are in ``runs/respin.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - serious
+     - A goal of 10.8 mW for the standard cells' power cannot be met: the
+       twelve macros take 1.547 of the 1.632 mW of leakage at TT, so RVT
+       cells save under 0.08 mW; every flop and clock gate size has the same
+       clock pin load, so smaller flops save nothing on the clock network;
+       and 403 hold buffers are worth about 0.04 mW.
+     - RVT and flop sizing are not part of the respin. The goal holds the
+       standard cells' power at release 1.5's 11.38 mW, and the breakdown by
+       kind (flops, clock network, logic, hold buffers, spares and tie
+       cells, leakage) is reported for both releases; the specification says
+       what it shows.
+     - The ``goals`` check of ``aec_900_respin`` (11.27 mW) and ``make
+       grade900-respin-power`` on the sign-off's own instance table.
+   * - M2
+     - serious
+     - Cell area at most 9,150 um2 and hold buffers at most 1,540 do not
+       follow from the records: 403 BUFx2 are 29.4 um2, RVT cells share the
+       footprints, and seed 2 with a 5 ps ECO margin already had 1,562 hold
+       buffers.
+     - Cell area at most release 1.5's 9,273.7 um2 (a goal) and hold
+       buffers at most 1,600 (the project's count).
+     - The ``goals`` check and ``make grade900-respin-hold-report`` (1,541
+       hold buffers).
+   * - M3
+     - serious
+     - A trunk that roots the tree at several points, with the tap nets
+       listed to the tree builder, leaves the gated branches unbalanced
+       (14,059 of 14,345 flops sit behind 124 gates, some nested), and the
+       macro taps, gate leads and ``cfg_clk``'s match rely on one tree below
+       the trunk. A construction fixed before it is tried, with seed 2
+       taken, could block the release.
+     - The respin keeps one tree below the trunk. Trials at seeds 1, 2 and 3
+       came first: the grade's stages gave 79.9, 69.9 and 48.4 ps, and a
+       whole engine branch came 40 ps late where the gate leads loaded its
+       gate's output. A balance of the project's own then delays the early
+       branches (a gate with all below it, or a leaf of ungated registers)
+       to the latest one after the gate leads, before the macro taps and
+       the match of ``cfg_clk``. Five balances and six flow variants were
+       tried, the failed ones recorded. The measure is the balanced
+       registers of ``scripts/clock_report.tcl``.
+     - ``make grade900-respin-trial-clock`` (38.8, 44.4 and 46.8 ps), the
+       clock report of the release build on the sign-off's parasitics, and
+       the sign-off's clocks check.
+   * - M4
+     - moderate
+     - ``at_mean_arrival`` gives one reference register for all the corners
+       of a session, so reading the constraints again in the flow's
+       two-corner session only moves it for both; the flow has no TT
+       corner; and a 1 ps agreement can fail on parasitics alone.
+     - The routed ECO runs once per corner, FF, SS and TT, each in a session
+       with that corner alone. The 20 worst port hold ends at FF are
+       compared on the sign-off's SPEF, within 0.5 ps.
+     - ``make grade900-respin-port-hold`` (0.00 ps in one-corner sessions;
+       a two-corner session picks another register, 0.11 ps away on the
+       respin and 0.87 ps on release 1.5, which fails), its probe
+       (``respin-scripts-probe``), and the sign-off's hold at three corners.
+   * - M5
+     - moderate
+     - RVT cells would break shared scripts (``scripts/scan_models.py`` has
+       no ``_R`` model), and RVT views added to ``flow/setup.tcl`` for every
+       build would change the synthesis and checksums of releases 1.1 to
+       1.4.
+     - Moot once RVT left the job (M1). The respin's settings and stages
+       still take effect in its own build folder only: the stage scripts are
+       make variables whose defaults leave every earlier build's stamps as
+       they were.
+     - The release run's checksums of releases 1.1, 1.2, 1.4 and 1.5.
+   * - M6
+     - moderate
+     - CI with only the respin's front checks leaves its new flow untested
+       before the release run; adding its placement flow takes CI from 14
+       to 15 minutes to about 21 to 23.
+     - CI runs the respin's front checks and its flow through global
+       placement with equivalence, the early run, the floorplan check and
+       the spare check. The README's CI section says which steps run.
+     - CI.
+   * - M7
+     - moderate
+     - ``grade900_eco1/design.patch`` points the design file at
+       ``build/aec_900_eco1/src``, so a copy made from release 1.5's patches
+       alone has the respin's configuration judging release 1.5's folder.
+     - ``grade900_respin/design.patch`` names ``build/aec_900_respin/src``,
+       and the respin's front checks compare its RTL and testbench with
+       release 1.5's copy byte for byte.
+     - The sign-off's design and bench checks on ``aec_900_respin``, and
+       ``make grade900-respin-front``.
+
+The review also found ``scripts/check_dont_touch.tcl`` naming the router by
+its product name outside ``tools/``; its first line now names it by its role.

@@ -9,9 +9,64 @@ the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
 (``interface.rst``). These notes say what the chip around the block must do,
-for release 1.2 at 800 MHz and release 1.5, its 900 MHz grade with the first
-metal-only change on release 1.4's base, which takes the place of releases
-1.3 and 1.4.
+for release 1.2 at 800 MHz and release 1.6, its 900 MHz grade built again
+with release 1.5's function, which takes the place of releases 1.3 to 1.5.
+
+Release 1.6, a respin of the 900 MHz grade
+==========================================
+
+Release 1.6 is the 900 MHz grade built again in all masks (specification,
+section Release 1.6, a respin of the 900 MHz grade). It takes release 1.5's
+place on the chip. Its function, ports, pins and pin order, outline, macro
+places, power grid, periods and port budgets are release 1.5's, and ``ID``
+reads 0xAEC30304: a write to a read-only register is answered SLVERR, as in
+release 1.5. Software sees no difference.
+
+What the chip sees differ
+-------------------------
+
+Figures are from the respin's sign-off run ``signoff-g9r-1`` and its own
+checks on the same build, against release 1.5's (``signoff-g9e-1``).
+
+=========================== ==================================================
+Item                        Release 1.6 against release 1.5
+=========================== ==================================================
+All masks                   new; every cell placed anew, 55,146 instances
+                            (55,430), the 47 spare groups in the same places
+                            and of the same kinds, none in use
+Clock insertion             ``clk``'s mean arrival at SS 349.9 ps (329.8);
+                            at FF 205.2 ps; skew at SS 44.4 ps (44.7) over the
+                            balanced registers; the macros lead the registers
+                            by 24.0 to 58.1 ps at FF (28.7 to 54.6)
+LEF                         the same pins, shapes and outline as release 1.1's
+Liberty                     the same 1,014 arcs, none new or lost, but most
+                            move: at SS clock to output up to 71 ps later
+                            (``syn_next[1]``) and 26 ps earlier, input setup
+                            up to 45 ps later (``bs_ready``) and 81 ps
+                            earlier (``axi_awaddr[6]``), input hold up to
+                            75 ps later (``axi_awaddr[6]``) and 31 ps earlier
+                            (``syn_patch[1]``); the clock arrives about 20 ps
+                            later and every port path is placed anew
+Hold                        +2.5 ps at FF, +3.2 at SS, +3.8 at TT (+5.1,
+                            +6.0, +6.5); 1,541 hold buffers (1,942)
+Setup                       +44.9 ps at SS, +200.4 at TT, +281.1 at FF
+                            (+80.7, +219.2, +287.7)
+Power, workload at TT       88.24 mW (88.35), of which standard cells
+                            11.27 mW (11.38)
+Static IR drop              VDD 2.12%, VSS 1.95% (2.12%, 1.94%)
+Cell area                   9,210.1 um2 (9,273.7)
+Wire length                 364,341 um (378,821)
+Scan chains                 the same sixteen chains and lengths (947 or 948
+                            flops on ``clk``, 131 on ``cfg_clk``), but which
+                            flops each holds and their order follow the new
+                            placement
+SDC                         the same
+=========================== ==================================================
+
+The chip's flat timing and its scan patterns must take release 1.6's netlist
+and views: the Liberty arcs move with the new placement and clock tree, and
+the chains hold other flops in another order. The block's port budgets are
+unchanged, and every port arc lies inside them at sign-off.
 
 Release 1.5, a metal-only change of the 900 MHz grade
 =====================================================

@@ -815,6 +815,33 @@ the west end, and delay buffers at its root bring its latency to that of
 ``clk`` at the CSR, so that the single-cycle paths between the two clocks see
 little skew. The figures are in ``runs/clock_tree.rst``.
 
+Release 1.6 builds the 900 MHz grade's tree in the same way, with two steps
+of its own (section Release 1.6, a respin of the 900 MHz grade):
+
+- The tree builder balances each gated branch within itself but the
+  branches against each other only coarsely, and the gate leads and the port
+  registers' moves come after it. Once they stand, the branches of the
+  trunk's tree (each clock gate at that tree with all below it, and each leaf
+  net of ungated registers) are timed at SS on the placement's wires, and the
+  early ones get BUFx2 delay cells in front of their gate's clock pin or
+  their registers, towards the mean of the latest branch of at least 16
+  registers (``flow/clock_balance.tcl``). The gates that the gate leads aim
+  early are aimed their lead before it. Early leaves whose leaf buffers make
+  up all the loads of one net take one cell in front of those buffers. Only
+  then are the macros tapped and ``cfg_clk`` matched, since both count from
+  the balanced registers' mean arrival.
+- The routed ECO times each corner in a session of its own, FF, then SS,
+  then TT, as the sign-off does, so that the port budgets count from the
+  sign-off's reference register at that corner. With two corners in one
+  session the constraints pick one register for both, 6 ps later at FF than
+  the sign-off's in release 1.4's flow. Hold is no longer padded on the
+  global routes, only mended where it misses there. The ECO keeps 3 ps of
+  hold in hand: on the respin's layout its FF session read the 20 worst port
+  ends at most 1.6 ps and the worst end of all 0.5 ps better than the
+  sign-off, since the session times the layout before its own repair and
+  before the fill (``runs/respin.rst``, section Port hold); 3 ps covers that
+  with 1.4 ps to spare, where release 1.4 kept 12 ps.
+
 Scan has sixteen chains, balanced by location: fifteen on ``clk``, cut west
 to east from the placed flops in equal shares, and one on ``cfg_clk`` for the
 CSR (``scan_in[15]`` to ``scan_out[15]``). Once the trees are built, each
@@ -1714,3 +1741,125 @@ carry 0.35 to 1.06 fF and 118 to 240 ohm in the SS SPEF view, the rerouted
 ``csr._0351_`` 1.59 fF, and the block's worst paths and every sign-off
 figure but the wire length (+27 um) are release 1.4's.
 
+
+Release 1.6, a respin of the 900 MHz grade
+==========================================
+
+Release 1.6 builds the 900 MHz grade again from synthesis, in all masks, to
+mend two weaknesses of release 1.4's base that no metal change can reach. It
+keeps release 1.4's outline, pins and pin order, macro places, power grid,
+periods, port budgets and spare plan (47 groups in the same places and of the
+same kinds), and takes release 1.5's function unchanged: its copy of the RTL
+and testbench is release 1.5's (``grade900/`` then ``grade900_eco1/``
+patches) with a design file of its own (``grade900_respin/design.patch``,
+which names ``build/aec_900_respin/src``), so ``ID`` reads 0xAEC30304 and a
+write to a read-only register is answered SLVERR. The configuration
+``aec_900_respin`` has the limits of ``aec_900`` and goals of its own. Its
+settings (``flow/grade900_respin.tcl``) and stages
+(``flow/grade900_respin_cts.tcl``, ``flow/clock_balance.tcl``,
+``flow/grade900_respin_eco.tcl``) take effect in its build folder only
+(``grade900_respin/respin.mk``).
+
+The two causes
+--------------
+
+1. The ``clk`` tree met the project's 55 ps of skew at SS only at the chosen
+   placement seed. With the grade's stages the respin's netlist gave 79.9,
+   69.9 and 48.4 ps at seeds 1, 2 and 3. On the seed 1 layout a whole engine
+   branch (2,394 registers) came 40 ps after the other three, each branch
+   even within itself across the strip: the gate leads had hung the clock
+   pins of the engine's unpack copy gates on the engine gate's own output,
+   up to 160 um away, and the tree builder, which balances the gated branches
+   against each other only coarsely, had run before them. The earliest
+   registers were ungated ones near the trunk's end.
+2. The routed ECO referred port hold to another register than the sign-off
+   does, because the constraints pick one reference register for all the
+   corners of a session and the flow's session held two. Release 1.4 kept
+   12 ps of hold in hand for it, which cost 380 to 403 hold buffers.
+
+The fixes
+---------
+
+1. A balance of the tree's branches after the gate leads and the port
+   registers' moves, before the macro taps and the match of ``cfg_clk``
+   (section Clocking; ``flow/clock_balance.tcl``). At seed 2 it put 21 BUFx2
+   cells in front of clock gates and 46 in front of leaves (45 leaves in
+   groups), and took the skew on the placement's wires from 72.6 to 45.0 ps.
+2. A routed ECO in one session per corner with a 3 ps margin, and no hold
+   padding on the global routes (section Clocking).
+
+The trials that led to these, and those that failed (a second balance on the
+routed wires, larger leaf clusters, tap buffers for the led gates, moving
+early branches to later tree nets), are in ``runs/respin.rst``.
+
+Clock tree at three seeds
+-------------------------
+
+The same flow at placement seeds 1, 2 and 3, each to its final layout
+(``make grade900-respin-trial-clock``), timed at SS over the balanced
+registers by ``scripts/clock_report.tcl``; seed 2 is the release's own
+layout, and its line on the sign-off's parasitics is the same. The clock
+network's power is the sign-off's figure on each layout
+(``scripts/power_breakdown.py``).
+
+======================== ============ ============ ============ ==============
+Figure                   Seed 1       Seed 2       Seed 3       Release 1.5
+======================== ============ ============ ============ ==============
+clk skew at SS (ps)      38.8         44.4         46.8         44.7
+clk insertion at SS (ps) 341.3 to     344.5 to     338.8 to     318.9 to
+                         380.1        388.9        385.6        363.6
+Delay cells of the       31 / 59      21 / 46      18 / 47      none
+balance (gates / leaves)
+Clock network power (mW) 4.137        4.054        4.048        4.102
+Hold buffers             1,734        1,541        1,476        1,942
+Setup at SS (ps)         +65.9        +44.9        +62.0        +80.7
+Standard cells' power    11.397       11.273       11.247       11.376
+(mW)
+======================== ============ ============ ============ ==============
+
+The grade's stages gave 79.9, 69.9 and 48.4 ps at the same seeds. The
+insertion delay grows by about 25 ps, the price of delaying the early
+branches to the latest; the limit is 500 ps. ``cfg_clk``'s registers arrive
+369.2 to 396.2 ps at SS, matched to ``clk`` at the CSR, and the macros lead
+the registers by 24.0 to 58.1 ps at FF (at least 20 ps).
+
+The ECO's hold margin
+---------------------
+
+The routed ECO's FF session read its layout at most 1.6 ps better than the
+sign-off on the 20 worst port ends, and 0.5 ps better on the worst end of
+all, because the SS and TT sessions and the fill come after it. On the final
+layout the flow's own extraction and the sign-off's give the same slacks on
+those ends (``runs/respin.rst``, section Port hold). The margin is that
+difference rounded up, 2 ps, and 1 ps for the spread between layouts: 3 ps.
+The sign-off reads +2.5 ps at FF, +3.2 ps at SS and +3.8 ps at TT on the
+release's layout.
+
+Power
+-----
+
+The standard cells' power on the workload at TT, by kind, from the
+sign-off's own table of each instance (``make grade900-respin-power``):
+
+======================= ============== ==============
+mW                      Release 1.5    Release 1.6
+======================= ============== ==============
+flops                   4.706          4.686
+clock network           4.102          4.054
+logic                   2.333          2.322
+hold buffers            0.147          0.124
+spares and tie cells    0.088          0.088
+standard cells          11.376         11.273
+of which leakage        0.085          0.085
+======================= ============== ==============
+
+The flops take 41% of the standard cells' power and the clock network 36%;
+both follow the registers' clock pins, which the respin keeps. The balance's
+delay cells cost about 0.1 mW, and the tree around them holds 1,474 cells
+against release 1.5's 1,619, so the clock network, 1,541 cells with the
+delay cells, ends 0.05 mW lower. The 401 fewer
+hold buffers save 0.02 mW. Leakage is 1.632 mW in all, of which the twelve
+macros take 1.547 mW, so a change of threshold voltage in the standard cells
+could save under 0.08 mW; the flops' sizes share one clock pin load, so
+sizing them down saves nothing on the clock network. Neither is part of the
+respin.

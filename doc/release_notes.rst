@@ -22,6 +22,72 @@ The macros' timing views are typical only (derated by 10%) and their power
 is the specification's figure, so every figure that involves them (macro
 clock lead, power and IR drop) is an estimate.
 
+Release 1.6
+===========
+
+Release 1.6 builds the 900 MHz grade again from synthesis, in all masks, with
+release 1.5's function (``ID`` 0xAEC30304, SLVERR for a write to a read-only
+register) in release 1.4's outline, pins, macro places, power grid and spare
+plan. It mends two weaknesses of release 1.4's base at their cause: a balance
+of the clock tree's branches after the gate leads holds the ``clk`` skew
+at all three placement seeds tried, and the routed ECO times each corner in a
+session of its own, so that it refers port hold to the sign-off's register
+and keeps 3 ps of hold in hand instead of 12 (specification, section Release
+1.6, a respin of the 900 MHz grade). The integration notes, section Release
+1.6, give what the chip sees differ.
+
+Release 1.6's release run is recorded in ``runs/release.rst``. Run
+``signoff-g9r-1`` recorded its figures (``runs/signoff.csv``, name
+``aec_900_respin``) and printed SIGNOFF PASS with 28 checks. The release 1.5
+column is that of the README at release 1.5 (runs ``signoff-g9e-1`` and
+``release-6``).
+
+=================================== ========================= ================ ================
+Target (specification)              Limit                     Release 1.5      Release 1.6
+=================================== ========================= ================ ================
+Core clock period                   1.111 ns                  1.111 ns         1.111 ns
+Setup at SS, 0.63 V, 100 C          5% OCV, 40 ps; 1.6: +30   +80.7 ps         +44.9 ps
+Setup at TT                         5% OCV, 40 ps             +219.2 ps        +200.4 ps
+Setup at FF                         5% OCV, 40 ps             +287.7 ps        +281.1 ps
+Hold at FF                          8 ps uncertainty          +5.1 ps          +2.5 ps
+Hold at SS                          8 ps uncertainty          +6.0 ps          +3.2 ps
+Hold at TT                          8 ps uncertainty          +6.5 ps          +3.8 ps
+Scan shift mode                     10 ns                     setup +7.13 ns   setup +7.15 ns
+Throughput                          4.0 bins per cycle        4.00, 3.6 Gbin/s 4.00, 3.6 Gbin/s
+Latency to the first range update   at most 10 cycles         7 cycles         7 cycles
+Synthesized cells                   at most 96,000            48,507           48,507
+Static IR drop per rail             at most 3%                2.12% / 1.94%    2.12% / 1.95%
+SLVT share of instances             at most 28%               0.6%             0.8%
+Line and branch coverage            at least 90%              99.8% / 99.0%    99.8% / 99.0%
+Mutants caught                      85% of 30, 70% of 20      100% / 95%       100% / 95%
+Power, workload at TT                                         88.35 mW         88.24 mW
+Standard cells' power               1.6: at most 11.38 mW     11.38 mW         11.27 mW
+Cell area with hold buffers         1.6: at most 9,273.7 um2  9,273.7 um2      9,210.1 um2
+Hold buffers (project's own figure) 1.6: at most 1,600        1,942            1,541
+clk skew at SS (project's check)    55 ps; 1.6: at seeds 1,   44.7 ps (seed 2) 38.8, 44.4,
+                                    2 and 3                                    46.8 ps
+Macro clock lead at FF              at least 20 ps            28.7 to 54.6 ps  24.0 to 58.1 ps
+Placed instances                                              55,430           55,146
+Wire length                                                   378,821 um       364,341 um
+Cells added, moved, resized         1.5: none                 none             \-
+Nets rerouted                       1.5: at most 19           13               \-
+Masks renewed                                                 V1, M2 to M4     all
+Spare cells                                                   967, 3 in use    970, none in use
+``ID``                                                        0xAEC30304       0xAEC30304
+=================================== ========================= ================ ================
+
+Closed in release 1.6:
+
+* The ``clk`` skew held by construction at placement seeds 1, 2 and 3 of the
+  same flow (38.8, 44.4 and 46.8 ps against 79.9, 69.9 and 48.4 ps with the
+  grade's stages; ``make grade900-respin-trial-clock``).
+* Port hold timed with the sign-off's reference register at each corner,
+  within 0.00 ps of the sign-off on the 20 worst port ends at FF (``make
+  grade900-respin-port-hold``), and a hold margin of 3 ps derived from the
+  measured difference.
+* The standard cells' power on the workload by kind, for releases 1.5 and
+  1.6 (``make grade900-respin-power``).
+
 Release 1.5
 ===========
 

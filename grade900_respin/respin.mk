@@ -178,7 +178,7 @@ grade900-respin-views: grade900-respin $(VIEW_DIR)/aec.lef $(G9E_VIEW_FILES)
 # Port hold at FF as the respin's routed ECO times it (one corner a session) and as release 1.4's flow did (the
 # slow and fast corners in one session), both on the sign-off's SPEF, against the sign-off's own table: the
 # one-corner session must agree within 0.5 ps on the 20 worst port ends. The two-corner table is reported beside
-# it, and is expected to fail the same comparison.
+# it (0.87 ps on release 1.5's layout, where it picks a register 0.9 ps away; runs/respin.rst).
 RSP_PORT_HOLD = $(RSP_ENV) openroad -no_init -threads 4 -exit scripts/port_hold_paths.tcl
 .PHONY: grade900-respin-port-hold
 grade900-respin-port-hold: $(RSP_DIR)/final/aec_final.def $(RSP_REACH_SPEF) scripts/port_hold_paths.tcl \
@@ -215,6 +215,53 @@ grade900-respin-signoff: grade900-respin
 			grade900-respin-clock-report grade900-respin-port-hold grade900-respin-power \
 			grade900-respin-trial-clock || status=1; \
 		exit $$status
+
+# The comparison and the power breakdown must fail on bad input. Synthetic tables: 20 port ends that agree pass;
+# one end 1 ps off, an end missing from the flow's table and an unread line fail. A power table whose kinds do not
+# add up to the run's figure, and one with a cut line, fail.
+PROBE_RESPIN := build/probe/respin
+.PHONY: respin-scripts-probe
+respin-scripts-probe: scripts/port_hold_compare.py scripts/power_breakdown.py
+	@rm -rf $(PROBE_RESPIN) && mkdir -p $(PROBE_RESPIN)/run/power
+	@python3 -c 'import sys; d = sys.argv[1]; \
+	  s = open(d + "/sta.tsv", "w"); f = open(d + "/flow.tsv", "w"); \
+	  s.write("reference\tclk\tr/CLK\t0.2\n"); \
+	  [(s.write(f"slack\tmin\thold\t0\t{0.003 + i / 1e4:.6f}\tu{i}/D\tp[{i}]\n"), \
+	    f.write(f"u{i}/D\tp[{i}]\t{3 + i / 10:.4f}\n")) for i in range(25)]' $(PROBE_RESPIN)
+	@python3 scripts/port_hold_compare.py --signoff $(PROBE_RESPIN)/sta.tsv --flow $(PROBE_RESPIN)/flow.tsv \
+		> $(PROBE_RESPIN)/same.log || { cat $(PROBE_RESPIN)/same.log; echo "$@: equal tables failed"; exit 1; }
+	@sed 's/^u3\/D\tp\[3\]\t3.3000/u3\/D\tp[3]\t4.3000/' $(PROBE_RESPIN)/flow.tsv > $(PROBE_RESPIN)/off.tsv
+	@! python3 scripts/port_hold_compare.py --signoff $(PROBE_RESPIN)/sta.tsv --flow $(PROBE_RESPIN)/off.tsv \
+		> $(PROBE_RESPIN)/off.log || { echo "$@: an end 1 ps off passed"; exit 1; }
+	@grep -q "u3/D .*+1.00  over" $(PROBE_RESPIN)/off.log
+	@grep -v "^u5/D" $(PROBE_RESPIN)/flow.tsv > $(PROBE_RESPIN)/missing.tsv
+	@! python3 scripts/port_hold_compare.py --signoff $(PROBE_RESPIN)/sta.tsv --flow $(PROBE_RESPIN)/missing.tsv \
+		> $(PROBE_RESPIN)/missing.log || { echo "$@: a missing end passed"; exit 1; }
+	@grep -q "FAIL u5/D (from p\[5\]) is not in the flow's table" $(PROBE_RESPIN)/missing.log
+	@{ cat $(PROBE_RESPIN)/flow.tsv; echo "cut"; } > $(PROBE_RESPIN)/cut.tsv
+	@! python3 scripts/port_hold_compare.py --signoff $(PROBE_RESPIN)/sta.tsv --flow $(PROBE_RESPIN)/cut.tsv \
+		> $(PROBE_RESPIN)/cut.log 2>&1 || { echo "$@: an unread line passed"; exit 1; }
+	@printf '%s\n' "GROUP sequential r" "GROUP clock b" > $(PROBE_RESPIN)/run/power/clocks.log
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(PROBE_RESPIN)/run/power/instances.tsv
+	@printf '%s\t%s\t%s\t%s\t%s\t%s\n' r SDFHx1_ASAP7_75t_L 0.001 0.0005 0.0 0.0015 \
+		b BUFx4_ASAP7_75t_L 0.002 0.001 0.0 0.003 hold1 BUFx2_ASAP7_75t_L 0.0001 0.0 0.0 0.0001 \
+		>> $(PROBE_RESPIN)/run/power/instances.tsv
+	@echo '{"figures": {"power_mw": 14.6, "macro_power_mw": 10.0, "leakage_power_mw": 0.0}}' \
+		> $(PROBE_RESPIN)/run/report.json
+	@python3 scripts/power_breakdown.py --run p=$(PROBE_RESPIN)/run > $(PROBE_RESPIN)/power.log \
+		|| { cat $(PROBE_RESPIN)/power.log; echo "$@: a table that adds up failed"; exit 1; }
+	@sed -i 's/"power_mw": 14.6/"power_mw": 15.6/' $(PROBE_RESPIN)/run/report.json
+	@! python3 scripts/power_breakdown.py --run p=$(PROBE_RESPIN)/run > $(PROBE_RESPIN)/sum.log 2>&1 \
+		|| { echo "$@: kinds that do not add up passed"; exit 1; }
+	@grep -q "FAIL .*the kinds add up to 4.600 mW, the run reports 5.600 mW" $(PROBE_RESPIN)/sum.log
+	@sed -i 's/"power_mw": 15.6/"power_mw": 14.6/' $(PROBE_RESPIN)/run/report.json
+	@echo "cut" >> $(PROBE_RESPIN)/run/power/instances.tsv
+	@! python3 scripts/power_breakdown.py --run p=$(PROBE_RESPIN)/run > $(PROBE_RESPIN)/cut_power.log 2>&1 \
+		|| { echo "$@: a cut line passed"; exit 1; }
+	@echo "$@: equal port tables pass, an end 1 ps off, a missing end and an unread line fail; a power table" \
+		"that adds up passes, one that does not and one with a cut line fail"
+
+ci:: respin-scripts-probe
 
 endif
 

@@ -175,6 +175,7 @@ release 1.5, sign-off's SPEF                        FF alone         0.00 ps
 release 1.5, sign-off's SPEF                        slow and fast    0.87 ps
                                                                      (fails)
 f seed 2, sign-off's SPEF                           FF alone         0.00 ps
+f seed 2, sign-off's SPEF                           slow and fast    0.11 ps
 f seed 2, the final stage's own extraction          FF alone         0.00 ps
 f seed 2, the routed ECO's own extraction after its FF alone         1.60 ps
 FF round (before the SS and TT sessions and fill)
@@ -182,7 +183,10 @@ FF round (before the SS and TT sessions and fill)
 
 In one-corner sessions the flow picks the sign-off's reference register
 (``engine[2].core.u_front.u_neighbor.word_valid[56]`` for ``clk`` at FF on
-f's seed 2 layout). The routed ECO's FF session timed its layout before its
+f's seed 2 layout, which is the release's). A two-corner session picks
+another one, on release 1.5's layout 0.9 ps away and on the respin's
+(``engine[2].core.u_front.u_binarizer.slot[6]``) 0.1 ps away, so how far
+it lands depends on the layout; release 1.4's flow had it 6 ps away. The routed ECO's FF session timed its layout before its
 own repair and before the fill, 1.6 ps from the sign-off at most on the 20
 worst port ends and 0.5 ps on the worst end of all (+3.06 against
 +2.52 ps). The ECO's hold margin of 3 ps covers that difference with 1.4 ps

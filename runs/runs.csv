@@ -78,3 +78,12 @@ g9e-try1,6881693 with the old testbench,sign-off of the change with --only logic
 g9e-faults,2bdce48,faults check of aec_900_eco1: 3 of 3 caught by the bench,4,,,,,,,,eco900.rst
 signoff-g9e-1,57d86cf,whole sign-off of release 1.5 with --record: SIGNOFF PASS aec_900_eco1 (30 checks; record rows aec_900_eco1 written); own checks pass,4,48507,9273.7,80.7,0.0,5.1,0,0,eco900.rst
 release-6,f5bf5aa,make signoff then signoff run --release of aec_900_eco1 and aec_900 side by side and aec_eco1 and aec side by side from a clean clone: SIGNOFF PASS (31; 29; 30; 29 checks); release 1.1 1.2 and 1.4 checksums reproduced; release 1.5 checksums of signoff-g9e-1 (a first start on d437185 stopped in make signoff on a missing prerequisite),4,48507,9273.7,80.7,0.0,5.1,0,0,release.rst
+r16-stock,4d64d94,respin copy with the grade's stages at placement seeds 1 2 3 (4 threads; again on 8 threads as r16-stock8 with the same figures): clk skew at SS 79.9 69.9 48.4 ps; hold buffers after routing 3245 1903 2648,4,48507,,,,,,,respin.rst
+r16-t1-t5,4d64d94,balance trials t1 to t5 at seeds 1 2 3: t5 (branches after the gate leads with a fixed aim) routed skew 49.1 34.9 40.8 ps,4,48507,,,,,,,respin.rst
+r16-a,4d64d94,t5 with a routed balance and the per-corner routed ECO (3 ps) at seeds 1 2 3: hold buffers 2048 2082 1641; sign-off setup SS 26.2 45.3 95.0 ps; standard cells 11.73 11.57 11.59 mW,4,48507,,45.3,0.0,1.5,0,0,respin.rst
+r16-b,4d64d94,as r16-a without hold padding on the global routes: skew 34.1 31.9 38.3 ps; hold buffers 1859 1620 1691; standard cells 11.73 11.55 11.62 mW,4,48507,,37.6,0.0,0.9,0,0,respin.rst
+r16-c,4d64d94,as r16-b with leaf clusters of 32 and BUFx2 delay cells: hold buffers 1161 1891 2063; placement skew 116 ps at seed 3; dropped,4,48507,,,,,,,respin.rst
+r16-d,4d64d94,as r16-b with a tap buffer for each led gate: copy gates 20 ps late of their lead; hold buffers 3378 2513 1529; dropped,4,48507,,,,,,,respin.rst
+r16-e,4d64d94,t5 without the routed balance and with early branches moved to later tree nets: routed skew 69.1 52.5 40.9 ps; dropped,4,48507,,,,,,,respin.rst
+r16-f,4d64d94,t5 without the routed balance or hold padding on the global routes; BUFx2 delay cells; early leaves delayed in groups: skew 38.8 44.4 46.8 ps; hold buffers 1734 1541 1476; setup SS 65.9 44.9 62.0 ps; standard cells 11.40 11.27 11.25 mW,4,48507,,44.9,0.0,2.5,0,0,respin.rst
+signoff-g9r-1,4d64d94,whole sign-off of release 1.6 with --record: SIGNOFF PASS aec_900_respin (28 checks; record rows aec_900_respin written); own checks pass,4,48507,9210.1,44.9,0.0,2.5,0,0,respin.rst

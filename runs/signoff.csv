@@ -45,6 +45,22 @@ aec_900_eco1,setup_slack_ns,0.080711
 aec_900_eco1,synth_cells,48507
 aec_900_eco1,timed_endpoints,59628
 aec_900_eco1,wire_length_um,378821
+aec_900_respin,bench_bins_per_cycle,4
+aec_900_respin,bench_latency_max_cycles,7
+aec_900_respin,cell_area_um2,9210.05
+aec_900_respin,core_area_um2,23565.5
+aec_900_respin,die_area_um2,25264.7
+aec_900_respin,excepted_endpoints,5824
+aec_900_respin,exceptions,12
+aec_900_respin,hold_slack_ns,0.002518
+aec_900_respin,max_delays_ns,13.333
+aec_900_respin,period_ns,1.111
+aec_900_respin,power_mw,88.2444
+aec_900_respin,setup_slack_ns,0.044854
+aec_900_respin,standard_cells_power_mw,11.2732
+aec_900_respin,synth_cells,48507
+aec_900_respin,timed_endpoints,59628
+aec_900_respin,wire_length_um,364341
 aec_eco1,bench_bins_per_cycle,4
 aec_eco1,bench_latency_max_cycles,7
 aec_eco1,cell_area_um2,9050.48
