@@ -216,6 +216,16 @@ grade900-respin-signoff: grade900-respin
 			grade900-respin-trial-clock || status=1; \
 		exit $$status
 
+# Hand-off views of the respin for the chip, committed compressed under handoff/aec_900_respin with their
+# checksums: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode (make grade900-respin-views builds them)
+RSP_HANDOFF := handoff/aec_900_respin
+.PHONY: grade900-respin-handoff
+grade900-respin-handoff: grade900-respin-views
+	@mkdir -p $(RSP_HANDOFF)
+	@for file in $(VIEW_FILES); do xz -T4 -6 -c $(RSP_DIR)/views/$$file > $(RSP_HANDOFF)/$$file.xz || exit 1; done
+	@cd $(RSP_DIR)/views && sha256sum $(VIEW_FILES) > $(CURDIR)/$(RSP_HANDOFF)/SHA256SUMS
+	@echo "grade900-respin-handoff: `ls $(RSP_HANDOFF) | wc -l` files in $(RSP_HANDOFF)"
+
 # The comparison and the power breakdown must fail on bad input. Synthetic tables: 20 port ends that agree pass;
 # one end 1 ps off, an end missing from the flow's table and an unread line fail. A power table whose kinds do not
 # add up to the run's figure, and one with a cut line, fail.
