@@ -191,3 +191,38 @@ own repair and before the fill, 1.6 ps from the sign-off at most on the 20
 worst port ends and 0.5 ps on the worst end of all (+3.06 against
 +2.52 ps). The ECO's hold margin of 3 ps covers that difference with 1.4 ps
 to spare (specification, section Clocking).
+
+Spares
+======
+
+The respin keeps release 1.4's spare plan (``flow/grade900.tcl``): the same
+970 instances under the same names and masters, 47 groups in the same units.
+The spare stage places each group among its unit's cells after global
+placement, so the groups follow the respin's placement: against release
+1.4's final DEF their centres moved by 4.9 um at the median and by 66.7 um
+at most (``engine3_binarizer_1``; 27.1 um for ``engine2_packer_0``, 17.6 um
+for ``engine1_packer_0``). The spare check (regions, ties, open outputs,
+clocks, scan, pin access) and the dont-touch check pass on the final layout
+(``make grade900-respin-spares``, ``grade900-respin-dont-touch``).
+
+The reach table on the sign-off's SS parasitics (``make
+grade900-respin-spare-reach``) leaves negative setup slack for some kinds in
+6 of its 28 groups, where release 1.4 left none: the monitor's spare flop
+(-13.4 ps), the intake's AO22x1, XOR2x2 and spare flop (-5.9, -17.5 and
+-30.5 ps) and the coders' of engines 0 to 3. The respin keeps +44.9 ps of
+setup at SS against release 1.4's +80.7 ps, so a fix through those spares
+has less to spend.
+
+Equivalence
+===========
+
+``make grade900-respin-equivalence`` proves the respin's synthesis equal to
+release 1.5's patched RTL (the copy's RTL is compared byte for byte first)
+and its placed and final netlists equal to that synthesis register by
+register (``registers: paired``, scan_en held at 0); all three exit 0. The
+proof against the RTL runs with registers free (``mode: replace``), as for
+every earlier release: with ``registers: paired`` eqcheck gave no answer
+(exit 2, ``unmatched-registers axi_arready differs, with registers that no
+name pairs``), because synthesis leaves registers whose names no longer pair
+with the RTL's. The sign-off's own equiv check pairs all 14,352 registers of
+the final netlist with the synthesized one.
