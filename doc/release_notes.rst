@@ -36,7 +36,13 @@ and keeps 3 ps of hold in hand instead of 12 (specification, section Release
 1.6, a respin of the 900 MHz grade). The integration notes, section Release
 1.6, give what the chip sees differ.
 
-Release 1.6's release run is recorded in ``runs/release.rst``. Run
+Release 1.6 is commit 16cb0f0, signed off by its release run ``release-7``.
+``make signoff`` from a clean checkout with ``build/`` empty built and signed
+off releases 1.1, 1.2, 1.4 and 1.5 with their earlier checksums, then built
+the respin and ran its sign-off, own checks and three-seed clock trial, and
+exited 0 after 122 minutes. The release runs printed SIGNOFF PASS for
+``aec_900_respin`` (29 checks), ``aec_900_eco1`` (31), ``aec_900`` (29),
+``aec_eco1`` (30) and ``aec`` (29); the record is in ``runs/release.rst``. Run
 ``signoff-g9r-1`` recorded its figures (``runs/signoff.csv``, name
 ``aec_900_respin``) and printed SIGNOFF PASS with 28 checks. The release 1.5
 column is that of the README at release 1.5 (runs ``signoff-g9e-1`` and

@@ -2,6 +2,86 @@
 Releases
 ===========
 
+Release 1.6
+===========
+
+Release 1.6 is commit 16cb0f0. Its release run ``release-7`` started from a
+clean clone of that commit beside the locked files, with ``build/`` a link to
+an empty folder, and ran at the pinned 8 threads of ``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec.toml --release --out build/signoff/release_aec
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec_900.toml --release --out build/signoff/release_g900
+    signoff run signoff/aec_900_respin.toml --release --out build/signoff/release_respin
+    signoff run signoff/aec_900_eco1.toml --release --out build/signoff/release_g9e
+
+Each release run of an earlier configuration started as soon as ``make
+signoff`` had printed that configuration's verdict, beside it, so that no
+more than two sign-off runs shared the machine; the respin's and release
+1.5's ran side by side once ``make signoff`` had ended.
+
+``signoff lock`` passed in the clone before the build, with
+``signoff/aec_900_respin.limits.toml`` among the locked files. ``make
+signoff`` built and signed off releases 1.1, 1.2, 1.4 and 1.5 as in
+``release-6``, then made the respin's copy, built it from synthesis to GDS,
+ran the whole sign-off of ``signoff/aec_900_respin.toml`` and the respin's
+own checks (equivalence, scan, four-state, views, LEF against release 1.1's,
+Liberty against release 1.5's built in the same run, macros against release
+1.2's, spare check, spares' reach, dont-touch, clock report, port hold
+comparison, power breakdown, and the three-seed clock trial), and exited 0
+after 122 minutes. Its exit code was read by attaching ``strace`` to the make
+process (``+++ exited with 0 +++``), since the shell that started it had
+been stopped by mistake when the release runs were rearranged; its log has
+no make error line. Its five verdicts::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS aec_900_respin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs judged the five layouts again with the release bars and
+nothing in ``signoff/pending`` (``runs/excerpts/release_7.txt``)::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS aec_900_respin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole run took 123 minutes. The final DEF, netlist and GDS came out
+with these SHA-256 checksums (first eight digits), those of releases 1.1,
+1.2, 1.4 and 1.5 equal to ``release-2``'s, ``release-3``'s, ``release-5``'s
+and ``release-6``'s, and release 1.6's equal to the build that
+``signoff-g9r-1`` recorded and to the GDS of the committed hand-off views:
+
+=========== ========== ========== ==========
+Release     DEF        Netlist    GDS
+=========== ========== ========== ==========
+1.1         d60acc68   7383ef94   44aac06f
+1.2         c8b8f21d   d3d25beb   b3e726dd
+1.4         c104d416   f087aa86   d10b577a
+1.5         a90c6577   031790eb   5018c621
+1.6         8e17d61b   32f21fcb   e84d64c9
+=========== ========== ========== ==========
+
+The three-seed clock trial in ``make signoff`` gave 38.8, 44.4 and 46.8 ps
+of ``clk`` skew at SS, as in run ``r16-f``. Continuous integration
+(``.ci/run`` in a clean clone with an empty ``HOME``) passed on 57da41f in
+15 minutes, with the respin's front checks, its flow through global
+placement, equivalence, early run, floorplan and spare checks and the new
+probes; the later commits add run records only.
+
+A first start of this run, on commit 57da41f (the same flow and
+configurations; the later commits add run records and README lines only),
+ran three sign-off runs at once beside ``make signoff``, and the machine's
+memory ran out: the kernel stopped release 1.2's sign-off inside ``make
+signoff`` (``Killed ... signoff run signoff/aec_eco1.toml``, exit 137) and
+its release run. Release 1.1 had printed SIGNOFF PASS in both. The run was
+stopped and started again from a new clone with at most two sign-off runs at
+once; nothing of the first start was kept.
+
 Release 1.5
 ===========
 

@@ -87,3 +87,4 @@ r16-d,4d64d94,as r16-b with a tap buffer for each led gate: copy gates 20 ps lat
 r16-e,4d64d94,t5 without the routed balance and with early branches moved to later tree nets: routed skew 69.1 52.5 40.9 ps; dropped,4,48507,,,,,,,respin.rst
 r16-f,4d64d94,t5 without the routed balance or hold padding on the global routes; BUFx2 delay cells; early leaves delayed in groups: skew 38.8 44.4 46.8 ps; hold buffers 1734 1541 1476; setup SS 65.9 44.9 62.0 ps; standard cells 11.40 11.27 11.25 mW,4,48507,,44.9,0.0,2.5,0,0,respin.rst
 signoff-g9r-1,4d64d94,whole sign-off of release 1.6 with --record: SIGNOFF PASS aec_900_respin (28 checks; record rows aec_900_respin written); own checks pass,4,48507,9210.1,44.9,0.0,2.5,0,0,respin.rst
+release-7,16cb0f0,make signoff then signoff run --release of aec aec_eco1 aec_900 aec_900_eco1 and aec_900_respin from a clean clone (each beside make signoff once signed off there): SIGNOFF PASS (29; 30; 29; 31; 29 checks); release 1.1 1.2 1.4 and 1.5 checksums reproduced; release 1.6 checksums of signoff-g9r-1 (a first start on 57da41f ran out of memory with three sign-off runs at once),4,48507,9210.1,44.9,0.0,2.5,0,0,release.rst
