@@ -71,7 +71,9 @@ of ``clk`` skew at SS, as in run ``r16-f``. Continuous integration
 (``.ci/run`` in a clean clone with an empty ``HOME``) passed on 57da41f in
 15 minutes, with the respin's front checks, its flow through global
 placement, equivalence, early run, floorplan and spare checks and the new
-probes; the later commits add run records only.
+probes; the later commits add run records only. The release commit's README
+named its own commit as ``RELEASE_COMMIT``, a placeholder left in; the record
+commit after it names 16cb0f0.
 
 A first start of this run, on commit 57da41f (the same flow and
 configurations; the later commits add run records and README lines only),
