@@ -618,7 +618,8 @@ The syntax neighbor must:
   but one busy engine then blocks the link for all the others and the block
   falls well short of 4 bins per cycle;
 * never reuse a tag while it is busy, that is from the acceptance of its first
-  beat until its ``bs_last`` word has left on the bitstream link. No output
+  beat until its ``bs_last`` word has left on the bitstream link. A first beat
+  with that tag may be accepted from the cycle after that transfer. No output
   of the block shows when a tag is free again;
 * send a patch again from its first beat if it was cut by a core reset. Its
   remaining beats are dropped by the block.

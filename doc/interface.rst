@@ -141,17 +141,19 @@ way.
 Busy tags
 ---------
 
-A tag is busy from the acceptance of its first beat until its ``bs_last``
-word has been transferred on the bitstream link. The tag of a patch dropped
-for ``DISABLED`` or ``NO_ENGINE`` has no ``bs_last`` word. It is busy while it
-holds a discard slot, that is until its last beat is accepted, and not at all
-if it found no free slot. ``rst_n`` frees every tag. The neighbor must not
-reuse a busy tag. A first beat with a busy tag is dropped, counted in
-``DROPPED`` and flagged as ``TAG_REUSE``, whether an engine is free or not,
-and whatever the enable. The dropped beat
-has no other effect (its ``syn_last`` does not end the patch that holds the
-tag). Later beats with that tag are then handled by the rules above, so the
-patch that holds the tag keeps them while it is open.
+A tag is busy from the acceptance of its first beat until its ``bs_last`` word
+has been transferred on the bitstream link. It is free for a first beat
+accepted from the cycle after that transfer. The busy test is made when the
+beat is decided, so a first beat that waits in the skid register until then is
+bound. The tag of a patch dropped for ``DISABLED`` or ``NO_ENGINE`` has no
+``bs_last`` word. It is busy while it holds a discard slot, that is until its
+last beat is accepted, and not at all if it found no free slot. ``rst_n``
+frees every tag. The neighbor must not reuse a busy tag. A first beat with a
+busy tag is dropped, counted in ``DROPPED`` and flagged as ``TAG_REUSE``,
+whether an engine is free or not, and whatever the enable. The dropped beat
+changes no binding or slot (its ``syn_last`` does not end the patch that holds
+the tag). Later beats with that tag are then handled by the rules above, so
+the patch that holds the tag keeps them while it is open.
 
 A dropped beat is not unpacked, so its slots set neither ``BAD_KIND`` nor
 ``OUTSIDE``.
@@ -216,8 +218,10 @@ link block, and every engine can be fed at full rate. A neighbor may ignore
 
 ``syn_ready`` comes from a flop and does not depend on ``syn_valid``, so a
 beat may be withdrawn or changed while ``syn_ready`` is 0. ``syn_room`` and
-``syn_next`` are registered and account for every beat accepted before the
-current cycle. While no engine is free, ``syn_next`` still names an engine,
+``syn_next`` are registered and count a beat when it enters the head
+register. So ``syn_next`` is exact in every cycle in which ``syn_ready`` is 1.
+While ``syn_ready`` is 0 it may leave out the beat that waits in the skid
+register. While no engine is free, ``syn_next`` still names an engine,
 the one after the engine bound last in round-robin order, although it is
 bound.
 
@@ -227,6 +231,10 @@ which it is dropped, ``syn_room`` is 0 for every engine and ``syn_next``
 names the engine after the one bound last, as above. From the next cycle on
 both show the binding table as it is, which the drop has not changed. A beat
 offered in the cycle of the drop is still accepted when ``syn_ready`` is 1.
+
+A first beat with a busy tag is looked ahead as one that binds, so in the
+cycle in which it is dropped ``syn_next`` and ``syn_room`` show the binding
+table as if it had bound. From the next cycle on both show the table as it is.
 
 In releases 1.0 and 1.1 such a first beat was not dropped. It waited in the
 head register until a last beat freed an engine, but every last beat behind
@@ -332,16 +340,18 @@ reset. The bytes of a last word beyond ``bs_bytes`` are 0.
 AXI4-Lite target
 ================
 
-The target handles one access at a time. A write's address and data may
-arrive in either order, and its response follows both. When a read and a write
-are both ready in one cycle, the write is taken first, so the read returns the
-written value. A write is in progress from the cycle in which both its
-address and its data are held until its response is taken, and a read from
-the cycle in which its address is taken until its data is taken. Only one
-access is in progress at a time. A new write address or data is accepted only
-after the previous write's response has been taken, and a new read address
-only after the previous read's data has been taken. A read whose address is
-taken while a write still lacks its address or its data goes first.
+Each channel holds one request. A write's address and data may arrive in
+either order, and its response follows both. A new write address or data is
+taken only after the previous write's response has been taken, and a new read
+address only after the previous read's data has been taken, so a read address
+can be taken while a write response is owed, and the reverse. The target
+carries out one held access at a time, and the next only after the response of
+the last has been taken, so ``axi_bvalid`` and ``axi_rvalid`` are never 1
+together. A write whose address and data are both held goes before a held
+read. So when a write address, write data and a read address are offered in
+one cycle, all three are taken, and the read returns the written value. A read
+whose address is taken while a write still lacks its address or its data goes
+first.
 
 A read of a listed register returns OKAY, and a write to a register of type
 RW, WO or W1C returns OKAY. A write to a listed read-only register (``ID``,
@@ -353,7 +363,8 @@ Any access to an address that is not listed returns SLVERR, and a read of it
 returns 0. Address bits 1:0 are ignored. An access
 whose address was accepted before ``cfg_rst_n`` asserts gets no response. A
 write to ``CTRL`` or ``COMMIT`` applies to every first beat accepted after its
-write response.
+write response. A first beat accepted before that response takes the old or
+the new value, whole. Which one is free.
 
 Registers
 =========
@@ -388,7 +399,9 @@ Offset Name           Type Reset       Fields
 0x104  WINDOW_BINS    RO   0x00000000  engine e: bins coded in the window
 0x108  LATENCY        RO   0x00000000  engine e: [7:0] last, [15:8] max
 0x10C  STATE          RO   0x00000200  engine e: [7:0] bound tag (0 when not bound), [8] bound,
-                                       [9] idle
+                                       [9] idle: no beat, element or bin in the
+                                       engine (words may wait in its output
+                                       FIFO)
 ====== ============== ==== =========== =============================================
 
 With four engines ``ID`` reads 0xAEC30304 in release 1.5. Releases 1.2 to
@@ -403,9 +416,9 @@ section Latency. The reset value of ``ACTIVE`` is the reset geometry (width 2048
 The geometry is staged. ``WIDTH``, ``HEIGHT`` and ``CTU`` have no effect until
 a write of 1 to ``COMMIT`` copies all three to ``ACTIVE`` together. A width or
 height of 0 is taken as 1, a width above 2048 as 2048 and a height above 1024
-as 1024. Because a patch takes the active geometry at binding, a patch that
-starts between two configuration writes takes either the old or the new
-geometry, never a mix.
+as 1024. ``WIDTH`` and ``HEIGHT`` store the clamped value. Because a patch
+takes the active geometry at binding, a patch that starts between two
+configuration writes takes either the old or the new geometry, never a mix.
 
 Counters, the latency monitors and the error bits are kept in the ``clk``
 domain, in the unit that sees the event, and the CSR reads them through one
@@ -498,7 +511,9 @@ table, so a first beat binds to engine 0, and ``NO_ENGINE`` cannot occur
 before ``NUM_ENGINES`` patches are open again. While the core is in reset
 the CSR answers reads of the core-domain status registers (``ERROR``,
 ``DROPPED``, ``WINDOW_CYCLES`` and the engine registers) with their reset
-values, and configuration writes complete.
+values, and configuration writes complete. The CSR samples the status on
+``clk`` while a read is held, so a read whose address is taken before the
+internal reset acts may return the value from before it.
 
 Configuration reset alone
 -------------------------
@@ -510,8 +525,12 @@ Because the enable resets to 0, every patch whose first beat is bound after
 the reset is dropped whole and flagged as ``DISABLED``, until software
 enables the block again. This holds in the first cycle after the reset ends
 as well: a first beat accepted then is dropped for ``DISABLED``, before any
-test for a free engine, so it cannot set ``NO_ENGINE``. Status and monitors
-are kept in the core domain and are not affected. The error bits, bit 5
+test for a free engine, so it cannot set ``NO_ENGINE``. The enable and
+``ACTIVE`` take their reset values at ``cfg_clk`` edge ``k+3``, and the
+intake's copy follows one ``clk`` cycle later. A first beat accepted up to the
+``clk`` edge after edge ``k+3`` is still bound with the enable and geometry
+from before the reset. Status and monitors are kept in the core domain and
+are not affected. The error bits, bit 5
 included, and ``DROPPED`` keep their values, and the CSR's clear strobes reset
 to 0. While the configuration domain is in reset, the AXI4-Lite handshake
 outputs are 0, so no access is taken. An access in the first cycle after the
@@ -547,9 +566,12 @@ discard slot taken                              beats are dropped as ``UNBOUND``
 Words of several engines ready for the merge    Round robin over the engines with a word
                                                 ready. Between patches the order is free,
                                                 within a patch it is fixed.
-AXI4-Lite read and write ready in one cycle     The write is taken first.
-CSR read of core status while ``rst_n`` holds   Reset values.
-the core in reset
+AXI4-Lite write and read offered in one cycle   All three channels are taken. The write is
+                                                carried out first, so the read returns the
+                                                written value.
+CSR read of core status while ``rst_n`` holds   Reset values, for a read whose address is
+the core in reset                               taken once the internal reset acts (section
+                                                Core reset alone).
 CSR access while ``cfg_rst_n`` holds the        Not taken (handshakes 0).
 configuration domain in reset
 ``COMMIT`` in the same cycle as a binding       The patch takes the old or the new geometry,

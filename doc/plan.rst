@@ -369,11 +369,11 @@ Throughput
 
 Each engine codes one bin per cycle, so four engines code 3.2 Gbin/s at
 800 MHz. The monitors measure this over a window. The window opens in the
-cycle in which the last engine codes its first bin after a monitor clear, and
-closes after the cycle in which an engine first codes the terminate bin that
-ends a patch. ``WINDOW_CYCLES`` counts its cycles and each engine's
-``WINDOW_BINS`` its bins in it, so a cycle in which an engine starves counts
-against it. The throughput is the sum of ``WINDOW_BINS`` over
+cycle in which the last engine codes its first bin after ``rst_n`` or a
+monitor clear, and closes after the first cycle, once it is open, in which an
+engine codes the terminate bin that ends a patch. ``WINDOW_CYCLES`` counts
+its cycles and each engine's ``WINDOW_BINS`` its bins in it, so a cycle in
+which an engine starves counts against it. The throughput is the sum of ``WINDOW_BINS`` over
 ``WINDOW_CYCLES``.
 
 Clock gating
