@@ -90,10 +90,12 @@ $(ECO_VIEWS)/aec_%.lib $(ECO_VIEWS)/aec_%.spef: $(ECO_FINAL)/aec_final.def $(VIE
 	VIEW=corner CORNER=$* MODEL_SDC=$(VIEW_MODEL_SDC) $(ECO_VIEW_RUN) > $(ECO_LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/views_$*.log; exit 1; }
 
-$(ECO_VIEWS)/aec_func.sdc $(ECO_VIEWS)/aec_shift.sdc: $(ECO_VIEWS)/aec_%.sdc: $(ECO_VIEWS)/aec_SS.spef \
-		constraints/%.sdc flow/views.tcl
-	VIEW=sdc MODE=$* $(ECO_VIEW_RUN) > $(ECO_LOGS)/views_$*_sdc.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/views_$*_sdc.log; exit 1; }
+$(ECO_VIEWS)/aec_func_%.sdc: $(ECO_VIEWS)/aec_%.spef constraints/func.sdc flow/views.tcl
+	VIEW=sdc MODE=func CORNER=$* $(ECO_VIEW_RUN) > $(ECO_LOGS)/views_func_$*_sdc.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/views_func_$*_sdc.log; exit 1; }
+$(ECO_VIEWS)/aec_shift_%.sdc: $(ECO_VIEWS)/aec_%.spef constraints/shift.sdc flow/views.tcl
+	VIEW=sdc MODE=shift CORNER=$* $(ECO_VIEW_RUN) > $(ECO_LOGS)/views_shift_$*_sdc.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/views_shift_$*_sdc.log; exit 1; }
 
 # Hold buffers by class on the ECO's final database
 .PHONY: eco1-hold-report

@@ -130,6 +130,7 @@ G9E_VIEW_RUN = $(GRADE_ENV) THREADS=$(VIEW_THREADS) RESULT_DIR=$(G9E_DIR) VIEW_D
 G9E_VIEW_FILES := $(addprefix $(G9E_VIEWS)/,$(VIEW_FILES))
 grade900-eco1-views: $(G9E_VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --dir $(G9E_VIEWS) $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-view-timing VIEW_TIMING_DIR=$(G9E_VIEWS) VIEW_TIMING_LOGS=$(G9E_LOGS)
 
 $(G9E_VIEWS)/aec.gds: $(G9E_FINAL)/aec_final.gds
 	mkdir -p $(@D) && cp $< $@
@@ -140,10 +141,12 @@ $(G9E_VIEWS)/aec.lef: $(G9E_FINAL)/aec_final.def flow/views.tcl
 $(G9E_VIEWS)/aec_%.lib $(G9E_VIEWS)/aec_%.spef: $(G9E_FINAL)/aec_final.def $(G9E_DIR)/view_model.sdc flow/views.tcl
 	VIEW=corner CORNER=$* MODEL_SDC=$(G9E_DIR)/view_model.sdc $(G9E_VIEW_RUN) > $(G9E_LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(G9E_LOGS)/views_$*.log; exit 1; }
-$(G9E_VIEWS)/aec_func.sdc $(G9E_VIEWS)/aec_shift.sdc: $(G9E_VIEWS)/aec_%.sdc: $(G9E_VIEWS)/aec_SS.spef \
-		constraints/%.sdc flow/views.tcl
-	VIEW=sdc MODE=$* $(G9E_VIEW_RUN) > $(G9E_LOGS)/views_$*_sdc.log 2>&1 \
-		|| { tail -20 $(G9E_LOGS)/views_$*_sdc.log; exit 1; }
+$(G9E_VIEWS)/aec_func_%.sdc: $(G9E_VIEWS)/aec_%.spef constraints/func.sdc flow/views.tcl
+	VIEW=sdc MODE=func CORNER=$* $(G9E_VIEW_RUN) > $(G9E_LOGS)/views_func_$*_sdc.log 2>&1 \
+		|| { tail -20 $(G9E_LOGS)/views_func_$*_sdc.log; exit 1; }
+$(G9E_VIEWS)/aec_shift_%.sdc: $(G9E_VIEWS)/aec_%.spef constraints/shift.sdc flow/views.tcl
+	VIEW=sdc MODE=shift CORNER=$* $(G9E_VIEW_RUN) > $(G9E_LOGS)/views_shift_$*_sdc.log 2>&1 \
+		|| { tail -20 $(G9E_LOGS)/views_shift_$*_sdc.log; exit 1; }
 $(G9E_DIR)/view_model.sdc: constraints/func.sdc
 	mkdir -p $(@D) && grep -v "^set_driving_cell" $< > $@
 

@@ -82,9 +82,54 @@ $(VIEW_DIR)/aec_%.lib $(VIEW_DIR)/aec_%.spef: $(BUILD)/final/aec_final.def $(VIE
 	VIEW=corner CORNER=$* MODEL_SDC=$(VIEW_MODEL_SDC) $(VIEW_RUN) > $(LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/aec_func.sdc $(VIEW_DIR)/aec_shift.sdc: $(VIEW_DIR)/aec_%.sdc: $(VIEW_DIR)/aec_SS.spef constraints/%.sdc \
-		flow/views.tcl
-	VIEW=sdc MODE=$* $(VIEW_RUN) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
+$(VIEW_DIR)/aec_func_%.sdc: $(VIEW_DIR)/aec_%.spef constraints/func.sdc flow/views.tcl
+	VIEW=sdc MODE=func CORNER=$* $(VIEW_RUN) > $(LOGS)/views_func_$*_sdc.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_func_$*_sdc.log; exit 1; }
+$(VIEW_DIR)/aec_shift_%.sdc: $(VIEW_DIR)/aec_%.spef constraints/shift.sdc flow/views.tcl
+	VIEW=sdc MODE=shift CORNER=$* $(VIEW_RUN) > $(LOGS)/views_shift_$*_sdc.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_shift_$*_sdc.log; exit 1; }
+
+# Each hand-off SDC timed with the hand-off netlist and its corner's SPEF and kit views, one session a file.
+# VIEW_TIMING_DIR is the views folder. The check fails on negative setup or hold slack in any file, and on any
+# warning but the two that a netlist with fill and tap cells and no LEF always gives (LPN-0068, STA-0198).
+VIEW_TIMING_DIR ?= $(VIEW_DIR)
+VIEW_TIMING_LOGS ?= $(LOGS)
+VIEW_TIMING_RUN = THREADS=$(VIEW_THREADS) VIEW_DIR=$(VIEW_TIMING_DIR) $(LAYPNR) flow/check_view_timing.tcl
+.PHONY: check-view-timing check-view-timing-probe
+check-view-timing: flow/check_view_timing.tcl
+	@mkdir -p $(VIEW_TIMING_LOGS)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(VIEW_TIMING_LOGS)/view_timing_$${mode}_$$corner.log; \
+		CORNER=$$corner SDC=$(VIEW_TIMING_DIR)/aec_$${mode}_$$corner.sdc $(VIEW_TIMING_RUN) > $$log 2>&1 || status=1; \
+		grep "^check view timing" $$log || { echo "check view timing: aec_$${mode}_$$corner.sdc gave no verdict"; \
+			tail -5 $$log; status=1; }; \
+		if grep -E "\[(WARNING|ERROR) " $$log | grep -vE "LPN-0068|STA-0198"; then \
+			echo "check view timing: aec_$${mode}_$$corner.sdc: messages above"; status=1; fi; \
+	done; done; exit $$status
+
+# The check must fail on the functional SDC of SS timed at FF, whose budgets refer to the register nearest the
+# SS mean. On release 1.6's views that moves every clk input's hold 5 ps earlier, and hold fails. It must also fail
+# a set of views whose TT file names a port that the netlist lacks.
+VIEW_PROBE_DIR = $(VIEW_TIMING_LOGS)/probe_views
+check-view-timing-probe: flow/check_view_timing.tcl
+	@mkdir -p $(VIEW_TIMING_LOGS)
+	@if CORNER=FF SDC=$(VIEW_TIMING_DIR)/aec_func_SS.sdc $(VIEW_TIMING_RUN) \
+			> $(VIEW_TIMING_LOGS)/view_timing_probe.log 2>&1; then \
+		grep "^check view timing" $(VIEW_TIMING_LOGS)/view_timing_probe.log; \
+		echo "check-view-timing-probe: the check passed the SS file timed at FF"; exit 1; fi
+	@grep "^check view timing.*FAIL$$" $(VIEW_TIMING_LOGS)/view_timing_probe.log \
+		|| { tail -5 $(VIEW_TIMING_LOGS)/view_timing_probe.log; echo "check-view-timing-probe: no verdict"; exit 1; }
+	@rm -rf $(VIEW_PROBE_DIR) && mkdir -p $(VIEW_PROBE_DIR)/logs
+	@for file in aec.v $(foreach corner,$(VIEW_CORNERS),aec_$(corner).spef); do \
+		ln -s $(abspath $(VIEW_TIMING_DIR))/$$file $(VIEW_PROBE_DIR)/$$file; done
+	@cp $(addprefix $(VIEW_TIMING_DIR)/,$(VIEW_SDC_FILES)) $(VIEW_PROBE_DIR)/
+	@echo "set_load 5 [get_ports no_such_port]" >> $(VIEW_PROBE_DIR)/aec_func_TT.sdc
+	@if $(MAKE) --no-print-directory check-view-timing VIEW_TIMING_DIR=$(VIEW_PROBE_DIR) \
+			VIEW_TIMING_LOGS=$(VIEW_PROBE_DIR)/logs > $(VIEW_TIMING_LOGS)/view_timing_probe_port.log 2>&1; then \
+		echo "check-view-timing-probe: the check passed a file that names a missing port"; exit 1; fi
+	@grep "aec_func_TT.sdc: messages above" $(VIEW_TIMING_LOGS)/view_timing_probe_port.log \
+		|| { tail -5 $(VIEW_TIMING_LOGS)/view_timing_probe_port.log; echo "check-view-timing-probe: no verdict"; exit 1; }
+	@echo "check-view-timing-probe: the check fails the SS file timed at FF and a file that names a missing port"
 
 # Hold buffers by class and the macros' path figures on the final database
 hold-report: $(BUILD)/final/aec_final.def
