@@ -77,15 +77,18 @@ $(BUILD)/final/aec_final.gds: $(BUILD)/final/aec_final.def scripts/merge_gds.py 
 		$(foreach gds,$(shell tclsh scripts/views.tcl gds),--gds $(gds)) \
 		--allow-empty 'fake.*' --out $@
 
-# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode. Each must stand alone, so building
-# them ends with the check that no view names a file outside the views folder.
+# Hand-off views: GDS, LEF, netlist, and per corner Liberty, SPEF and an SDC for each mode. Each must stand alone,
+# so building them ends with the check that no view names a file outside the views folder.
 .PHONY: check-views check-views-probe integration-figures
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := aec.gds aec.lef aec.v aec_func.sdc aec_shift.sdc \
+VIEW_MODES := func shift
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),aec_$(mode)_$(corner).sdc))
+VIEW_FILES := aec.gds aec.lef aec.v $(VIEW_SDC_FILES) \
 	$(foreach corner,$(VIEW_CORNERS),aec_$(corner).lib aec_$(corner).spef)
 views: check-views
 check-views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) scripts/check_views.py
 	python3 scripts/check_views.py --dir $(VIEW_DIR) $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-view-timing VIEW_TIMING_DIR=$(VIEW_DIR)
 
 $(VIEW_DIR)/aec.gds: $(BUILD)/final/aec_final.gds
 	mkdir -p $(@D) && cp $< $@
@@ -104,7 +107,7 @@ check-views-probe:
 	@for view in $(VIEW_FILES); do echo "view $$view" > $(BUILD)/probe/views/$$view; done
 	@python3 scripts/check_views.py --dir $(BUILD)/probe/views $(VIEW_FILES) > $(LOGS)/check_views_probe.log \
 		|| { cat $(LOGS)/check_views_probe.log; echo "check-views-probe: the check failed clean views"; exit 1; }
-	@grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD)/probe/views/aec_func.sdc
+	@grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD)/probe/views/aec_func_SS.sdc
 	@if python3 scripts/check_views.py --dir $(BUILD)/probe/views $(VIEW_FILES) > $(LOGS)/check_views_probe.log; then \
 		echo "check-views-probe: the check passed an SDC that sources a file outside the folder"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_views_probe.log

@@ -157,6 +157,7 @@ eco1-check-floorplan: $(ECO_DIR)/final/aec_final.def
 ECO_VIEW_FILES := $(addprefix $(ECO_DIR)/views/,$(VIEW_FILES))
 eco1-views: $(ECO_VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --dir $(ECO_DIR)/views $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-view-timing VIEW_TIMING_DIR=$(ECO_DIR)/views VIEW_TIMING_LOGS=$(ECO_DIR)/logs
 
 $(ECO_DIR)/views/aec.gds: $(ECO_DIR)/final/aec_final.gds
 	mkdir -p $(@D) && cp $< $@

@@ -1,4 +1,4 @@
-# Hand-off views from the final database: VIEW is lef, corner (Liberty and SPEF of CORNER) or sdc (of MODE)
+# Hand-off views from the final database: VIEW is lef, corner (Liberty and SPEF of CORNER) or sdc (of MODE at CORNER)
 
 source flow/setup.tcl
 source flow/settings.tcl
@@ -49,17 +49,19 @@ switch $::env(VIEW) {
         close $file
     }
     sdc {
-        # Each mode's constraints as they stand on the routed block, port budgets resolved against its trees.
-        # The budgets take the register nearest the mean clock arrival at SS as their reference pin, so the
-        # written file needs neither the helper that found it nor the extraction.
-        foreach lib [kit_libs SS] {
+        # Each mode's constraints as they stand on the routed block at one corner, port budgets resolved against
+        # its trees. The budgets take the register nearest the mean clock arrival at that corner as their
+        # reference pin, as the sign-off does, so each corner gets a file written in a session of its own, and the
+        # file needs neither the helper that found the pin nor the extraction.
+        set corner $::env(CORNER)
+        foreach lib [kit_libs $corner] {
             read_liberty $lib
         }
-        read_spef $view_dir/aec_SS.spef
+        read_spef $view_dir/aec_$corner.spef
         set ::clock_tree_built 1
         read_sdc constraints/$::env(MODE).sdc
         set_propagated_clock [all_clocks]
-        set written $view_dir/aec_$::env(MODE).sdc
+        set written $view_dir/aec_$::env(MODE)_$corner.sdc
         write_sdc -no_timestamp $written
 
         # The writer lists the libraries that the session read. The chip reads its own, so the list goes.
@@ -67,7 +69,7 @@ switch $::env(VIEW) {
         set lines [split [read -nonewline $file] \n]
         close $file
         set file [open $written w]
-        puts $file "# aec constraints, mode $::env(MODE), resolved on the routed block (ps, fF)"
+        puts $file "# aec constraints, mode $::env(MODE), corner $corner, resolved on the routed block (ps, fF)"
         foreach line $lines {
             if {![string match "# libraries:*" $line]} {
                 puts $file $line

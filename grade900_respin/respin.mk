@@ -217,7 +217,8 @@ grade900-respin-signoff: grade900-respin
 		exit $$status
 
 # Hand-off views of the respin for the chip, committed compressed under handoff/aec_900_respin with their
-# checksums: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode (make grade900-respin-views builds them)
+# checksums: GDS, LEF, netlist, and per corner Liberty, SPEF and an SDC for each mode (make grade900-respin-views
+# builds them)
 RSP_HANDOFF := handoff/aec_900_respin
 .PHONY: grade900-respin-handoff
 grade900-respin-handoff: grade900-respin-views
@@ -225,6 +226,26 @@ grade900-respin-handoff: grade900-respin-views
 	@for file in $(VIEW_FILES); do xz -T4 -6 -c $(RSP_DIR)/views/$$file > $(RSP_HANDOFF)/$$file.xz || exit 1; done
 	@cd $(RSP_DIR)/views && sha256sum $(VIEW_FILES) > $(CURDIR)/$(RSP_HANDOFF)/SHA256SUMS
 	@echo "grade900-respin-handoff: `ls $(RSP_HANDOFF) | wc -l` files in $(RSP_HANDOFF)"
+
+# The committed views as the chip takes them: the netlist, SPEF and SDC files against their checksums, each SDC
+# timed at its corner, and the timing check's probe on them
+RSP_HANDOFF_CHECK := build/handoff/aec_900_respin
+RSP_HANDOFF_TIMED := aec.v $(VIEW_SDC_FILES) $(foreach corner,$(VIEW_CORNERS),aec_$(corner).spef)
+.PHONY: grade900-respin-handoff-check
+grade900-respin-handoff-check:
+	@rm -rf $(RSP_HANDOFF_CHECK) && mkdir -p $(RSP_HANDOFF_CHECK)/logs
+	@for file in $(RSP_HANDOFF_TIMED); do xz -dc $(RSP_HANDOFF)/$$file.xz > $(RSP_HANDOFF_CHECK)/$$file || exit 1; done
+	@for file in $(RSP_HANDOFF_TIMED); do grep " $$file$$" $(RSP_HANDOFF)/SHA256SUMS \
+		|| { echo "grade900-respin-handoff-check: $$file is not in SHA256SUMS"; exit 1; }; \
+	done > $(RSP_HANDOFF_CHECK)/SHA256SUMS
+	@cd $(RSP_HANDOFF_CHECK) && sha256sum --check --strict --quiet SHA256SUMS
+	@echo "grade900-respin-handoff-check: $(words $(RSP_HANDOFF_TIMED)) files match SHA256SUMS"
+	+$(MAKE) --no-print-directory check-view-timing VIEW_TIMING_DIR=$(RSP_HANDOFF_CHECK) \
+		VIEW_TIMING_LOGS=$(RSP_HANDOFF_CHECK)/logs
+	+$(MAKE) --no-print-directory check-view-timing-probe VIEW_TIMING_DIR=$(RSP_HANDOFF_CHECK) \
+		VIEW_TIMING_LOGS=$(RSP_HANDOFF_CHECK)/logs
+
+ci:: grade900-respin-handoff-check
 
 # The comparison and the power breakdown must fail on bad input. Synthetic tables: 20 port ends that agree pass;
 # one end 1 ps off, an end missing from the flow's table and an unread line fail. A power table whose kinds do not
