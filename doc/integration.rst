@@ -9,8 +9,38 @@ the south long edge. Everything that enters from the chip's control side,
 AXI4-Lite, the clocks, the resets and scan, lands on the west short edge. The
 ports and their protocols are specified in the interface document
 (``interface.rst``). These notes say what the chip around the block must do,
-for release 1.2 at 800 MHz and release 1.6, its 900 MHz grade built again
-with release 1.5's function, which takes the place of releases 1.3 to 1.5.
+for release 1.2 at 800 MHz and release 1.7, its 900 MHz grade, which takes
+the place of releases 1.3 to 1.6. Release 1.7 is release 1.6's layout, the
+grade built again with release 1.5's function, with its constraints written
+for each corner.
+
+Release 1.7, constraints for each corner
+========================================
+
+Release 1.7 delivers release 1.6's layout again with one SDC file for each
+mode and corner (section SDC), in place of release 1.6's ``aec_func.sdc`` and
+``aec_shift.sdc``, which refer every budget to the SS register and must not
+be used at TT or FF. The final database is release 1.6's, and so are the
+GDS, LEF, netlist, Liberty and SPEF views, byte for byte, and release 1.6's
+sign-off stands. Figures are from run ``views-17-1`` on the committed views.
+
+=========================== ==================================================
+Item                        Release 1.7 against release 1.6
+=========================== ==================================================
+SDC                         six files, ``aec_func_SS.sdc`` to
+                            ``aec_shift_FF.sdc``; each SS file equals
+                            release 1.6's file of its mode but for its first
+                            line
+Hold at FF, views alone     +2.97 ps in OpenSTA and +2.61 ps in the
+                            project's check with ``aec_func_FF.sdc``, where
+                            release 1.6's ``aec_func.sdc`` gives -1.04 ps on
+                            ``syn_valid`` in OpenSTA
+Everything else             release 1.6's
+=========================== ==================================================
+
+The views of the 800 MHz block that ``make eco1-views`` writes from release
+1.2's layout are written the same way, so its constraints also come as six
+files.
 
 Release 1.6, a respin of the 900 MHz grade
 ==========================================
@@ -740,7 +770,8 @@ Port timing
 ===========
 
 The block's ports are constrained with the budgets below, counted from the
-mean clock arrival at the block's registers. The chip must meet the other
+mean clock arrival at the block's registers at the corner being timed
+(section SDC gives the file of each corner). The chip must meet the other
 side of each budget. Minimum input and output delays are 0, every port is
 driven by a ``BUFx4_ASAP7_75t_L`` and every output sees a 5 fF load.
 
@@ -842,9 +873,10 @@ File                               Format  Corner, mode Written by
 ``aec_SS.spef``, ``aec_TT.spef``,  SPEF    one corner   extraction in the same
 ``aec_FF.spef``                            each         session as the Liberty
 ``aec.v``                          Verilog all          final stage
-``aec_func.sdc``,                  SDC     func, shift  the timer, after reading
-``aec_shift.sdc``                                       each mode on the routed
-                                                        block
+``aec_func_SS.sdc`` and the other  SDC     one corner   the timer, after reading
+five (section SDC)                         and mode     the mode on the routed
+                                           each         block, one corner a
+                                                        session
 ================================== ======= ============ ===========================
 
 GDS
@@ -921,16 +953,34 @@ memory release's models.
 SDC
 ---
 
-``aec_func.sdc`` and ``aec_shift.sdc`` are the block's own constraints in
-each mode, as the timer holds them on the routed block: the clocks and their
-uncertainty, the on-chip variation, case analysis on ``scan_en`` and
-``test_mode``, the port drivers and loads, and the port budgets. Each budget
-names as its reference pin the register clock pin nearest the mean clock
-arrival at SS (for example ``csr.rdata_q[18]$_DFF_P_/CLK`` for the AXI4-Lite
-ports), so the files need no helper script and every pin that they name is
-in ``aec.v``. Times are in ps and loads in fF. They serve to time the block
-alone against its budgets, and the chip's own constraints replace them at the
-top.
+Each mode has one file for each corner, and each file serves its own corner
+only:
+
+========= ===================== ======================
+Corner    Functional mode       Scan shift
+========= ===================== ======================
+SS        ``aec_func_SS.sdc``   ``aec_shift_SS.sdc``
+TT        ``aec_func_TT.sdc``   ``aec_shift_TT.sdc``
+FF        ``aec_func_FF.sdc``   ``aec_shift_FF.sdc``
+========= ===================== ======================
+
+Time the block at a corner with that corner's file, ``aec_<corner>.spef`` and
+the Liberty views of the corner. Each file holds the block's own constraints
+in its mode as the timer holds them on the routed block at that corner: the
+clocks and their uncertainty, the on-chip variation, case analysis on
+``scan_en`` and ``test_mode``, the port drivers and loads, and the port
+budgets. Each budget names as its reference pin the register clock pin
+nearest the mean clock arrival at the file's corner, which is how the
+sign-off refers the budgets at each corner. The pin can differ from corner to
+corner, so a file read at another corner moves the budgets. In release 1.7
+the ``clk`` ports refer to ``engine[3].core.u_packer.g_word[0].data[89]`` at
+SS and to ``engine[2].core.u_packer.g_word[3].data[97]`` at FF, and the SS
+file read at FF moves every ``clk`` input 5 ps earlier and fails hold. The
+files need no helper script, and every pin that they name is in ``aec.v``.
+Times are in ps and loads in fF. They serve to time the block alone against
+its budgets, and the chip's own constraints replace them at the top. ``make
+check-views`` times each file with ``aec.v`` and the SPEF and kit views of
+its corner, and fails on negative setup or hold slack.
 
 Figures
 =======

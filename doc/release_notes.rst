@@ -22,6 +22,36 @@ The macros' timing views are typical only (derated by 10%) and their power
 is the specification's figure, so every figure that involves them (macro
 clock lead, power and IR drop) is an estimate.
 
+Release 1.7
+===========
+
+Release 1.7 delivers release 1.6's layout with its hand-off constraints
+written for each corner. Each mode's SDC view is written once for each
+corner, in a session with that corner's libraries and SPEF, so that each
+port budget refers to the register nearest that corner's mean clock arrival,
+as the sign-off refers it: ``aec_func_SS.sdc`` to ``aec_shift_FF.sdc`` take
+the place of ``aec_func.sdc`` and ``aec_shift.sdc``. ``make check-views``
+times each file at its corner with the hand-off netlist and SPEF and fails
+on negative setup or hold slack. The final database and every other view are
+release 1.6's, byte for byte, so release 1.6's figures stand (runs
+``views-17-1`` and ``views-17-2``, ``runs/handoff_sdc.rst``). The views of
+the other releases' builds are written the same way.
+
+Release 1.7 is signed off by its release run ``release-8`` (``runs/release.rst``).
+
+=================================== ========================= ================ ================
+Figure                              Limit                     Release 1.6      Release 1.7
+=================================== ========================= ================ ================
+Hold with the hand-off SDC at FF    no negative slack         -2.42 ps         +2.61 ps
+(project's check)
+Hold with the hand-off SDC at TT    no negative slack         +0.38 ps         +3.94 ps
+Hold with the hand-off SDC at SS    no negative slack         +6.06 ps         +6.06 ps
+Every sign-off figure                                         release 1.6's    release 1.6's
+=================================== ========================= ================ ================
+
+The release 1.6 column times release 1.6's ``aec_func.sdc`` at each corner
+with the same views. In OpenSTA the FF figures are -1.04 and +2.97 ps.
+
 Release 1.6
 ===========
 
