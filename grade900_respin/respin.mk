@@ -213,7 +213,7 @@ grade900-respin-signoff: grade900-respin
 		$(MAKE) --no-print-directory grade900-respin-checks grade900-respin-equivalence grade900-respin-views \
 			grade900-respin-macros grade900-respin-spares grade900-respin-spare-reach grade900-respin-dont-touch \
 			grade900-respin-clock-report grade900-respin-port-hold grade900-respin-power \
-			grade900-respin-trial-clock || status=1; \
+			grade900-respin-trial-clock grade900-respin-handoff-same grade900-respin-handoff-check || status=1; \
 		exit $$status
 
 # Hand-off views of the respin for the chip, committed compressed under handoff/aec_900_respin with their
@@ -226,6 +226,14 @@ grade900-respin-handoff: grade900-respin-views
 	@for file in $(VIEW_FILES); do xz -T4 -6 -c $(RSP_DIR)/views/$$file > $(RSP_HANDOFF)/$$file.xz || exit 1; done
 	@cd $(RSP_DIR)/views && sha256sum $(VIEW_FILES) > $(CURDIR)/$(RSP_HANDOFF)/SHA256SUMS
 	@echo "grade900-respin-handoff: `ls $(RSP_HANDOFF) | wc -l` files in $(RSP_HANDOFF)"
+
+# The views that this build wrote against the committed checksums, file by file
+.PHONY: grade900-respin-handoff-same
+grade900-respin-handoff-same: grade900-respin-views
+	@cd $(RSP_DIR)/views && sha256sum --check --strict $(CURDIR)/$(RSP_HANDOFF)/SHA256SUMS
+	@test `wc -l < $(RSP_HANDOFF)/SHA256SUMS` -eq $(words $(VIEW_FILES)) \
+		|| { echo "grade900-respin-handoff-same: SHA256SUMS does not list every view"; exit 1; }
+	@echo "grade900-respin-handoff-same: the $(words $(VIEW_FILES)) views equal the committed hand-off"
 
 # The committed views as the chip takes them: the netlist, SPEF and SDC files against their checksums, each SDC
 # timed at its corner, and the timing check's probe on them

@@ -91,7 +91,11 @@ and on the committed release 1.7 files, with the probe::
 
 The checksum step was seen to fail once, with one digit of the
 ``aec_func_SS.sdc`` entry changed in ``SHA256SUMS`` (``aec_func_SS.sdc:
-FAILED``), and passed again with the file restored. In OpenSTA the TT and SS
+FAILED``), and passed again with the file restored. ``make
+grade900-respin-handoff-same``, which ``make signoff`` runs after the
+respin's views, compares every view of the build with ``SHA256SUMS``; it
+passed on the 15 views, and failed once with an empty line added to the
+build's ``aec_func_TT.sdc`` (``aec_func_TT.sdc: FAILED``). In OpenSTA the TT and SS
 files give hold +6.41 and +6.04 ps and setup +199.59 and +38.88 ps.
 
 Run ``views-17-2`` built every other release's final layout from scratch
