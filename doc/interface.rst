@@ -37,6 +37,7 @@ syn_room           out   4     clk     Bit e: engine e takes a beat offered in
                                        this cycle without waiting (0 for engines
                                        that are not built)
 syn_next           out   2     clk     Engine that the next first beat is bound to
+                                       (section Flow control)
 ================== ===== ===== ======= ============================================
 
 Bitstream link, south edge:
@@ -118,7 +119,8 @@ bound from the acceptance of its patch's first beat to the acceptance of that
 patch's last beat, so binding depends only on the order of first and last
 beats at the port. Once the last beat is accepted, the engine is free and a
 new patch can queue behind the old one with no gap. ``syn_next`` gives the
-engine that the next first beat is bound to. Two first beats never compete for
+engine that the next first beat is bound to, in the cycles given in section
+Flow control. Two first beats never compete for
 one engine, because the link takes one beat per cycle. They bind in the order
 in which they are accepted. A first beat that finds every engine bound is
 dropped and flagged as ``NO_ENGINE`` (section Patches with no engine).
@@ -219,11 +221,16 @@ link block, and every engine can be fed at full rate. A neighbor may ignore
 ``syn_ready`` comes from a flop and does not depend on ``syn_valid``, so a
 beat may be withdrawn or changed while ``syn_ready`` is 0. ``syn_room`` and
 ``syn_next`` are registered and count a beat when it enters the head
-register. So ``syn_next`` is exact in every cycle in which ``syn_ready`` is 1.
+register. So ``syn_next`` is exact in every cycle in which ``syn_ready`` is 1,
+but for the cycle in which a first beat with a busy tag is dropped (below).
 While ``syn_ready`` is 0 it may leave out the beat that waits in the skid
 register. While no engine is free, ``syn_next`` still names an engine,
 the one after the engine bound last in round-robin order, although it is
 bound.
+
+A first beat with a busy tag is looked ahead as one that binds, so in the
+cycle in which it is dropped ``syn_next`` and ``syn_room`` show the binding
+table as if it had bound. From the next cycle on both show the table as it is.
 
 A first beat that will find no free engine is looked ahead as a beat that
 waits. In the cycle after it enters the head register, which is the cycle in
@@ -231,10 +238,6 @@ which it is dropped, ``syn_room`` is 0 for every engine and ``syn_next``
 names the engine after the one bound last, as above. From the next cycle on
 both show the binding table as it is, which the drop has not changed. A beat
 offered in the cycle of the drop is still accepted when ``syn_ready`` is 1.
-
-A first beat with a busy tag is looked ahead as one that binds, so in the
-cycle in which it is dropped ``syn_next`` and ``syn_room`` show the binding
-table as if it had bound. From the next cycle on both show the table as it is.
 
 In releases 1.0 and 1.1 such a first beat was not dropped. It waited in the
 head register until a last beat freed an engine, but every last beat behind
@@ -254,7 +257,7 @@ first       tag busy                       dropped                           TAG
 first       enable 0                       dropped, and the tag takes a      DISABLED
                                            discard slot unless the beat is
                                            also the last
-first       enable 1, engine free          bound to engine ``syn_next``      none
+first       enable 1, engine free          bound to the next free engine     none
 first       enable 1, no engine free       dropped, and the tag takes a      NO_ENGINE
                                            discard slot unless the beat is
                                            also the last
