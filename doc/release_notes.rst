@@ -37,7 +37,11 @@ release 1.6's, byte for byte, so release 1.6's figures stand (runs
 ``views-17-1`` and ``views-17-2``, ``runs/handoff_sdc.rst``). The views of
 the other releases' builds are written the same way.
 
-Release 1.7 is signed off by its release run ``release-8`` (``runs/release.rst``).
+Release 1.7 is commit ebc0972, signed off by its release run ``release-8``:
+``make signoff`` from a clean checkout exited 0 after 254 minutes, and the release runs printed
+SIGNOFF PASS for ``aec`` (29 checks), ``aec_eco1`` (30), ``aec_900`` (29),
+``aec_900_eco1`` (31) and ``aec_900_respin`` (29), with every release's
+checksums equal to ``release-7``'s (``runs/release.rst``).
 
 =================================== ========================= ================ ================
 Figure                              Limit                     Release 1.6      Release 1.7

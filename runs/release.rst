@@ -2,6 +2,70 @@
 Releases
 ===========
 
+Release 1.7
+===========
+
+Release 1.7 is commit ebc0972. Its release run ``release-8`` started from a
+clean clone of that commit beside the locked files, with ``build/`` a link to
+an empty folder, and ran at the pinned 8 threads of ``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec.toml --release --out build/signoff/release_aec
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec_900.toml --release --out build/signoff/release_g900
+    signoff run signoff/aec_900_eco1.toml --release --out build/signoff/release_g9e
+    signoff run signoff/aec_900_respin.toml --release --out build/signoff/release_respin
+
+Each release run started once ``make signoff`` had printed that
+configuration's verdict, and the release runs went one at a time beside it, so
+that no more than two sign-off runs shared the machine. ``signoff lock``
+passed in the clone before the build. ``make signoff`` built and signed off
+every release as in ``release-7``, and now wrote each build's views with an
+SDC file for each mode and corner and timed each file at its corner (``make
+check-view-timing``), compared the respin's views with the committed hand-off
+(``make grade900-respin-handoff-same``) and timed the committed files with the
+check's probe (``make grade900-respin-handoff-check``). It exited 0 after 254
+minutes, with the three-seed clock trial at 38.8, 44.4 and 46.8 ps of ``clk``
+skew as in ``release-7``, the hand-off comparison (``the 15 views equal the
+committed hand-off``) and the check's probe failing the SS file timed at FF
+(hold -2.42 ps).
+Its five verdicts, and those of the release runs with the release bars and
+nothing in ``signoff/pending`` (``runs/excerpts/release_8.txt``)::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS aec_900_respin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole run took 255 minutes. The final DEF, netlist and GDS of every
+release came out with ``release-7``'s checksums, so release 1.7's layout is
+release 1.6's:
+
+=========== ========== ========== ==========
+Release     DEF        Netlist    GDS
+=========== ========== ========== ==========
+1.1         d60acc68   7383ef94   44aac06f
+1.2         c8b8f21d   d3d25beb   b3e726dd
+1.4         c104d416   f087aa86   d10b577a
+1.5         a90c6577   031790eb   5018c621
+1.6 and 1.7 8e17d61b   32f21fcb   e84d64c9
+=========== ========== ========== ==========
+
+The view timing check passed on the views of all five builds with the
+figures of runs ``views-17-1`` and ``views-17-2`` (``runs/handoff_sdc.rst``).
+The sign-off runs took about 30 to 40 minutes each here, against 15 to 17 in
+``release-7``, with two of them on the machine at once throughout.
+Continuous integration (``.ci/run`` in a clean clone with an empty ``HOME``)
+passed on 7f74b54 in 30 minutes, beside the release run, where it had taken
+15 minutes alone on the machine before; it ran the hand-off check and its probe on the committed views. The later
+commits change documents and add the two hand-off comparisons to ``make
+signoff``, which this run ran.
+
+A first start of this run on 286b918 was stopped by hand after ten minutes,
+during release 1.1's sign-off inside ``make signoff``, to take in a
+correction of the interface document; nothing of it was kept.
+
 Release 1.6
 ===========
 
