@@ -222,15 +222,20 @@ link block, and every engine can be fed at full rate. A neighbor may ignore
 beat may be withdrawn or changed while ``syn_ready`` is 0. ``syn_room`` and
 ``syn_next`` are registered and count a beat when it enters the head
 register. So ``syn_next`` is exact in every cycle in which ``syn_ready`` is 1,
-but for the cycle in which a first beat with a busy tag is dropped (below).
+but for the cycle in which a first beat with a busy tag is dropped while the
+enable is 1 and an engine is free (below).
 While ``syn_ready`` is 0 it may leave out the beat that waits in the skid
 register. While no engine is free, ``syn_next`` still names an engine,
 the one after the engine bound last in round-robin order, although it is
 bound.
 
-A first beat with a busy tag is looked ahead as one that binds, so in the
-cycle in which it is dropped ``syn_next`` and ``syn_room`` show the binding
-table as if it had bound. From the next cycle on both show the table as it is.
+A first beat with a busy tag is looked ahead as if its tag were free. So if
+the enable is 1 and an engine is free, in the cycle in which it is dropped
+``syn_next`` and ``syn_room`` show the binding table as if it had bound, and
+from the next cycle on the table as it is. If the enable is 0, both show the
+table as it is in that cycle too. If the enable is 1 and every engine is
+bound, the beat is looked ahead as one that will find no free engine (next
+paragraph).
 
 A first beat that will find no free engine is looked ahead as a beat that
 waits. In the cycle after it enters the head register, which is the cycle in
