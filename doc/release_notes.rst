@@ -22,6 +22,22 @@ The macros' timing views are typical only (derated by 10%) and their power
 is the specification's figure, so every figure that involves them (macro
 clock lead, power and IR drop) is an estimate.
 
+Release 1.8
+===========
+
+Release 1.8 delivers release 1.7's layout and hand-off views with one
+correction of the interface document, section Flow control: a first beat
+with a busy tag is looked ahead as if its tag were free. Only when the enable
+is 1 and an engine is free do ``syn_next`` and ``syn_room`` show, in the
+cycle of its drop, the binding table as if it had bound. With the enable at
+0 they show the table as it is, and with every engine bound the beat is
+looked ahead as one that will find no free engine. The block behaves so
+since release 1.2; the document had stated the first case for every enable
+and engine state. No RTL, testbench, constraint or layout changes, so every
+figure is release 1.7's.
+
+Release 1.8 is signed off by its release run ``release-9`` (``runs/release.rst``).
+
 Release 1.7
 ===========
 
