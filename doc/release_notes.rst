@@ -36,7 +36,11 @@ since release 1.2; the document had stated the first case for every enable
 and engine state. No RTL, testbench, constraint or layout changes, so every
 figure is release 1.7's.
 
-Release 1.8 is signed off by its release run ``release-9`` (``runs/release.rst``).
+Release 1.8 is commit 00dfdcb, signed off by its release run ``release-9``:
+``make signoff`` from a clean checkout exited 0 after 242 minutes, and the
+release runs printed SIGNOFF PASS for ``aec`` (29 checks), ``aec_eco1`` (30),
+``aec_900`` (29), ``aec_900_eco1`` (31) and ``aec_900_respin`` (29), with
+every release's checksums equal to ``release-8``'s (``runs/release.rst``).
 
 Release 1.7
 ===========

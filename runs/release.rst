@@ -2,6 +2,59 @@
 Releases
 ===========
 
+Release 1.8
+===========
+
+Release 1.8 is commit 00dfdcb. It changes the interface document alone, so
+its layout and views are release 1.7's. Its release run ``release-9`` started
+from a clean clone of that commit beside the locked files, with ``build/`` a
+link to an empty folder, and ran at the pinned 8 threads of
+``flow/settings.tcl``::
+
+    make signoff
+    signoff run signoff/aec.toml --release --out build/signoff/release_aec
+    signoff run signoff/aec_eco1.toml --release --out build/signoff/release_eco1
+    signoff run signoff/aec_900.toml --release --out build/signoff/release_g900
+    signoff run signoff/aec_900_eco1.toml --release --out build/signoff/release_g9e
+    signoff run signoff/aec_900_respin.toml --release --out build/signoff/release_respin
+
+Each release run started once ``make signoff`` had printed that
+configuration's verdict, one at a time beside it, so that no more than two
+sign-off runs shared the machine. ``signoff lock`` passed in the clone before
+the build. ``make signoff`` exited 0 after 242 minutes, with the three-seed
+clock trial at 38.8, 44.4 and 46.8 ps of ``clk`` skew at SS, the respin's 15
+views equal to the committed hand-off, the view timing check passing on the
+views of all five builds and its probe failing the SS file timed at FF (hold
+-2.42 ps). Its five verdicts, and those of the release runs with the release
+bars and nothing in ``signoff/pending`` (``runs/excerpts/release_9.txt``)::
+
+    SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_900_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS aec_900_respin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs' figures are those of ``release-8``, line for line. The
+whole run took 242 minutes (15:02 to 19:04); the release run of
+``aec_900_respin`` ended at 18:50, before ``make signoff`` finished its clock
+trial and hand-off checks. The final DEF, netlist and GDS of every release
+came out with ``release-8``'s checksums:
+
+=========== ========== ========== ==========
+Release     DEF        Netlist    GDS
+=========== ========== ========== ==========
+1.1         d60acc68   7383ef94   44aac06f
+1.2         c8b8f21d   d3d25beb   b3e726dd
+1.4         c104d416   f087aa86   d10b577a
+1.5         a90c6577   031790eb   5018c621
+1.6 to 1.8  8e17d61b   32f21fcb   e84d64c9
+=========== ========== ========== ==========
+
+Continuous integration (``.ci/run`` in a clean clone with an empty ``HOME``)
+passed on e982407, the tools log excerpt after the release commit, in 24
+minutes once the release run had ended, with the hand-off check and its
+probe on the committed views.
+
 Release 1.7
 ===========
 

@@ -91,3 +91,4 @@ release-7,16cb0f0,make signoff then signoff run --release of aec aec_eco1 aec_90
 views-17-1,39f5845,release 1.6's layout rebuilt from scratch (GDS LEF netlist Liberty SPEF equal to release 1.6's) with an SDC for each mode and corner; view timing check on the committed views: worst hold SS TT FF +6.06 +3.94 +2.61 ps (router) and +2.97 ps at FF in OpenSTA; release 1.6's aec_func.sdc at FF -2.42 ps (router) -1.04 ps (OpenSTA): probe fails it,4,48507,,,,,,,handoff_sdc.rst
 views-17-2,39f5845,views of releases 1.1 1.2 1.4 and 1.5 rebuilt from scratch with an SDC for each mode and corner; view timing check passes on each: worst hold at FF +2.45 +1.58 +6.11 +6.11 ps (router),4,,,,,,,,handoff_sdc.rst
 release-8,ebc0972,make signoff then signoff run --release of aec aec_eco1 aec_900 aec_900_eco1 and aec_900_respin from a clean clone (each after its verdict in make signoff; one release run at a time): SIGNOFF PASS (29; 30; 29; 31; 29 checks); every release's checksums equal release-7's; view timing check passes on all five builds; respin views equal the committed hand-off,4,48507,9210.1,44.9,0.0,2.5,0,0,release.rst
+release-9,00dfdcb,make signoff then signoff run --release of aec aec_eco1 aec_900 aec_900_eco1 and aec_900_respin from a clean clone (each after its verdict in make signoff; one release run at a time): SIGNOFF PASS (29; 30; 29; 31; 29 checks); every release's checksums equal release-8's; view timing check passes on all five builds; respin views equal the committed hand-off,4,48507,9210.1,44.9,0.0,2.5,0,0,release.rst
